@@ -1,0 +1,481 @@
+Interface
+=========
+
+The engine ``tre`` takes descriptors of TCP segments on one 128-bit stream and
+releases them, in sequence order for each flow, on another. It grants free
+cells of the external packet buffer to the upstream writer and takes them back
+from the buffer neighbor. Every rule that you need to check the engine from its
+ports is given here, and the plan gives the reasons behind them.
+
+All interfaces are on ``core_clk`` (port ``clk``) except the time base, which is
+on ``tb_clk``. A transfer on a valid/ready interface takes place in every cycle
+in which valid and ready are both high at the rising edge of ``clk``. Valid never
+waits for ready, and data holds while valid is high and ready is low.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 937.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, taken synchronously
+   * - ``tb_clk``
+     - in
+     - 1
+     - Time-base clock, 156.25 MHz, asynchronous to ``clk``
+   * - ``tb_rst_n``
+     - in
+     - 1
+     - Time-base reset, active low, taken synchronously in ``tb_clk``
+   * - ``tb_gray``
+     - in
+     - 48
+     - Time-base count in Gray code, changing on ``tb_clk``
+   * - ``desc_in_valid``
+     - in
+     - 1
+     - Descriptor input valid
+   * - ``desc_in_ready``
+     - out
+     - 1
+     - Descriptor input ready
+   * - ``desc_in_data``
+     - in
+     - 128
+     - Input descriptor
+   * - ``rel_out_valid``
+     - out
+     - 1
+     - Release output valid
+   * - ``rel_out_ready``
+     - in
+     - 1
+     - Release output ready
+   * - ``rel_out_data``
+     - out
+     - 128
+     - Released descriptor or configuration reply
+   * - ``grant_valid``
+     - out
+     - 2
+     - One valid bit for each granted pointer
+   * - ``grant_ready``
+     - in
+     - 1
+     - Taken with both pointers
+   * - ``grant_ptr``
+     - out
+     - 26
+     - Pointer 0 in bits 12:0, pointer 1 in bits 25:13
+   * - ``ret_valid``
+     - in
+     - 2
+     - One valid bit for each returned pointer
+   * - ``ret_ready``
+     - out
+     - 1
+     - Taken with both pointers
+   * - ``ret_ptr``
+     - in
+     - 26
+     - Pointer 0 in bits 12:0, pointer 1 in bits 25:13
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode: clock gates open, SRAMs disabled, reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 65
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 65
+     - Scan chain outputs
+
+A pointer pair is valid in any of its three non-zero patterns. ``grant_valid``
+is ``2'b01`` when only one pointer is left to grant, and a returner may send
+``2'b01``, ``2'b10`` or ``2'b11``.
+
+Scan chains are numbered as follows. Chains 0 to 47 belong to the lanes (lane
+``L`` owns chains ``12L`` to ``12L+11``), chains 48 to 55 to the cell manager,
+chains 56 to 63 to the top's ``core_clk`` logic, and chain 64 to the top's
+``tb_clk`` logic. Chains hold at most 600 flops and invert, because the scan
+flop has only an inverted output.
+
+Input descriptor
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:125
+     - ``kind``
+     - 0 segment, 1 slot open, 2 slot close, 3 configuration write, 4 configuration read; 5 to 7 are treated as segments of a closed slot
+   * - 124:122
+     - ``reason``
+     - Zero on input
+   * - 121
+     - ``keep_cell``
+     - Zero on input
+   * - 120:111
+     - ``slot``
+     - Reassembly slot; ``slot[1:0]`` selects the lane and ``slot[9:2]`` the slot inside it
+   * - 110:79
+     - ``seq``
+     - Sequence number of the first byte
+   * - 78:69
+     - ``count``
+     - Byte count, 1 to 512
+   * - 68:60
+     - ``offset``
+     - Offset of the first byte in the cell
+   * - 59:47
+     - ``cell``
+     - Cell pointer
+   * - 46:39
+     - ``flags``
+     - TCP flags, carried unchanged
+   * - 38:0
+     - reserved
+     - Carried unchanged on segments; address and data on configuration descriptors
+
+A configuration descriptor uses ``kind``, ``slot`` as a tag, ``cfg_addr`` in
+bits 39:32 and ``cfg_data`` in bits 31:0. All other bits are ignored.
+
+A segment's count must lie in 1 to 512, and ``offset + count`` must not exceed
+512. The engine does not check either rule, and a descriptor that breaks one
+gives undefined results for its slot.
+
+Released descriptor
+-------------------
+
+A released descriptor has the input layout. ``reason`` and ``keep_cell`` are
+set, ``slot[1:0]`` is the number of the lane that released it, and ``seq``,
+``count`` and ``offset`` describe the bytes released, which may be fewer than
+the input held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reason``
+     - Name
+     - Released when
+   * - 0
+     - ``IN_ORDER``
+     - The bytes follow the slot's expected sequence number
+   * - 1
+     - ``TIMEOUT``
+     - The slot's timer expired and its held entries were flushed
+   * - 2
+     - ``CLOSE``
+     - A close or a second open flushed the slot's held entries
+   * - 3
+     - ``CLOSED_SLOT``
+     - The slot is closed, or its lane is disabled; the segment passes through untouched
+   * - 4
+     - ``NO_ENTRY``
+     - The lane had no free list entry for the segment; it passes through untouched
+   * - 5
+     - ``SLOT_LIMIT``
+     - The slot already holds its configured maximum of entries; the segment passes through untouched
+   * - 6
+     - ``CFG_REPLY``
+     - Reply to a configuration read
+   * - 7
+     - reserved
+     - Never released
+
+A configuration reply keeps the request's ``kind``, ``slot`` (the tag, with
+``slot[1:0]`` unchanged) and ``cfg_addr``, has ``reason`` 6, and carries the
+register's value in ``cfg_data``. Its other bits are zero. Configuration
+writes give no reply.
+
+Sequence arithmetic
+-------------------
+
+Sequence numbers are compared modulo 2\ :sup:`32`. ``a`` is before ``b`` when
+``(b - a) mod 2^32`` lies in 1 to 2\ :sup:`31` - 1. A segment covers the bytes
+from ``seq`` up to its end, ``end = (seq + count) mod 2^32``, the end excluded.
+Every other comparison below uses this order.
+
+Slots
+-----
+
+Each of the 1,024 slots is closed or open. An open slot has an expected
+sequence number ``expected``, the first byte that it has not released, and a
+list of held entries. Held entries never overlap, are sorted by ``seq``, and
+all lie after ``expected``. Each entry refers to the cell of the segment that
+it came from.
+
+After a core reset every slot is closed.
+
+**Open.** An open descriptor for a closed slot opens it with ``expected = seq``.
+An open for an open slot first flushes the slot's entries, as a close does, and
+then opens it with the new ``seq``. Open descriptors are not released, and
+their ``cell`` is ignored.
+
+**Close.** A close descriptor for an open slot releases every held entry in
+list order with reason ``CLOSE`` and closes the slot. A close for a closed
+slot does nothing. Close descriptors are not released.
+
+**Segment for a closed slot.** The segment is released at once, unchanged but
+for ``reason`` ``CLOSED_SLOT`` and ``slot[1:0]``.
+
+**Segment for an open slot.** Bytes that the slot has already released or
+holds win over new ones. The new segment is cut into parts: its byte range,
+less every byte before ``expected`` and every byte of a held entry, gives zero
+or more disjoint ranges. Each part keeps the segment's ``cell`` and ``flags``
+and gets its own ``seq``, ``count`` and ``offset`` (the offset moves with the
+sequence number).
+
+- With no part, the segment is dropped and its cell is returned on the lane's
+  return port to the cell manager, which puts it back on the free list.
+- A part that starts at ``expected`` is released at once with reason
+  ``IN_ORDER``. Every held entry that has then become contiguous is released
+  after it, in list order, with reason ``IN_ORDER``, and ``expected`` moves to
+  the end of the last byte released.
+- Every other part is held as a new entry.
+
+Every part but the one with the highest sequence number is marked
+``keep_cell``, so that the consumer returns the cell once, on the release of
+the last part. Held entries keep that flag while held.
+
+**Entries.** Each lane owns 1,024 entries. Before a segment for an open slot
+that needs the list starts (any segment for an open slot whose list is not
+empty, or that lies after ``expected``), the lane reserves two entries. When
+fewer than two are free, or when the slot already holds ``ENTRY_LIMIT``
+entries, the segment is released at once, unchanged but for ``reason``
+(``NO_ENTRY`` or ``SLOT_LIMIT``) and ``slot[1:0]``, and the slot is left as it
+was. A segment that needs more than two held parts takes a further entry for
+each from the free list as the lane reaches that part. If none is free then,
+that part and every later part of the segment are released at once with
+reason ``NO_ENTRY``. The free count can only be known from the ports when the
+lane has been idle for 64 cycles.
+
+**Timeout.** An open slot with held entries has a timer. The timer is loaded
+with ``time_now`` when an entry is added to an empty list, and again whenever
+in-order releases leave entries held. The slot expires when
+``(time_now - timer) mod 2^16`` is at least ``TIMEOUT`` and ``TIMEOUT`` is not
+zero. The lane's timeout scan visits its slots in turn, one every
+``SCAN_INTERVAL`` cycles (0 counts as 1), and skips a slot that another
+operation holds. On an expired slot it releases every held entry in list order
+with reason ``TIMEOUT``, moves ``expected`` to the end of the last entry, and
+leaves the slot open with an empty list. A slot is therefore flushed no sooner
+than its timer allows and at most ``256 x SCAN_INTERVAL`` cycles plus the
+flush itself later.
+
+Order
+-----
+
+Within a slot, releases leave in sequence order, and in the order in which the
+rules above create them. Across slots, and across lanes, the order of releases
+is free. Configuration replies leave in the order of their reads, and their
+order against descriptors is free. Cell returns from the lanes and the buffer
+neighbor join the free list in an order that the return arbiter sets, and
+grants leave in free-list order.
+
+Time base
+---------
+
+``tb_gray`` is captured on every rising edge of ``tb_clk`` and synchronized
+bit by bit into ``core_clk``. At most one bit may change between two
+``tb_clk`` edges. The core keeps the binary count, ``TIME_LO`` and ``TIME_HI``
+below, and the lanes' coarse time ``time_now``, a 16-bit count that advances
+by one whenever bit 16 of the binary count changes (every 2\ :sup:`16`
+``tb_clk`` cycles, 419 us). A change of ``tb_gray`` reaches ``TIME_LO`` within
+four ``core_clk`` cycles plus one ``tb_clk`` cycle.
+
+Cell manager
+------------
+
+The manager holds the 8,192 pointers of the packet buffer. After a core reset
+it holds all of them, and grants them in the order 0, 1, 2 and so on, two a
+cycle while ``grant_ready`` is high. Returned pointers join the free list at
+its tail, eight at a time as words. When the free list holds no complete word,
+grants come from the words being assembled, so a returned pointer can be
+granted again without waiting for seven more.
+
+The manager counts the pointers that it holds (``FREE_COUNT``). A return that
+would take the count above 8,192 is dropped and counted in ``STALE_RETURNS``,
+so the free list can never overrun.
+
+The five return requesters are the four lanes' return queues (eight pointers
+each) and the buffer neighbor's ``ret_*`` port. The neighbor is offered every
+other cycle. In the other cycles the lanes' queues are served in round-robin
+order among those that are not empty. A granted requester moves up to two
+pointers. Which requester wins a given cycle is visible only in the order of
+later grants, and the testbench must not depend on it.
+
+The free list is protected by a (112,104) SEC-DED code. A word with one bit in
+error is corrected and counted in ``ECC_CORRECTED``. A word with two bits in
+error is counted in ``ECC_UNCORRECTABLE`` and its eight pointers are dropped,
+so ``FREE_COUNT`` falls by eight. ``ECC_INJECT`` flips chosen bits of the next
+word written to the free list.
+
+Configuration registers
+-----------------------
+
+A configuration write with an address in the table below writes the register.
+A write to a read-only register or an unknown address is ignored. A read of an
+unknown address returns zero. A write takes effect for descriptors accepted
+four cycles or more after it, and the order against those accepted sooner is
+free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x7E6E_0001
+     - Engine identifier and revision
+   * - 0x01
+     - ``LANE_ENABLE``
+     - read/write
+     - 0xF
+     - Bit ``L`` enables lane ``L``
+   * - 0x02
+     - ``TIMEOUT``
+     - read/write
+     - 0x0004
+     - Timeout in ``time_now`` steps, bits 15:0; zero disables timeouts
+   * - 0x03
+     - ``SCAN_INTERVAL``
+     - read/write
+     - 0x0004
+     - Cycles between two slot visits of the timeout scan, bits 15:0
+   * - 0x04
+     - ``ENTRY_LIMIT``
+     - read/write
+     - 0x400
+     - Most entries that one slot may hold, bits 10:0
+   * - 0x05
+     - ``ECC_INJECT``
+     - read/write
+     - 0
+     - Bits 6:0 first bit to flip, bit 7 its enable, bits 14:8 second bit, bit 15 its enable; the enables clear once a word has taken them
+   * - 0x06
+     - ``TIME_LO``
+     - read
+     - 0
+     - Binary time base, bits 31:0; a read captures bits 47:32 for ``TIME_HI``
+   * - 0x07
+     - ``TIME_HI``
+     - read
+     - 0
+     - Binary time base, bits 47:32, as captured by the last ``TIME_LO`` read
+   * - 0x08
+     - ``FREE_COUNT``
+     - read
+     - 8192
+     - Pointers held by the cell manager
+   * - 0x09
+     - ``ECC_CORRECTED``
+     - read
+     - 0
+     - Words corrected
+   * - 0x0A
+     - ``ECC_UNCORRECTABLE``
+     - read
+     - 0
+     - Words dropped as uncorrectable
+   * - 0x0B
+     - ``STALE_RETURNS``
+     - read
+     - 0
+     - Returns dropped because the manager already held 8,192 pointers
+   * - 0x10 + 8L
+     - ``LANE_ACCEPTED``
+     - read
+     - 0
+     - Segments accepted by lane ``L``
+   * - 0x11 + 8L
+     - ``LANE_HELD``
+     - read
+     - 0
+     - Parts held as entries by lane ``L``
+   * - 0x12 + 8L
+     - ``LANE_DUPLICATES``
+     - read
+     - 0
+     - Segments dropped as duplicates by lane ``L``
+   * - 0x13 + 8L
+     - ``LANE_PASSED``
+     - read
+     - 0
+     - Segments and parts released with reason 3, 4 or 5 by lane ``L``
+   * - 0x14 + 8L
+     - ``LANE_TIMEOUTS``
+     - read
+     - 0
+     - Slots flushed on timeout by lane ``L``
+
+Counters are 32 bits wide, wrap, and are cleared only by a core reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it resets
+     - What keeps running
+   * - ``rst_n`` low
+     - Every ``core_clk`` register: slots close, entries and pointers return to the free lists, registers and counters take their reset values
+     - The ``tb_clk`` capture register
+   * - ``tb_rst_n`` low
+     - The ``tb_clk`` capture register
+     - Everything on ``core_clk``; ``time_now`` holds
+
+The core reset is taken through a two-stage synchronizer, so the core leaves
+reset two or three cycles after ``rst_n`` rises. In the first cycle after that,
+``desc_in_ready``, ``rel_out_valid``, ``grant_valid`` and ``ret_ready`` are low.
+The lanes then link their entries and the manager writes its free list, which
+takes about 260 cycles. ``desc_in_ready`` and ``ret_ready`` rise once that is
+done, and ``grant_valid`` once the first word can be granted. A transfer
+offered in the first cycle after the reset waits for its ready.
+
+A core reset voids every pointer held outside the engine. The upstream writer
+and the buffer neighbor must be reset with the core, and a return of a pointer
+granted before the reset is dropped and counted if it would overrun the free
+list.
+
+While ``tb_rst_n`` is low, and for four ``core_clk`` cycles after its
+synchronized state clears, ``time_now`` holds. Its bit-16 reference is then
+reloaded from the new count without a step, so ``time_now`` never moves
+backwards and never gains a step from a time-base reset. ``TIME_LO`` and
+``TIME_HI`` follow the count throughout.
+
+Latency and throughput
+----------------------
+
+An in-order segment for a slot with an empty list, with no other traffic,
+leaves on ``rel_out`` 8 cycles after it was accepted on ``desc_in``. Each lane
+accepts an in-order segment every four cycles, and the four lanes together one
+descriptor a cycle. With ``rel_out_ready`` high, ``rel_out`` can send one
+descriptor a cycle, and with ``grant_ready`` high, ``grant`` sends two pointers
+a cycle.
