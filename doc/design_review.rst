@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. The
+review worked concrete cases through the plan and recomputed its budgets, and
+reported only faults that it could show with a failing case. Each finding is
+listed below with its severity, the fix now in the plan or the reason for none,
+and the test or run that covers it. Testbench runs are named by their ``test=``
+argument. A run that does not exist yet, or has produced no result so far, is
+marked not yet run. When you rename a run, rename it here too. Later changes to
+the architecture are reviewed the same way and added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - The timeout scan ran outside the slot lock. A slot holds an entry behind
+       a gap and its timer has expired. The gap filler reads the slot's context
+       in one cycle and the scan in the next, and both release the held entry,
+       which is pushed twice on the free list while its cell is returned twice.
+       A flush during a walk also frees entries that the walker still follows.
+     - high
+     - One lock table, which the intake, the walk contexts and trimmer, the
+       release unit and the timeout scan all check and set. The scan skips a
+       held slot and returns to it on its next pass.
+     - Pipeline model (Models document, section Pipeline model), and
+       ``test=timeout_race`` with a timeout landing on a gap fill and on a walk
+     - not yet run
+   * - 2
+     - An empty entry pool stopped the engine. A lost segment followed by 1,024
+       appends takes every entry of a lane. The next descriptor waits for an
+       entry while the in-order retransmission waits behind it, the lane's
+       buffers fill, and the input stops until a timeout, or for good when the
+       waiting walk holds the only slot that could free entries.
+     - high
+     - No operation waits for an entry while it holds a slot. The intake
+       reserves entries before an operation starts, and a descriptor that
+       cannot have them, or whose slot is at its entry limit, is released at
+       once with reason ``NO_ENTRY`` or ``SLOT_LIMIT`` and counted.
+     - ``test=entry_exhaustion``, which fills all 1,024 entries of one lane and
+       then sends the in-order filler and traffic for the other lanes, and the
+       slot message model
+     - not yet run
+   * - 3
+     - A core reset alone duplicated free cells. Initialization writes every
+       cell back to the free list, including cells granted before the reset.
+       When the buffer neighbor later returns one, it is held twice, and after
+       eight such returns the FIFO overruns or the return port stalls.
+     - high
+     - The Integration document requires the upstream writer and the buffer
+       neighbor to be reset with the core. The manager counts the pointers it
+       holds and drops, and counts, a return that would take the count above
+       8,192.
+     - ``test=core_reset``, a core reset in mid-traffic that checks that stale
+       returns are counted and that no pointer is granted twice
+     - not yet run
+   * - 4
+     - The release and grant ports ran at half rate. With ``rel_out_ready``
+       captured in a flop and a single output register, the register can
+       reload only every second cycle, which gives 468.75 M descriptors a
+       second against 595.2 M for minimum-size 400GbE.
+     - high
+     - Every valid/ready port stage is a two-entry skid buffer.
+     - ``test=full_rate``, with the ready held high, which checks one
+       descriptor a cycle at ``rel_out`` and two pointers a cycle at ``grant``
+     - not yet run
+   * - 5
+     - A long walk blocked all four lanes. A walk along a 500-entry list holds
+       its slot for about 1,000 cycles. The slot's next descriptor waits at the
+       head of the lane's intake, the lane's places fill within 30 cycles, and
+       the distributor then stops the input for every lane.
+     - medium
+     - A four-entry buffer at the intake takes descriptors whose slot is held
+       and keeps their order within the slot, so that other slots go ahead. A
+       configurable entry limit per slot bounds the walk.
+     - ``test=long_walk``, a long walk on one slot while in-order traffic runs
+       on other slots and lanes, with the throughput measured
+     - not yet run
+   * - 6
+     - An append could not rewrite the old tail. The SRAMs have no bit mask, so
+       setting the old tail's next pointer rewrites its whole link word, whose
+       sequence number, count and flags the context did not hold. The tail
+       entry is corrupted, or the append must wait for a read.
+     - medium
+     - The context keeps the tail entry's count and link flags, and the tail's
+       sequence number is the tail-end sequence minus that count.
+     - ``test=overlap``, with appends after a split (``keep_cell`` on the old
+       tail), and its cycle trace of link-bank accesses
+     - not yet run
+   * - 7
+     - A flush could not name its slot. A lane knows only ``slot[9:2]`` and the
+       four lanes are one hardened block, so a timeout flush from lane 2 cannot
+       set ``slot[1:0]``.
+     - medium
+     - The release merger fills ``slot[1:0]`` with the number of the releasing
+       lane.
+     - ``test=timeout_all_lanes``, timeout flushes on slots of every lane,
+       checked against the reference model
+     - not yet run
+   * - 8
+     - A time-base reset alone added coarse steps. Resetting the capture
+       register clears Gray bits 16 and 17 with up to a core cycle of skew, so
+       binary bit 16 can change two to four times across the reset, and slots
+       near expiry time out early.
+     - medium
+     - The ``tb_clk`` domain's reset state is synchronized into ``core_clk``.
+       ``time_now`` holds while it is set and for four cycles after, and the
+       bit-16 reference is then reloaded without a step.
+     - ``test=tb_reset``, a time-base reset alone in mid-traffic with a
+       timeout of a few steps, in which no slot may be flushed
+     - not yet run
+   * - 9
+     - Scan chains could not be balanced across clocks at the top. The
+       ``tb_clk`` chain has about 50 flops against at least 1,500 core flops,
+       so balancing every chain of the level to 10% would take about 30 core
+       chains.
+     - medium
+     - Chains are balanced within each clock domain of a level, and the
+       ``tb_clk`` chain is exempt.
+     - The CI floorplan and scan check, and the scan shift simulation through
+       every chain
+     - check not yet run, simulation not written yet
+   * - 10
+     - The IR drop split left the top short. The SRAM power alone (18.2 mW a
+       lane, 0.77 W/mm2 over the die) takes most of a 1.4% top share once the
+       supply is modeled at bump points, while a partition fed on every M6
+       strap drops about 0.2%.
+     - medium
+     - The split is 0.4% in a partition and 1.6% at the top. The top's supply
+       is modeled as bump pads of 16 um footprint on the M9 straps at a 50 um
+       pitch for each rail, which the Integration document states as an
+       assumption.
+     - The IR runs of every level with those sources
+     - not yet run
+   * - 11
+     - The locked cell counts (44,000 for a lane, 40,000 for the manager) were
+       read as a relaxed target at twice the estimates.
+     - not changed
+     - The counts are ceilings. The requirements give cell counts as
+       estimates, and synthesis settings alone move a count by half. The size
+       is held by ``WALK_CONTEXTS``, set at first synthesis to come nearest the
+       estimate, by the starting utilization of each partition, and by the
+       outline that joins the limits at RTL freeze.
+     - The cell counts at first synthesis (Plan document, section Cell counts at
+       first synthesis)
+     - not yet run
+   * - 12
+     - The manager's size was miscomputed. 20,000 cells at 0.14 um2 are
+       2,800 um2, not 2,600, which gives 53% in a 126 um square.
+     - low
+     - The manager's first outline is 128 x 128 um (51.4%), set again from the
+       first synthesis.
+     - The utilization check at the first floorplan
+     - not yet run
