@@ -320,15 +320,49 @@ so the free list can never overrun.
 The five return requesters are the four lanes' return queues (eight pointers
 each) and the buffer neighbor's ``ret_*`` port. The neighbor is offered every
 other cycle. In the other cycles the lanes' queues are served in round-robin
-order among those that are not empty. A granted requester moves up to two
-pointers. Which requester wins a given cycle is visible only in the order of
-later grants, and the testbench must not depend on it.
+order among those that are not empty. The arbiter is work-conserving: the
+neighbor also takes a lane cycle when no lane queue holds a pointer, and a lane
+takes the neighbor's cycle when the neighbor has nothing to return. A granted
+requester moves up to two pointers. Which requester wins a given cycle is
+visible only in the order of later grants, and the testbench must not depend
+on it. Every lane queue with a pointer is served within 8 cycles, and the
+neighbor within 2.
+
+A returned pointer counts in ``FREE_COUNT`` when it leaves its queue, and a
+granted one a cycle after its transfer, so the register is exact only after
+the ports have been idle for 64 cycles. The stale check is made as a pointer
+leaves its queue. With 8,191 or more pointers held, one pointer moves a cycle,
+so each dropped pointer is counted once, and which requester's pointer is
+dropped follows the arbitration order.
+
+When the last complete word has been granted and grants switch to the
+assembly buffer, one cycle passes with no grant. Grants from the assembly
+buffer start only once the free list and the grant pipeline are empty, so the
+free-list order holds.
 
 The free list is protected by a (112,104) SEC-DED code. A word with one bit in
 error is corrected and counted in ``ECC_CORRECTED``. A word with two bits in
 error is counted in ``ECC_UNCORRECTABLE`` and its eight pointers are dropped,
 so ``FREE_COUNT`` falls by eight. ``ECC_INJECT`` flips chosen bits of the next
-word written to the free list.
+word that returns write to the free list. The words written by the
+initialization after a reset never take an injection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codeword bits
+     - Contents
+   * - 0
+     - Overall parity
+   * - 7:1
+     - Hamming check bits
+   * - 8+13k+12 : 8+13k
+     - Pointer ``k`` of the word, ``k`` = 0 to 7
+   * - 127:112
+     - Written as zero, not read
+
+An injection position of 112 or more flips nothing, and both enables on one
+bit cancel. The enables clear once the word is written in every case.
 
 Configuration registers
 -----------------------
