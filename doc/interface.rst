@@ -301,7 +301,7 @@ bit by bit into ``core_clk``. At most one bit may change between two
 below, and the lanes' coarse time ``time_now``, a 16-bit count that advances
 by one whenever bit 16 of the binary count changes (every 2\ :sup:`16`
 ``tb_clk`` cycles, 419 us). A change of ``tb_gray`` reaches ``TIME_LO`` within
-four ``core_clk`` cycles plus one ``tb_clk`` cycle.
+six ``core_clk`` cycles plus one ``tb_clk`` cycle.
 
 Cell manager
 ------------
