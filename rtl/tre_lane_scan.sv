@@ -1,0 +1,112 @@
+// Timeout scan
+
+module tre_lane_scan (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_enable,
+  input  logic               init_done,
+  input  logic [15:0]        time_now,
+  input  logic [15:0]        cfg_timeout,
+  input  logic [15:0]        cfg_scan_interval,
+
+  output logic [7:0]         visit_slot,
+  input  logic               visit_locked,
+  output logic               read_req,
+  input  logic               read_grant,
+  input  logic [127:0]       ctx_rdata,
+
+  output logic               hold_valid,
+  output logic [7:0]         hold_slot,
+  output logic               flush_req,
+  input  logic               flush_grant,
+  output logic [121:0]       flush_context
+);
+
+  typedef enum logic [1:0] {
+    ST_IDLE,
+    ST_READ,
+    ST_CHECK,
+    ST_FLUSH
+  } state_t;
+
+  state_t      state;
+  logic [7:0]  slot;
+  logic [15:0] wait_count;
+  logic [127:0] slot_context;
+
+  // visit one slot every interval, skipping a held slot
+  logic        due;
+  logic        skip;
+  logic        expired;
+  logic [15:0] age;
+  logic        next_slot;
+
+  assign due = init_done && state == ST_IDLE && wait_count >= cfg_scan_interval;
+  assign visit_slot = slot;
+  assign skip = due && visit_locked;
+  assign read_req = due && !visit_locked;
+  assign age = time_now - slot_context[99:84];
+  assign expired = slot_context[122] && slot_context[121:111] != 11'd0 && cfg_timeout != 16'd0
+                   && age >= cfg_timeout;
+  assign next_slot = skip || (state == ST_CHECK && !expired) || (state == ST_FLUSH && flush_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ST_IDLE;
+      slot <= 8'd0;
+      wait_count <= 16'd1;
+    end else begin
+      case (state)
+        ST_IDLE: begin
+          if (read_req && read_grant) begin
+            state <= ST_READ;
+          end
+        end
+        ST_READ: begin
+          state <= ST_CHECK;
+        end
+        ST_CHECK: begin
+          state <= expired ? ST_FLUSH : ST_IDLE;
+        end
+        ST_FLUSH: begin
+          if (flush_grant) begin
+            state <= ST_IDLE;
+          end
+        end
+        default: begin
+          state <= ST_IDLE;
+        end
+      endcase
+
+      if (next_slot) begin
+        slot <= slot + 8'd1;
+      end
+
+      if (skip || (read_req && read_grant)) begin
+        wait_count <= 16'd1;
+      end else if (wait_count != 16'hffff) begin
+        wait_count <= wait_count + 16'd1;
+      end
+    end
+  end
+
+  // register the slot's context
+  logic ctx_clk;
+
+  tre_clkgate u_ctx_gate (
+    .clk         (clk),
+    .enable      (state == ST_READ),
+    .test_enable (test_enable),
+    .gclk        (ctx_clk)
+  );
+
+  always_ff @(posedge ctx_clk) begin
+    slot_context <= ctx_rdata;
+  end
+
+  assign hold_valid = state != ST_IDLE;
+  assign hold_slot = slot;
+  assign flush_req = state == ST_FLUSH;
+  assign flush_context = slot_context[121:0];
+
+endmodule

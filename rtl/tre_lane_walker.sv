@@ -1,0 +1,496 @@
+// Insertion walker and overlap trimmer, one walk context
+
+module tre_lane_walker (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_enable,
+
+  input  logic               start,
+  input  logic [7:0]         start_slot,
+  input  logic [12:0]        start_cell,
+  input  logic [7:0]         start_flags,
+  input  logic [38:0]        start_carried,
+  input  logic [121:0]       start_context,
+  input  logic [31:0]        start_seq,
+  input  logic [8:0]         start_offset,
+  input  logic [31:0]        start_end,
+  input  logic               start_at_expected,
+  output logic               idle,
+  output logic               hold_valid,
+  output logic [7:0]         hold_slot,
+
+  output logic               read_req,
+  output logic [9:0]         read_entry,
+  output logic               read_go,
+  input  logic               read_grant,
+  input  logic [3:0][63:0]   link_rdata,
+
+  output logic               want,
+  input  logic               token,
+  input  logic               ready_valid,
+  input  logic [9:0]         ready_entry,
+  input  logic               avail_one,
+  output logic               take,
+  output logic               take_reserved,
+  output logic [1:0]         unreserve,
+
+  output logic [1:0]         link_req,
+  output logic [1:0][9:0]    link_entry,
+  output logic [1:0][63:0]   link_data,
+  input  logic [1:0]         link_grant,
+  output logic               handle_req,
+  output logic [9:0]         handle_entry,
+  output logic [31:0]        handle_data,
+  input  logic               handle_grant,
+
+  output logic               release_req,
+  output logic [127:0]       release_data,
+  input  logic               release_grant,
+  output logic               return_req,
+  output logic [12:0]        return_cell,
+  input  logic               return_grant,
+
+  output logic               ctx_req,
+  output logic [7:0]         ctx_slot,
+  output logic [127:0]       ctx_data,
+  input  logic               ctx_grant,
+  output logic               flush_req,
+  input  logic               flush_grant
+);
+
+  typedef enum logic [2:0] {
+    ST_IDLE,
+    ST_ISSUE,
+    ST_WAIT,
+    ST_DATA,
+    ST_APPEND,
+    ST_FINISH,
+    ST_DRAIN,
+    ST_END
+  } state_t;
+
+  state_t      state;
+
+  // segment and slot
+  logic [7:0]  slot;
+  logic [12:0] seg_cell;
+  logic [7:0]  flags;
+  logic [38:0] carried;
+  logic [31:0] seg_start;
+  logic [31:0] seg_stop;
+  logic [8:0]  seg_offset;
+
+  // slot context copy
+  logic [9:0]  head;
+  logic [9:0]  tail;
+  logic [31:0] expected;
+  logic [31:0] tail_end;
+  logic [15:0] timer;
+  logic [9:0]  tail_count;
+  logic        tail_keep;
+  logic [10:0] entries;
+
+  // position in the list
+  logic [9:0]  cur;
+  logic [31:0] cur_seq;
+  logic [9:0]  cur_count;
+  logic [9:0]  cur_next;
+  logic        cur_keep;
+  logic        cur_last;
+  logic [9:0]  prev;
+  logic [31:0] prev_seq;
+  logic [9:0]  prev_count;
+  logic        prev_keep;
+  logic        at_head;
+  logic        at_expected;
+
+  // walk bookkeeping
+  logic [1:0]  reserved;
+  logic        any_part;
+  logic        in_order_part;
+  logic        starved;
+  logic        ret_pending;
+
+  // part waiting to learn whether a later part follows
+  logic        pend_valid;
+  logic        pend_release;
+  logic        pend_passed;
+  logic [31:0] pend_seq;
+  logic [9:0]  pend_count;
+  logic [8:0]  pend_offset;
+  logic [9:0]  pend_entry;
+  logic [9:0]  pend_next;
+  logic        pend_last;
+
+  // finished part: a release or the part's link write
+  logic        fin_valid;
+  logic        fin_release;
+  logic        fin_passed;
+  logic        fin_keep;
+  logic [31:0] fin_seq;
+  logic [9:0]  fin_count;
+  logic [8:0]  fin_offset;
+  logic [9:0]  fin_entry;
+  logic [9:0]  fin_next;
+  logic        fin_last;
+
+  // link rewrite of the entry before a new part, and the part's handle
+  logic        relink_valid;
+  logic [9:0]  relink_entry;
+  logic [63:0] relink_word;
+  logic        handle_valid;
+  logic [9:0]  handle_part;
+  logic [8:0]  handle_offset;
+
+  // compare the segment with the current entry
+  logic [31:0] cur_end;
+  logic [31:0] end_sum;
+  logic [31:0] end_carry;
+  logic [31:0] start_sum;
+  logic [31:0] start_carry;
+  logic        stop_by_seq;
+  logic        start_before_seq;
+  logic        stop_by_end;
+  logic        start_before_end;
+
+  assign cur_end = cur_seq + {22'd0, cur_count};
+
+  // end of entry minus stop, as a carry-save sum of seq, count and ~stop plus one
+  assign end_sum = cur_seq ^ {22'd0, cur_count} ^ ~seg_stop;
+  assign end_carry = {(cur_seq[30:0] & {21'd0, cur_count[9:0]}) | (cur_seq[30:0] & ~seg_stop[30:0])
+                      | ({21'd0, cur_count[9:0]} & ~seg_stop[30:0]), 1'b1};
+
+  // start minus end of entry, as a carry-save sum of start, ~seq and ~count plus two
+  assign start_sum = seg_start ^ ~cur_seq ^ ~{22'd0, cur_count};
+  assign start_carry = {(seg_start[30:0] & ~cur_seq[30:0]) | (seg_start[30:0] & ~{21'd0, cur_count})
+                        | (~cur_seq[30:0] & ~{21'd0, cur_count}), 1'b0};
+
+  assign stop_by_seq = (cur_seq - seg_stop) < 32'h8000_0000;
+  assign start_before_seq = (seg_start - cur_seq) >= 32'h8000_0000;
+  assign stop_by_end = (end_sum + end_carry) < 32'h8000_0000;
+  assign start_before_end = (start_sum + start_carry + 32'd2) >= 32'h8000_0000;
+
+  // decide the step
+  logic        stepping_state;
+  logic        slots_empty;
+  logic        none_free;
+  logic        entry_ok;
+  logic        step;
+  logic        part;
+  logic        done;
+  logic [31:0] part_end;
+  logic [9:0]  part_count;
+  logic        part_in_order;
+  logic        part_passed;
+  logic        part_held;
+  logic        finish_step;
+
+  assign stepping_state = state == ST_DATA || state == ST_APPEND;
+  assign slots_empty = !fin_valid && !relink_valid && !handle_valid;
+  assign none_free = reserved == 2'd0 && !avail_one;
+  assign entry_ok = at_expected || starved || none_free || (token && ready_valid);
+  assign want = stepping_state && slots_empty && !at_expected && !starved && !none_free;
+  assign step = stepping_state && slots_empty && entry_ok;
+  assign part = state == ST_APPEND || start_before_seq;
+  assign done = state == ST_APPEND || stop_by_end;
+  assign part_end = (state == ST_APPEND || stop_by_seq) ? seg_stop : cur_seq;
+  assign part_count = 10'(part_end - seg_start);
+  assign part_in_order = at_expected;
+  assign part_passed = !at_expected && (starved || none_free);
+  assign part_held = !part_in_order && !part_passed;
+  assign take = step && part && part_held;
+  assign take_reserved = reserved != 2'd0;
+  assign finish_step = state == ST_FINISH && slots_empty;
+
+  // claim the bank of the next entry early; only read_go waits for the compare
+  always_comb begin
+    read_req = 1'b0;
+    read_entry = cur;
+    read_go = 1'b0;
+    if (state == ST_ISSUE) begin
+      read_req = 1'b1;
+      read_go = 1'b1;
+    end else if (state == ST_DATA && slots_empty && entry_ok && !cur_last) begin
+      read_req = 1'b1;
+      read_entry = cur_next;
+      read_go = !stop_by_end;
+    end
+  end
+
+  // sequence the walk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ST_IDLE;
+      pend_valid <= 1'b0;
+      fin_valid <= 1'b0;
+      relink_valid <= 1'b0;
+      handle_valid <= 1'b0;
+      ret_pending <= 1'b0;
+      reserved <= 2'd0;
+    end else begin
+      case (state)
+        ST_IDLE: begin
+          if (start) begin
+            state <= ST_ISSUE;
+            reserved <= 2'd2;
+          end
+        end
+        ST_ISSUE: begin
+          if (read_grant) begin
+            state <= ST_WAIT;
+          end
+        end
+        ST_WAIT: begin
+          state <= ST_DATA;
+        end
+        ST_DATA,
+        ST_APPEND: begin
+          if (step) begin
+            if (done) begin
+              state <= ST_FINISH;
+            end else if (cur_last) begin
+              state <= ST_APPEND;
+            end else if (read_grant) begin
+              state <= ST_WAIT;
+            end else begin
+              state <= ST_ISSUE;
+            end
+          end
+        end
+        ST_FINISH: begin
+          if (slots_empty) begin
+            state <= ST_DRAIN;
+            ret_pending <= !any_part;
+            reserved <= 2'd0;
+          end
+        end
+        ST_DRAIN: begin
+          if (return_grant) begin
+            ret_pending <= 1'b0;
+          end
+          if (slots_empty && !ret_pending) begin
+            state <= ST_END;
+          end
+        end
+        ST_END: begin
+          if (ctx_grant || flush_grant) begin
+            state <= ST_IDLE;
+          end
+        end
+        default: begin
+          state <= ST_IDLE;
+        end
+      endcase
+
+      if (take && take_reserved) begin
+        reserved <= reserved - 2'd1;
+      end
+
+      // pending part: replaced at each new part, finished at the end
+      if (step && part) begin
+        pend_valid <= 1'b1;
+      end else if (finish_step) begin
+        pend_valid <= 1'b0;
+      end
+
+      if ((step && part && pend_valid) || (finish_step && pend_valid)) begin
+        fin_valid <= 1'b1;
+      end else if (fin_release ? release_grant : link_grant[0]) begin
+        fin_valid <= 1'b0;
+      end
+
+      if (take && !at_head) begin
+        relink_valid <= 1'b1;
+      end else if (link_grant[1]) begin
+        relink_valid <= 1'b0;
+      end
+
+      if (take) begin
+        handle_valid <= 1'b1;
+      end else if (handle_grant) begin
+        handle_valid <= 1'b0;
+      end
+    end
+  end
+
+  // load the segment at the start
+  logic start_clk;
+
+  tre_clkgate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    slot <= start_slot;
+    seg_cell <= start_cell;
+    flags <= start_flags;
+    carried <= start_carried;
+    seg_stop <= start_end;
+    timer <= start_context[99:84];
+  end
+
+  // keep the context copy and the walk position
+  logic walk_clk;
+  logic walk_load;
+
+  assign walk_load = start || step;
+
+  tre_clkgate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (test_enable),
+    .gclk        (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    if (start) begin
+      head <= start_context[9:0];
+      tail <= start_context[19:10];
+      expected <= start_context[51:20];
+      tail_end <= start_context[83:52];
+      tail_count <= start_context[109:100];
+      tail_keep <= start_context[110];
+      entries <= start_context[121:111];
+      seg_start <= start_seq;
+      seg_offset <= start_offset;
+      cur <= start_context[9:0];
+      at_head <= 1'b1;
+      at_expected <= start_at_expected;
+      any_part <= 1'b0;
+      in_order_part <= 1'b0;
+      starved <= 1'b0;
+    end else begin
+      // take the new part
+      if (part) begin
+        any_part <= 1'b1;
+        pend_seq <= seg_start;
+        pend_count <= part_count;
+        pend_offset <= seg_offset;
+        pend_release <= !part_held;
+        pend_passed <= !part_in_order;
+        pend_entry <= ready_entry;
+        pend_next <= cur;
+        pend_last <= state == ST_APPEND;
+        if (part_in_order) begin
+          in_order_part <= 1'b1;
+          expected <= part_end;
+        end
+        if (part_passed) begin
+          starved <= 1'b1;
+        end
+        if (part_held) begin
+          entries <= entries + 11'd1;
+          if (at_head) begin
+            head <= ready_entry;
+          end
+          if (state == ST_APPEND) begin
+            tail <= ready_entry;
+            tail_end <= seg_stop;
+            tail_count <= part_count;
+            tail_keep <= 1'b0;
+          end
+        end
+      end
+
+      // move past the current entry
+      if (!done) begin
+        if (start_before_end) begin
+          seg_start <= cur_end;
+          seg_offset <= seg_offset + 9'(cur_end - seg_start);
+        end
+        prev <= cur;
+        prev_seq <= cur_seq;
+        prev_count <= cur_count;
+        prev_keep <= cur_keep;
+        at_head <= 1'b0;
+        at_expected <= 1'b0;
+        cur <= cur_next;
+      end
+    end
+  end
+
+  // register the link read data
+  logic        word_clk;
+  logic [53:0] word;
+
+  assign word = link_rdata[cur[9:8]][53:0];
+
+  tre_clkgate u_word_gate (
+    .clk         (clk),
+    .enable      (state == ST_WAIT),
+    .test_enable (test_enable),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    cur_seq <= word[31:0];
+    cur_count <= word[41:32];
+    cur_next <= word[51:42];
+    cur_keep <= word[52];
+    cur_last <= word[53];
+  end
+
+  // fill the write and release slots
+  logic slot_clk;
+  logic slot_load;
+
+  assign slot_load = (step && part) || finish_step;
+
+  tre_clkgate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (test_enable),
+    .gclk        (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    fin_release <= pend_release;
+    fin_passed <= pend_passed;
+    fin_keep <= !finish_step;
+    fin_seq <= pend_seq;
+    fin_count <= pend_count;
+    fin_offset <= pend_offset;
+    fin_entry <= pend_entry;
+    fin_next <= pend_next;
+    fin_last <= pend_last;
+    relink_entry <= prev;
+    relink_word <= {10'd0, 1'b0, prev_keep, ready_entry, prev_count, prev_seq};
+    handle_part <= ready_entry;
+    handle_offset <= seg_offset;
+  end
+
+  // drive the slots
+  assign link_req[0] = fin_valid && !fin_release;
+  assign link_entry[0] = fin_entry;
+  assign link_data[0] = {10'd0, fin_last, fin_keep, fin_last ? 10'd0 : fin_next, fin_count, fin_seq};
+  assign link_req[1] = relink_valid;
+  assign link_entry[1] = relink_entry;
+  assign link_data[1] = relink_word;
+
+  assign handle_req = handle_valid;
+  assign handle_entry = handle_part;
+  assign handle_data = {2'b00, flags, handle_offset, seg_cell};
+
+  assign release_req = fin_valid && fin_release;
+  assign release_data = {3'd0, fin_passed, 2'b00, fin_keep, slot, 2'b00, fin_seq, fin_count, fin_offset,
+                         seg_cell, flags, carried};
+
+  assign return_req = ret_pending;
+  assign return_cell = seg_cell;
+
+  assign unreserve = finish_step ? reserved : 2'd0;
+
+  // hand the slot back
+  assign ctx_data = {5'd0, 1'b1, entries, tail_keep, tail_count, timer, tail_end, expected, tail, head};
+  assign ctx_slot = slot;
+  assign ctx_req = state == ST_END && !in_order_part;
+  assign flush_req = state == ST_END && in_order_part;
+
+  assign idle = state == ST_IDLE;
+  assign hold_valid = state != ST_IDLE;
+  assign hold_slot = slot;
+
+endmodule
