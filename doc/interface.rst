@@ -214,7 +214,10 @@ Sequence arithmetic
 Sequence numbers are compared modulo 2\ :sup:`32`. ``a`` is before ``b`` when
 ``(b - a) mod 2^32`` lies in 1 to 2\ :sup:`31` - 1. A segment covers the bytes
 from ``seq`` up to its end, ``end = (seq + count) mod 2^32``, the end excluded.
-Every other comparison below uses this order.
+Every other comparison below uses this order. A byte whose distance
+``(byte - expected) mod 2^32`` is 2\ :sup:`31` or more counts as before
+``expected``, so a byte exactly half the sequence space away is taken as
+already released.
 
 Slots
 -----
@@ -275,11 +278,12 @@ with ``time_now`` when an entry is added to an empty list, and again whenever
 in-order releases leave entries held. The slot expires when
 ``(time_now - timer) mod 2^16`` is at least ``TIMEOUT`` and ``TIMEOUT`` is not
 zero. The lane's timeout scan visits its slots in turn, one every
-``SCAN_INTERVAL`` cycles (0 counts as 1), and skips a slot that another
-operation holds. On an expired slot it releases every held entry in list order
+``SCAN_INTERVAL`` cycles when ``SCAN_INTERVAL`` is four or more, and below
+that as often as the context SRAM allows, at least one every four cycles. It
+skips a slot that another operation holds. On an expired slot it releases every held entry in list order
 with reason ``TIMEOUT``, moves ``expected`` to the end of the last entry, and
 leaves the slot open with an empty list. A slot is therefore flushed no sooner
-than its timer allows and at most ``256 x SCAN_INTERVAL`` cycles plus the
+than its timer allows and at most ``256 x max(SCAN_INTERVAL, 4)`` cycles plus the
 flush itself later.
 
 Order
@@ -508,7 +512,10 @@ Latency and throughput
 ----------------------
 
 An in-order segment for a slot with an empty list, with no other traffic,
-leaves on ``rel_out`` 8 cycles after it was accepted on ``desc_in``. Each lane
+is offered on ``rel_out`` 8 cycles after it was accepted on ``desc_in``:
+``rel_out_valid`` is set by the eighth rising edge after the edge that took
+the segment, and the transfer completes at the ninth with ``rel_out_ready``
+high. Each lane
 accepts an in-order segment every four cycles, and the four lanes together one
 descriptor a cycle. With ``rel_out_ready`` high, ``rel_out`` can send one
 descriptor a cycle, and with ``grant_ready`` high, ``grant`` sends two pointers
