@@ -69,11 +69,11 @@ module tre (
   logic [31:0]      reply_data;
 
   logic [3:0]       lane_enable;
-  logic [15:0]      timeout;
-  logic [15:0]      scan_interval;
-  logic [10:0]      entry_limit;
+  logic [3:0][15:0] timeout;
+  logic [3:0][15:0] scan_interval;
+  logic [3:0][10:0] entry_limit;
   logic [47:0]      time_count;
-  logic [15:0]      time_now;
+  logic [3:0][15:0] time_now;
 
   logic [1:0]       mgr_grant_valid;
   logic             mgr_grant_ready;
@@ -209,7 +209,7 @@ module tre (
   tre_lane u_lane0 (
     .clk               (clk),
     .rst_n             (lane_rst_n[0]),
-    .time_now          (time_now),
+    .time_now          (time_now[0]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:0]),
@@ -221,9 +221,9 @@ module tre (
     .rel_ready         (lane_rel_ready[0]),
     .rel_data          (lane_rel_data[0]),
     .cfg_enable        (lane_enable[0]),
-    .cfg_timeout       (timeout),
-    .cfg_scan_interval (scan_interval),
-    .cfg_entry_limit   (entry_limit),
+    .cfg_timeout       (timeout[0]),
+    .cfg_scan_interval (scan_interval[0]),
+    .cfg_entry_limit   (entry_limit[0]),
     .evt_accepted      (evt_accepted[0]),
     .evt_held          (evt_held[0]),
     .evt_duplicate     (evt_duplicate[0]),
@@ -238,7 +238,7 @@ module tre (
   tre_lane u_lane1 (
     .clk               (clk),
     .rst_n             (lane_rst_n[1]),
-    .time_now          (time_now),
+    .time_now          (time_now[1]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[23:12]),
@@ -250,9 +250,9 @@ module tre (
     .rel_ready         (lane_rel_ready[1]),
     .rel_data          (lane_rel_data[1]),
     .cfg_enable        (lane_enable[1]),
-    .cfg_timeout       (timeout),
-    .cfg_scan_interval (scan_interval),
-    .cfg_entry_limit   (entry_limit),
+    .cfg_timeout       (timeout[1]),
+    .cfg_scan_interval (scan_interval[1]),
+    .cfg_entry_limit   (entry_limit[1]),
     .evt_accepted      (evt_accepted[1]),
     .evt_held          (evt_held[1]),
     .evt_duplicate     (evt_duplicate[1]),
@@ -267,7 +267,7 @@ module tre (
   tre_lane u_lane2 (
     .clk               (clk),
     .rst_n             (lane_rst_n[2]),
-    .time_now          (time_now),
+    .time_now          (time_now[2]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[35:24]),
@@ -279,9 +279,9 @@ module tre (
     .rel_ready         (lane_rel_ready[2]),
     .rel_data          (lane_rel_data[2]),
     .cfg_enable        (lane_enable[2]),
-    .cfg_timeout       (timeout),
-    .cfg_scan_interval (scan_interval),
-    .cfg_entry_limit   (entry_limit),
+    .cfg_timeout       (timeout[2]),
+    .cfg_scan_interval (scan_interval[2]),
+    .cfg_entry_limit   (entry_limit[2]),
     .evt_accepted      (evt_accepted[2]),
     .evt_held          (evt_held[2]),
     .evt_duplicate     (evt_duplicate[2]),
@@ -296,7 +296,7 @@ module tre (
   tre_lane u_lane3 (
     .clk               (clk),
     .rst_n             (lane_rst_n[3]),
-    .time_now          (time_now),
+    .time_now          (time_now[3]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[47:36]),
@@ -308,9 +308,9 @@ module tre (
     .rel_ready         (lane_rel_ready[3]),
     .rel_data          (lane_rel_data[3]),
     .cfg_enable        (lane_enable[3]),
-    .cfg_timeout       (timeout),
-    .cfg_scan_interval (scan_interval),
-    .cfg_entry_limit   (entry_limit),
+    .cfg_timeout       (timeout[3]),
+    .cfg_scan_interval (scan_interval[3]),
+    .cfg_entry_limit   (entry_limit[3]),
     .evt_accepted      (evt_accepted[3]),
     .evt_held          (evt_held[3]),
     .evt_duplicate     (evt_duplicate[3]),

@@ -354,6 +354,7 @@ module tre_cellmgr (
   logic        port_push;
   logic [1:0]  port_push_valid;
   logic [25:0] port_push_ptr;
+  logic [1:0]  granted;
 
   assign drain_open = (fifo_words == 11'd0) & ~read_issue & ~read_expect & ~raw_valid
                     & (grant_words == 2'd0) & ~word_valid;
@@ -372,6 +373,7 @@ module tre_cellmgr (
     .push_valid  (port_push_valid),
     .push_ptr    (port_push_ptr),
     .can_push    (port_can_push),
+    .taken_count (granted),
     .port_valid  (grant_valid),
     .port_ready  (grant_ready),
     .port_ptr    (grant_ptr)
@@ -491,19 +493,8 @@ module tre_cellmgr (
   );
 
   // Held-pointer count
-  logic [1:0] granted;
-
-  // Count a grant one cycle after its transfer, so that grant_ready feeds only
-  // the port stage and this flop. Queued returns count once they reach the assembly.
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      granted <= 2'd0;
-    end else begin
-      granted <= grant_ready ? {grant_valid[1] & grant_valid[0], grant_valid[1] ^ grant_valid[0]} : 2'd0;
-    end
-  end
-
+  // A grant counts one cycle after its transfer, when the port stage applies
+  // it. Queued returns count once they reach the assembly.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= 14'd8192;

@@ -15,76 +15,84 @@ module tre_cellmgr_nbrq (
   input  logic [1:0]  pop_count
 );
 
-  logic [1:0]  valid0;
-  logic [1:0]  valid1;
-  logic [25:0] ptr0;
-  logic [25:0] ptr1;
-  logic [1:0]  valid0_next;
-  logic [1:0]  valid1_next;
-  logic [25:0] ptr0_next;
-  logic [25:0] ptr1_next;
-  logic        ready;
-  logic        push;
-  logic        leave;
-  logic        partial;
-  logic        data_clk;
+  logic [1:0][1:0]  slot_valid;
+  logic [25:0]      slot0_ptr;
+  logic [25:0]      slot1_ptr;
+  logic             slot0_clk;
+  logic             slot1_clk;
+  logic             read_slot;
+  logic             write_slot;
+  logic [1:0]       head_valid;
+  logic [25:0]      head_ptr;
+  logic [1:0]       occupied;
+  logic             ready;
+  logic             push;
+  logic             leave;
+  logic             partial;
+  logic             room;
 
   assign push = (in_valid != 2'b00) & ready;
 
   // Present the head entry with its first valid pointer in the low half
-  assign head_count = {valid0[1] & valid0[0], valid0[1] ^ valid0[0]};
-  assign head_pair = valid0[0] ? ptr0 : {ptr0[25:13], ptr0[25:13]};
+  assign head_valid = slot_valid[read_slot];
+  assign head_ptr = read_slot ? slot1_ptr : slot0_ptr;
+  assign head_count = {head_valid[1] & head_valid[0], head_valid[1] ^ head_valid[0]};
+  assign head_pair = head_valid[0] ? head_ptr : {head_ptr[25:13], head_ptr[25:13]};
 
   // A move of one pointer from a full pair leaves the upper pointer behind.
   assign leave = (pop_count != 2'd0) & (pop_count == head_count);
   assign partial = (pop_count == 2'd1) & (head_count == 2'd2);
 
-  always_comb begin
-    valid0_next = valid0;
-    valid1_next = valid1;
-    ptr0_next = ptr0;
-    ptr1_next = ptr1;
-    if (leave) begin
-      valid0_next = valid1;
-      ptr0_next = ptr1;
-      valid1_next = 2'b00;
-    end else if (partial) begin
-      valid0_next = 2'b10;
-    end
-    if (push) begin
-      if (valid0_next == 2'b00) begin
-        valid0_next = in_valid;
-        ptr0_next = in_ptr;
-      end else begin
-        valid1_next = in_valid;
-        ptr1_next = in_ptr;
-      end
-    end
-  end
+  // Raise ready only if the slots can hold a pair taken in this cycle and
+  // another in the next, so that ready depends on registered state alone.
+  // While ready is high the write slot is free and loads the port each cycle.
+  assign occupied = {1'b0, slot_valid[0] != 2'b00} + {1'b0, slot_valid[1] != 2'b00};
+  assign room = (occupied == 2'd0) | ((occupied == 2'd1) & (leave | ~ready)) | ((occupied == 2'd2) & leave & ~ready);
 
-  // Update entry state and the registered ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid0 <= 2'b00;
-      valid1 <= 2'b00;
-      ready  <= 1'b0;
+      slot_valid <= '0;
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
+      ready      <= 1'b0;
     end else begin
-      valid0 <= valid0_next;
-      valid1 <= valid1_next;
-      ready  <= open & (valid1_next == 2'b00);
+      if (leave) begin
+        slot_valid[read_slot] <= 2'b00;
+        read_slot             <= ~read_slot;
+      end else if (partial) begin
+        slot_valid[read_slot] <= 2'b10;
+      end
+      if (ready) begin
+        slot_valid[write_slot] <= in_valid;
+      end
+      if (push) begin
+        write_slot <= ~write_slot;
+      end
+      ready <= open & room;
     end
   end
 
-  tre_clkgate u_data_gate (
+  // capture the port pointers in the write slot
+  tre_clkgate u_slot0_gate (
     .clk         (clk),
-    .enable      (push | leave),
+    .enable      (ready & ~write_slot),
     .test_enable (test_enable),
-    .gclk        (data_clk)
+    .gclk        (slot0_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    ptr0 <= ptr0_next;
-    ptr1 <= ptr1_next;
+  tre_clkgate u_slot1_gate (
+    .clk         (clk),
+    .enable      (ready & write_slot),
+    .test_enable (test_enable),
+    .gclk        (slot1_clk)
+  );
+
+  always_ff @(posedge slot0_clk) begin
+    slot0_ptr <= in_ptr;
+  end
+
+  always_ff @(posedge slot1_clk) begin
+    slot1_ptr <= in_ptr;
   end
 
   assign in_ready = ready;

@@ -20,14 +20,31 @@ module tre_cellmgr_retq (
   logic [2:0]       write_index;
   logic [3:0]       fill_count;
   logic [3:0]       fill_next;
+  logic [3:0]       fill_landed;
   logic             ready;
-  logic             push;
+  logic             port_valid;
+  logic [12:0]      port_ptr;
   logic             storage_clk;
 
-  assign push = in_valid & ready;
-  assign fill_next = fill_count + {3'd0, push} - {2'd0, pop_count};
+  // capture the port at its pin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= in_valid & ready;
+    end
+  end
 
-  // Track fill and indices
+  always_ff @(posedge clk) begin
+    port_ptr <= in_ptr;
+  end
+
+  // Raise ready only while the queue has room for the pointer in the port
+  // register and for one more taken in this cycle. Pops are left out, so that
+  // ready depends on registered state alone and not on the arbiter.
+  assign fill_landed = fill_count + {3'd0, port_valid};
+  assign fill_next = fill_landed - {2'd0, pop_count};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_index  <= '0;
@@ -36,22 +53,22 @@ module tre_cellmgr_retq (
       ready       <= 1'b0;
     end else begin
       read_index  <= read_index + {1'b0, pop_count};
-      write_index <= write_index + {2'd0, push};
+      write_index <= write_index + {2'd0, port_valid};
       fill_count  <= fill_next;
-      ready       <= open & (fill_next != 4'd8);
+      ready       <= open & (fill_landed <= 4'd6);
     end
   end
 
-  // Store returned pointers
+  // store returned pointers
   tre_clkgate u_storage_gate (
     .clk         (clk),
-    .enable      (push),
+    .enable      (port_valid),
     .test_enable (test_enable),
     .gclk        (storage_clk)
   );
 
   always_ff @(posedge storage_clk) begin
-    entry[write_index] <= in_ptr;
+    entry[write_index] <= port_ptr;
   end
 
   assign in_ready = ready;

@@ -25,40 +25,68 @@ module tre_merger (
 
   localparam int SOURCES = 5;
 
-  logic [3:0]               ready_q;
-  logic [3:0]               hold_valid;
-  logic [3:0]               hold_valid_next;
-  logic [3:0][125:0]        hold_data;
-  logic [3:0]               lane_take;
-  logic [3:0]               hold_load;
-  logic [SOURCES-1:0]       request;
-  logic [SOURCES-1:0]       masked;
-  logic [SOURCES-1:0]       grant;
-  logic [SOURCES-1:0]       priority_mask;
-  logic [SOURCES-1:0]       priority_mask_next;
+  logic [3:0]                lane_valid;
+  logic [3:0]                lane_ready;
+  logic [3:0][125:0]         lane_word;
+  logic                      stage_reply_valid;
+  logic                      stage_reply_ready;
+  logic [9:0]                stage_reply_tag;
+  logic [7:0]                stage_reply_addr;
+  logic [31:0]               stage_reply_data;
+  logic [SOURCES-1:0]        request;
+  logic [SOURCES-1:0]        masked;
+  logic [SOURCES-1:0]        grant;
+  logic [SOURCES-1:0]        priority_mask;
+  logic [SOURCES-1:0]        priority_mask_next;
   logic [SOURCES-1:0][127:0] candidate;
-  logic [127:0]             merge_next;
-  logic                     merge_valid;
-  logic [127:0]             merge_data;
-  logic                     merge_free;
-  logic                     merge_load;
-  logic                     merge_clk;
-  logic                     out_ready;
+  logic [127:0]              merge_next;
+  logic                      merge_valid;
+  logic                      merge_take;
+  logic                      out_ready;
 
-  // collect requests
-  for (genvar lane = 0; lane < 4; lane++) begin : g_request
-    logic [125:0] source;
+  // Capture every source at its pin. The arbiter then works on registered
+  // requests alone, so a lane's release takes no logic on its way in.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_capture
+    tre_skid #(
+      .WIDTH       (126),
+      .VALID_WIDTH (1)
+    ) u_capture (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .enable      (1'b1),
+      .in_valid    (rel_valid[lane]),
+      .in_ready    (rel_ready[lane]),
+      .in_data     ({rel_data[lane][127:113], rel_data[lane][110:0]}),
+      .out_valid   (lane_valid[lane]),
+      .out_ready   (lane_ready[lane]),
+      .out_data    (lane_word[lane])
+    );
 
-    assign lane_take[lane] = rel_valid[lane] & ready_q[lane];
-    assign request[lane]   = hold_valid[lane] | lane_take[lane];
-    assign source          = hold_valid[lane] ? hold_data[lane] : {rel_data[lane][127:113], rel_data[lane][110:0]};
+    assign request[lane] = lane_valid[lane];
 
     // fill slot[1:0] with the lane number
-    assign candidate[lane] = {source[125:111], 2'(lane), source[110:0]};
+    assign candidate[lane] = {lane_word[lane][125:111], 2'(lane), lane_word[lane][110:0]};
   end
 
-  assign request[4]   = reply_valid;
-  assign candidate[4] = {3'd4, 3'd6, 1'b0, reply_tag, 71'd0, reply_addr, reply_data};
+  tre_skid #(
+    .WIDTH       (50),
+    .VALID_WIDTH (1)
+  ) u_reply_capture (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .enable      (1'b1),
+    .in_valid    (reply_valid),
+    .in_ready    (reply_ready),
+    .in_data     ({reply_tag, reply_addr, reply_data}),
+    .out_valid   (stage_reply_valid),
+    .out_ready   (stage_reply_ready),
+    .out_data    ({stage_reply_tag, stage_reply_addr, stage_reply_data})
+  );
+
+  assign request[4]   = stage_reply_valid;
+  assign candidate[4] = {3'd4, 3'd6, 1'b0, stage_reply_tag, 71'd0, stage_reply_addr, stage_reply_data};
 
   // pick round-robin, starting above the last winner
   assign masked = request & priority_mask;
@@ -85,70 +113,19 @@ module tre_merger (
     end
   end
 
-  assign merge_free  = ~merge_valid | out_ready;
-  assign merge_load  = merge_free & |request;
-  assign reply_ready = merge_free & grant[4];
+  // hand the winner to the output register
+  assign merge_valid       = |request;
+  assign merge_take        = out_ready & merge_valid;
+  assign lane_ready        = {4{out_ready}} & grant[3:0];
+  assign stage_reply_ready = out_ready & grant[4];
 
-  // park a lane's word that did not win
-  for (genvar lane = 0; lane < 4; lane++) begin : g_hold
-    logic hold_clk;
-
-    assign hold_load[lane] = lane_take[lane] & ~(merge_free & grant[lane]);
-
-    always_comb begin
-      hold_valid_next[lane] = hold_valid[lane];
-      if (merge_free & grant[lane]) begin
-        hold_valid_next[lane] = 1'b0;
-      end
-      if (hold_load[lane]) begin
-        hold_valid_next[lane] = 1'b1;
-      end
-    end
-
-    tre_clkgate u_hold_gate (
-      .clk         (clk),
-      .enable      (hold_load[lane]),
-      .test_enable (test_enable),
-      .gclk        (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      hold_data[lane] <= {rel_data[lane][127:113], rel_data[lane][110:0]};
-    end
-  end
-
-  // update control state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q       <= '0;
-      hold_valid    <= '0;
       priority_mask <= '1;
-      merge_valid   <= 1'b0;
-    end else begin
-      ready_q    <= ~hold_valid_next;
-      hold_valid <= hold_valid_next;
-      if (merge_load) begin
-        priority_mask <= priority_mask_next;
-      end
-      if (merge_free) begin
-        merge_valid <= |request;
-      end
+    end else if (merge_take) begin
+      priority_mask <= priority_mask_next;
     end
   end
-
-  // merger register
-  tre_clkgate u_merge_gate (
-    .clk         (clk),
-    .enable      (merge_load),
-    .test_enable (test_enable),
-    .gclk        (merge_clk)
-  );
-
-  always_ff @(posedge merge_clk) begin
-    merge_data <= merge_next;
-  end
-
-  assign rel_ready = ready_q;
 
   // output register
   tre_skid #(
@@ -161,7 +138,7 @@ module tre_merger (
     .enable      (1'b1),
     .in_valid    (merge_valid),
     .in_ready    (out_ready),
-    .in_data     (merge_data),
+    .in_data     (merge_next),
     .out_valid   (rel_out_valid),
     .out_ready   (rel_out_ready),
     .out_data    (rel_out_data)

@@ -19,9 +19,9 @@ module tre_regfile (
   output logic [31:0]       reply_data,
 
   output logic [3:0]        lane_enable,
-  output logic [15:0]       timeout,
-  output logic [15:0]       scan_interval,
-  output logic [10:0]       entry_limit,
+  output logic [3:0][15:0]  timeout,
+  output logic [3:0][15:0]  scan_interval,
+  output logic [3:0][10:0]  entry_limit,
 
   output logic              inject_write,
   output logic [15:0]       inject_data,
@@ -78,6 +78,9 @@ module tre_regfile (
   logic [1:0]  lane_index;
   logic [2:0]  counter_index;
 
+  logic [15:0] timeout_q;
+  logic [15:0] scan_interval_q;
+  logic [10:0] entry_limit_q;
   logic [15:0] inject_state_q;
   logic [13:0] free_count_q;
   logic [15:0] time_hi_q;
@@ -115,25 +118,43 @@ module tre_regfile (
   // write registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_enable   <= 4'hF;
-      timeout       <= 16'h0004;
-      scan_interval <= 16'h0004;
-      entry_limit   <= 11'h400;
-      inject_write  <= 1'b0;
+      lane_enable  <= 4'hF;
+      inject_write <= 1'b0;
     end else begin
       if (write_take & (request_addr == ADDR_LANE_ENABLE)) begin
         lane_enable <= request_data[3:0];
       end
+      inject_write <= write_take & (request_addr == ADDR_ECC_INJECT);
+    end
+  end
+
+  // lane settings
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_q       <= 16'h0004;
+      scan_interval_q <= 16'h0004;
+      entry_limit_q   <= 11'h400;
+    end else begin
       if (write_take & (request_addr == ADDR_TIMEOUT)) begin
-        timeout <= request_data;
+        timeout_q <= request_data;
       end
       if (write_take & (request_addr == ADDR_SCAN_INTERVAL)) begin
-        scan_interval <= request_data;
+        scan_interval_q <= request_data;
       end
       if (write_take & (request_addr == ADDR_ENTRY_LIMIT)) begin
-        entry_limit <= request_data[10:0];
+        entry_limit_q <= request_data[10:0];
       end
-      inject_write <= write_take & (request_addr == ADDR_ECC_INJECT);
+    end
+  end
+
+  // Copy the settings into a register for each lane, which can be placed at
+  // the lane's pins. The copies follow a cycle later and need no reset,
+  // because the lanes are still in reset or initializing while they settle.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_setting
+    always_ff @(posedge clk) begin
+      timeout[lane]       <= timeout_q;
+      scan_interval[lane] <= scan_interval_q;
+      entry_limit[lane]   <= entry_limit_q;
     end
   end
 
@@ -236,9 +257,9 @@ module tre_regfile (
     case (request_addr[3:0])
       4'h0:    misc_word = ENGINE_ID;
       4'h1:    misc_word = {28'd0, lane_enable};
-      4'h2:    misc_word = {16'd0, timeout};
-      4'h3:    misc_word = {16'd0, scan_interval};
-      4'h4:    misc_word = {21'd0, entry_limit};
+      4'h2:    misc_word = {16'd0, timeout_q};
+      4'h3:    misc_word = {16'd0, scan_interval_q};
+      4'h4:    misc_word = {21'd0, entry_limit_q};
       4'h5:    misc_word = {16'd0, inject_state_q};
       4'h6:    misc_word = time_count[31:0];
       4'h7:    misc_word = {16'd0, time_hi_q};

@@ -8,8 +8,8 @@ module tre_timebase (
 
   input  logic        clk,
   input  logic        rst_n,
-  output logic [47:0] time_count,
-  output logic [15:0] time_now
+  output logic [47:0]      time_count,
+  output logic [3:0][15:0] time_now
 );
 
   localparam logic [2:0] HOLD_CYCLES = 3'd4;
@@ -19,11 +19,16 @@ module tre_timebase (
   logic        tb_reset_state;
   logic [47:0] gray_synced;
   logic        tb_reset_synced;
-  logic [6:0][47:0] suffix;
+  logic [47:0] nibble_suffix;
+  logic [47:0] nibble_suffix_q;
+  logic        tb_reset_staged;
+  logic [11:0] upper_parity;
   logic [47:0] binary;
   logic [2:0]  hold_count;
   logic        hold;
   logic        step_reference;
+  logic        step;
+  logic [15:0] time_now_count;
 
   // tb_clk domain
   tre_reset_sync u_tb_reset_sync (
@@ -60,22 +65,32 @@ module tre_timebase (
     .q   (tb_reset_synced)
   );
 
-  // convert Gray to binary
-  // Take the suffix XOR as a six-level prefix tree on the reversed bits,
-  // because a ripple over 48 bits does not fit in a core cycle.
-  for (genvar r = 0; r < 48; r++) begin : g_reverse
-    assign suffix[0][r]  = gray_synced[47-r];
-    assign binary[47-r] = suffix[6][r];
+  // Convert Gray to binary in two steps. The nibble results are registered
+  // so that synthesis cannot fold the conversion back into one serial XOR
+  // chain. The first step is kept short because the synchronizers can be
+  // placed far from the rest.
+
+  // XOR each bit with the higher bits of its own nibble
+  for (genvar i = 0; i < 48; i++) begin : g_nibble_suffix
+    assign nibble_suffix[i] = ^gray_synced[i | 3 : i];
   end
 
-  for (genvar level = 0; level < 6; level++) begin : g_level
-    for (genvar r = 0; r < 48; r++) begin : g_bit
-      if (((r >> level) & 1) == 1) begin : g_join
-        assign suffix[level+1][r] = suffix[level][r] ^ suffix[level][((r >> level) << level) - 1];
-      end else begin : g_pass
-        assign suffix[level+1][r] = suffix[level][r];
-      end
-    end
+  // Delay the reset flag with the count, so that it still reaches the hold
+  // logic no later than the count of the reset.
+  always_ff @(posedge clk) begin
+    nibble_suffix_q <= nibble_suffix;
+    tb_reset_staged <= tb_reset_synced;
+  end
+
+  // add the parity of every higher nibble
+  assign upper_parity[11] = 1'b0;
+
+  for (genvar index = 0; index < 11; index++) begin : g_upper_parity
+    assign upper_parity[index] = upper_parity[index+1] ^ nibble_suffix_q[4*(index+1)];
+  end
+
+  for (genvar i = 0; i < 48; i++) begin : g_binary
+    assign binary[i] = nibble_suffix_q[i] ^ upper_parity[i/4];
   end
 
   always_ff @(posedge clk) begin
@@ -83,12 +98,12 @@ module tre_timebase (
   end
 
   // hold time_now across a time-base reset
-  assign hold = tb_reset_synced | (hold_count != 3'd0);
+  assign hold = tb_reset_staged | (hold_count != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count <= HOLD_CYCLES;
-    end else if (tb_reset_synced) begin
+    end else if (tb_reset_staged) begin
       hold_count <= HOLD_CYCLES;
     end else if (hold_count != 3'd0) begin
       hold_count <= hold_count - 3'd1;
@@ -96,15 +111,26 @@ module tre_timebase (
   end
 
   // step on every change of bit 16
+  assign step = ~hold & (time_count[16] != step_reference);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      time_now       <= '0;
+      time_now_count <= '0;
       step_reference <= time_count[16];
-    end else if (hold) begin
+    end else begin
+      if (step) begin
+        time_now_count <= time_now_count + 16'd1;
+      end
       step_reference <= time_count[16];
-    end else if (time_count[16] != step_reference) begin
-      time_now       <= time_now + 16'd1;
-      step_reference <= time_count[16];
+    end
+  end
+
+  // Copy time_now into a register for each lane, which can be placed at the
+  // lane's pins. The copies follow a cycle later and need no reset, because
+  // the lanes are still in reset while they settle.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_time
+    always_ff @(posedge clk) begin
+      time_now[lane] <= time_now_count;
     end
   end
 
