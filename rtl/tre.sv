@@ -78,6 +78,7 @@ module tre (
   logic [1:0]       mgr_grant_valid;
   logic             mgr_grant_ready;
   logic [25:0]      mgr_grant_ptr;
+  logic [1:0]       grant_taken;
   logic [1:0]       mgr_ret_valid;
   logic             mgr_ret_ready;
   logic [25:0]      mgr_ret_ptr;
@@ -333,6 +334,7 @@ module tre (
     .grant_valid       (mgr_grant_valid),
     .grant_ready       (mgr_grant_ready),
     .grant_ptr         (mgr_grant_ptr),
+    .grant_taken       (grant_taken),
     .nbr_ret_valid     (mgr_ret_valid),
     .nbr_ret_ready     (mgr_ret_ready),
     .nbr_ret_ptr       (mgr_ret_ptr),
@@ -357,6 +359,17 @@ module tre (
     .evt_stale         (evt_stale),
     .init_done         (cellmgr_init_done)
   );
+
+  // count pointers taken at the grant pins
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      grant_taken <= 2'd0;
+    end else if (grant_ready) begin
+      grant_taken <= {1'b0, grant_valid[0]} + {1'b0, grant_valid[1]};
+    end else begin
+      grant_taken <= 2'd0;
+    end
+  end
 
   // grant port register
   tre_skid #(

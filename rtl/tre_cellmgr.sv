@@ -11,6 +11,7 @@ module tre_cellmgr (
   output logic [1:0]   grant_valid,
   input  logic         grant_ready,
   output logic [25:0]  grant_ptr,
+  input  logic [1:0]   grant_taken,
 
   input  logic [1:0]   nbr_ret_valid,
   output logic         nbr_ret_ready,
@@ -493,13 +494,16 @@ module tre_cellmgr (
   );
 
   // Held-pointer count
-  // A grant counts one cycle after its transfer, when the port stage applies
-  // it. Queued returns count once they reach the assembly.
+  // A grant counts once it has left the engine's own grant port, which the
+  // top reports a cycle after the transfer. Pointers between this port and
+  // the engine's pins are still held, so that a stale return of one of them
+  // after a reset is dropped. Queued returns count once they reach the
+  // assembly.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= 14'd8192;
     end else begin
-      held_count <= held_count + {12'd0, accept_count} - {12'd0, granted} - (word_drop ? 14'd8 : 14'd0);
+      held_count <= held_count + {12'd0, accept_count} - {12'd0, grant_taken} - (word_drop ? 14'd8 : 14'd0);
     end
   end
 

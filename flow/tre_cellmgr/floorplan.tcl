@@ -21,7 +21,7 @@ flow_note [format "two channels of %.2f um" $channel]
 # Pin the north edge: grants and neighbour returns in the middle,
 # configuration, events and the free count toward the corners
 set north_west [ports_named {cfg_inject_write cfg_inject_data inject_state}]
-set north_middle [concat [ports_named {grant_ptr grant_valid grant_ready}] \
+set north_middle [concat [ports_named {grant_ptr grant_valid grant_ready grant_taken}] \
   [ports_named {nbr_ret_ptr nbr_ret_valid nbr_ret_ready}]]
 set north_east [ports_named {free_count evt_corrected evt_uncorrectable evt_stale init_done}]
 set quarter [expr {$die_width / 4}]
