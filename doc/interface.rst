@@ -155,7 +155,7 @@ Input descriptor
      - TCP flags, carried unchanged
    * - 38:0
      - reserved
-     - Carried unchanged on segments; address and data on configuration descriptors
+     - Carried on segments released at once, zero on parts released from a list; address and data on configuration descriptors
 
 A configuration descriptor uses ``kind``, ``slot`` as a tag, ``cfg_addr`` in
 bits 39:32 and ``cfg_data`` in bits 31:0. All other bits are ignored.
@@ -251,15 +251,21 @@ sequence number).
 
 - With no part, the segment is dropped and its cell is returned on the lane's
   return port to the cell manager, which puts it back on the free list.
-- A part that starts at ``expected`` is released at once with reason
-  ``IN_ORDER``. Every held entry that has then become contiguous is released
-  after it, in list order, with reason ``IN_ORDER``, and ``expected`` moves to
-  the end of the last byte released.
-- Every other part is held as a new entry.
+- Every part that does not start at ``expected`` is held as a new entry.
+- Then a part that starts at ``expected`` is released with reason
+  ``IN_ORDER``, followed in list order by every held entry that has become
+  contiguous, also with reason ``IN_ORDER``, and ``expected`` moves to the end
+  of the last byte released.
 
-Every part but the one with the highest sequence number is marked
-``keep_cell``, so that the consumer returns the cell once, on the release of
-the last part. Held entries keep that flag while held.
+Exactly one part of a segment has ``keep_cell`` clear, so that the consumer
+returns the cell once, on the release of that part. It is the held part with
+the highest sequence number if the segment holds any part, and otherwise the
+part with the highest sequence number. Every other part is marked
+``keep_cell``. Held entries keep their flag while held, and a held part is
+always released after every part of its segment that was released at once.
+
+A part released from a list carries zero in bits 38:0, because the lane does
+not store them. A part released at once carries them unchanged.
 
 **Entries.** Each lane owns 1,024 entries. Before a segment for an open slot
 that needs the list starts (any segment for an open slot whose list is not
@@ -270,7 +276,10 @@ entries, the segment is released at once, unchanged but for ``reason``
 was. A segment that needs more than two held parts takes a further entry for
 each from the free list as the lane reaches that part. If none is free then,
 that part and every later part of the segment are released at once with
-reason ``NO_ENTRY``. The free count can only be known from the ports when the
+reason ``NO_ENTRY``, and the rule above still sets ``keep_cell``: the highest
+held part keeps its cell. ``ENTRY_LIMIT`` is checked before the segment
+starts, so the parts of one segment can take a slot above it. When both
+apply, the reason is ``SLOT_LIMIT``. The free count can only be known from the ports when the
 lane has been idle for 64 cycles.
 
 **Timeout.** An open slot with held entries has a timer. The timer is loaded
@@ -279,12 +288,14 @@ in-order releases leave entries held. The slot expires when
 ``(time_now - timer) mod 2^16`` is at least ``TIMEOUT`` and ``TIMEOUT`` is not
 zero. The lane's timeout scan visits its slots in turn, one every
 ``SCAN_INTERVAL`` cycles when ``SCAN_INTERVAL`` is four or more, and below
-that as often as the context SRAM allows, at least one every four cycles. It
-skips a slot that another operation holds. On an expired slot it releases every held entry in list order
-with reason ``TIMEOUT``, moves ``expected`` to the end of the last entry, and
-leaves the slot open with an empty list. A slot is therefore flushed no sooner
-than its timer allows and at most ``256 x max(SCAN_INTERVAL, 4)`` cycles plus the
-flush itself later.
+that about one every three cycles. It skips a slot that another operation
+holds. The intake, release and walk updates come first at the context SRAM,
+so under load a visit waits for a free context cycle. On an expired slot the
+scan releases every held entry in list order with reason ``TIMEOUT``, moves
+``expected`` to the end of the last entry, and leaves the slot open with an
+empty list. A slot is therefore flushed no sooner than its timer allows and,
+with the lane otherwise idle, at most ``256 x max(SCAN_INTERVAL, 4)`` cycles
+plus the flush itself later.
 
 Order
 -----
@@ -409,7 +420,7 @@ free.
      - ``ENTRY_LIMIT``
      - read/write
      - 0x400
-     - Most entries that one slot may hold, bits 10:0
+     - Entries at which a slot takes no further segment, bits 10:0
    * - 0x05
      - ``ECC_INJECT``
      - read/write
