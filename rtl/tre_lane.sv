@@ -65,6 +65,14 @@ module tre_lane #(
     end
   end
 
+  // Register the coarse time at the boundary. It steps every 419 us, so the
+  // extra cycle is harmless and the timer logic starts from a local flop.
+  logic [15:0] time_local;
+
+  always_ff @(posedge clk) begin
+    time_local <= time_now;
+  end
+
   // memories
   logic [3:0]         link_ce;
   logic [3:0]         link_we;
@@ -118,8 +126,8 @@ module tre_lane #(
   logic [4:0][7:0] query_slot;
   logic [4:0]      query_hit;
   logic            ctx_idle;
-  logic            issue;
-  logic [127:0]    issue_desc;
+  logic            launch;
+  logic [127:0]    launch_desc;
 
   tre_lane_intake u_intake (
     .clk          (clk),
@@ -133,8 +141,8 @@ module tre_lane #(
     .query_slot   (query_slot),
     .query_hit    (query_hit),
     .ctx_idle     (ctx_idle),
-    .issue        (issue),
-    .issue_desc   (issue_desc)
+    .launch       (launch),
+    .launch_desc  (launch_desc)
   );
 
   // slot context update
@@ -182,11 +190,11 @@ module tre_lane #(
     .clk             (clk),
     .rst_n           (rst_n),
     .test_enable     (test_enable),
-    .time_now        (time_now),
+    .time_now        (time_local),
     .cfg_enable      (cfg_enable),
     .cfg_entry_limit (cfg_entry_limit),
-    .issue           (issue),
-    .issue_desc      (issue_desc),
+    .launch          (launch),
+    .launch_desc     (launch_desc),
     .idle            (ctx_idle),
     .hold_valid      (ctx_hold_valid),
     .hold_slot       (ctx_hold_slot),
@@ -346,7 +354,7 @@ module tre_lane #(
     .rst_n             (rst_n),
     .test_enable       (test_enable),
     .init_done         (init_done),
-    .time_now          (time_now),
+    .time_now          (time_local),
     .cfg_timeout       (cfg_timeout),
     .cfg_scan_interval (cfg_scan_interval),
     .visit_slot        (scan_visit_slot),
@@ -422,7 +430,7 @@ module tre_lane #(
     .clk            (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
-    .time_now       (time_now),
+    .time_now       (time_local),
     .start          (release_start),
     .start_mode     (release_start_mode),
     .start_slot     (release_start_slot),
@@ -578,8 +586,8 @@ module tre_lane #(
     .commit_req    (commit_req),
     .commit_slot   (commit_slot),
     .commit_data   (commit_data),
-    .read_req      (issue),
-    .read_slot     (issue_desc[120:113]),
+    .read_req      (launch),
+    .read_slot     (launch_desc[120:113]),
     .release_req   (release_ctx_req),
     .release_slot  (release_ctx_slot),
     .release_data  (release_ctx_data),

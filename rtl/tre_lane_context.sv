@@ -8,8 +8,8 @@ module tre_lane_context (
   input  logic               cfg_enable,
   input  logic [10:0]        cfg_entry_limit,
 
-  input  logic               issue,
-  input  logic [127:0]       issue_desc,
+  input  logic               launch,
+  input  logic [127:0]       launch_desc,
   output logic               idle,
   output logic               hold_valid,
   output logic [7:0]         hold_slot,
@@ -214,6 +214,8 @@ module tre_lane_context (
   assign reserve = classify && act_walk;
 
   // step through read, classify and commit
+  // Commit holds the slot until its link and handle writes are granted, because
+  // the next operation on the slot reads them.
   logic commit_done;
 
   assign commit_done = !(need_rel && !release_grant)
@@ -237,7 +239,7 @@ module tre_lane_context (
     end else begin
       case (state)
         ST_IDLE: begin
-          if (issue) begin
+          if (launch) begin
             state <= ST_READ;
           end
         end
@@ -296,7 +298,7 @@ module tre_lane_context (
 
   tre_clkgate u_op_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (launch),
     .test_enable (test_enable),
     .gclk        (op_clk)
   );
@@ -309,7 +311,7 @@ module tre_lane_context (
   );
 
   always_ff @(posedge op_clk) begin
-    op <= issue_desc;
+    op <= launch_desc;
   end
 
   always_ff @(posedge ctx_clk) begin

@@ -75,7 +75,8 @@ module tre_lane_ctxarb #(
     end
   end
 
-  // select write data without the read request, which settles late
+  // Select write data without the read request, because the intake's pick
+  // settles late in the cycle.
   always_comb begin
     wdata = 128'd0;
     if (init_active) begin

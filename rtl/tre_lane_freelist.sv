@@ -43,11 +43,13 @@ module tre_lane_freelist #(
   logic        popping;
   logic [10:0] avail;
   logic [2:0]  reserved;
+  logic        late_take;
+  logic        late_reserve;
 
   logic        take;
   logic        push_to_ready;
   logic        push_to_list;
-  logic        pop_issue;
+  logic        pop_request;
   logic        queue_pop;
   logic        push_accept;
   logic [9:0]  pop_next;
@@ -59,10 +61,12 @@ module tre_lane_freelist #(
   logic [2:0]  reserved_takes;
   logic [2:0]  unreserved_takes;
 
-  // hand the entry token out, context stage first
+  // Count the context stage's take or reservation one cycle late, to keep its
+  // classify logic off the count's adder. The stage keeps the token for that
+  // cycle, so no walker acts on the stale count.
   always_comb begin
     for (int c = 0; c < WALKERS; c++) begin
-      walk_token[c] = !ctx_hold;
+      walk_token[c] = !ctx_hold && !late_take && !late_reserve;
       for (int d = 0; d < c; d++) begin
         if (walk_want[d]) begin
           walk_token[c] = 1'b0;
@@ -79,13 +83,14 @@ module tre_lane_freelist #(
   assign take = ctx_take | (|walk_take);
   assign push_accept = push_valid & push_ready;
 
-  // decide the list access from registers only, so that no request waits on a take
+  // Decide the list access from registers only, so that no bank request waits
+  // on a take in the same cycle.
   assign push_to_ready = queue_count != 2'd0 && (ready_count + {1'b0, popping}) < 2'd2;
   assign push_to_list = queue_count != 2'd0 && ready_count == 2'd2 && !popping;
-  assign pop_issue = init_done && queue_count == 2'd0 && !popping && length != 11'd0 && ready_count != 2'd2;
+  assign pop_request = init_done && queue_count == 2'd0 && !popping && length != 11'd0 && ready_count != 2'd2;
   assign queue_pop = push_to_ready | (push_to_list & link_grant);
 
-  assign link_req = push_to_list | pop_issue;
+  assign link_req = push_to_list | pop_request;
   assign link_we = push_to_list;
   assign link_entry = push_to_list ? queue_first : head;
   assign link_wdata = {10'd0, 2'b00, head, 42'd0};
@@ -93,7 +98,7 @@ module tre_lane_freelist #(
   // take the next pointer of the popped entry
   assign pop_next = link_rdata[head[9:8]][51:42];
 
-  // rebuild the ready pair: take, then pop return, then push
+  // rebuild the ready pair after a take, a pop return and a push
   always_comb begin
     ready_after_take = take ? ready_second : ready_first;
     count_after_take = ready_count - {1'b0, take};
@@ -136,7 +141,12 @@ module tre_lane_freelist #(
       popping <= 1'b0;
       avail <= 11'd1024;
       reserved <= 3'd0;
+      late_take <= 1'b0;
+      late_reserve <= 1'b0;
     end else begin
+      late_take <= ctx_take;
+      late_reserve <= ctx_reserve;
+
       ready_count <= ready_fill;
 
       if (popping) begin
@@ -146,7 +156,7 @@ module tre_lane_freelist #(
       end else if (push_to_list && link_grant) begin
         head <= queue_first;
         length <= length + 11'd1;
-      end else if (pop_issue && link_grant) begin
+      end else if (pop_request && link_grant) begin
         popping <= 1'b1;
       end
 
@@ -157,8 +167,8 @@ module tre_lane_freelist #(
       end
 
       avail <= avail + {10'd0, push_accept} + {7'd0, unreserved_sum}
-               - {9'd0, ctx_reserve, 1'b0} - {10'd0, ctx_take} - {8'd0, unreserved_takes};
-      reserved <= reserved + {1'b0, ctx_reserve, 1'b0} - reserved_takes - unreserved_sum[2:0];
+               - {9'd0, late_reserve, 1'b0} - {10'd0, late_take} - {8'd0, unreserved_takes};
+      reserved <= reserved + {1'b0, late_reserve, 1'b0} - reserved_takes - unreserved_sum[2:0];
     end
   end
 

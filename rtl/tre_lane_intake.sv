@@ -15,8 +15,8 @@ module tre_lane_intake (
   input  logic [4:0]         query_hit,
 
   input  logic               ctx_idle,
-  output logic               issue,
-  output logic [127:0]       issue_desc
+  output logic               launch,
+  output logic [127:0]       launch_desc
 );
 
   logic               accept;
@@ -63,7 +63,7 @@ module tre_lane_intake (
   logic [127:0] head;
   logic         head_same_held;
   logic         head_blocked;
-  logic         issue_head;
+  logic         launch_head;
   logic         move_head;
   logic         head_taken;
 
@@ -80,11 +80,11 @@ module tre_lane_intake (
   end
 
   assign head_blocked = query_hit[4] || head_same_held;
-  assign issue = init_done && ctx_idle && (pick_held || (head_valid && !head_blocked));
-  assign issue_head = issue && !pick_held;
+  assign launch = init_done && ctx_idle && (pick_held || (head_valid && !head_blocked));
+  assign launch_head = launch && !pick_held;
   assign move_head = head_valid && head_blocked && held_count != 3'd4;
-  assign head_taken = issue_head || move_head;
-  assign issue_desc = pick_held ? held[pick] : head;
+  assign head_taken = launch_head || move_head;
+  assign launch_desc = pick_held ? held[pick] : head;
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
@@ -106,19 +106,19 @@ module tre_lane_intake (
   assign queue_push = input_valid && !input_consumed && queue_after_pop != 2'd2;
   assign input_keep = input_valid && !input_consumed && !queue_push;
 
-  // update the held buffer: remove the issued entry, append a blocked head
+  // remove the launched entry and append a blocked head
   logic [2:0]   held_after;
   logic [2:0]   append_place;
   logic [3:0]   held_load;
   logic [3:0]   held_from_head;
 
-  assign append_place = held_count - {2'd0, issue && pick_held};
+  assign append_place = held_count - {2'd0, launch && pick_held};
   assign held_after = append_place + {2'd0, move_head};
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
       held_from_head[h] = move_head && append_place == 3'(h);
-      held_load[h] = held_from_head[h] || (issue && pick_held && 2'(h) >= pick && 3'(h) < held_count);
+      held_load[h] = held_from_head[h] || (launch && pick_held && 2'(h) >= pick && 3'(h) < held_count);
     end
   end
 

@@ -111,7 +111,9 @@ module tre_lane_linkarb #(
     end
   end
 
-  // drive the bank pins; only the chip enable waits for the walk decision
+  // drive the bank pins
+  // Only the chip enable waits for the walk compare. Address and write data follow
+  // registered selects, because the compare arrives late in the cycle.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       if (init_active) begin

@@ -36,7 +36,7 @@ module tre_lane_release (
 
   typedef enum logic [2:0] {
     ST_IDLE,
-    ST_ISSUE,
+    ST_REQUEST,
     ST_WAIT,
     ST_DATA,
     ST_END
@@ -88,7 +88,7 @@ module tre_lane_release (
     endcase
   end
 
-  assign read_req = state == ST_ISSUE && entries != 11'd0;
+  assign read_req = state == ST_REQUEST && entries != 11'd0;
   assign read_entry = head;
 
   // step through the list
@@ -99,10 +99,10 @@ module tre_lane_release (
       case (state)
         ST_IDLE: begin
           if (start) begin
-            state <= ST_ISSUE;
+            state <= ST_REQUEST;
           end
         end
-        ST_ISSUE: begin
+        ST_REQUEST: begin
           if (entries == 11'd0) begin
             state <= ST_END;
           end else if (read_grant) begin
@@ -116,7 +116,7 @@ module tre_lane_release (
           if (stop_here) begin
             state <= ST_END;
           end else if (advance) begin
-            state <= ST_ISSUE;
+            state <= ST_REQUEST;
           end
         end
         ST_END: begin

@@ -82,8 +82,12 @@ module tre_lane_scan (
         slot <= slot + 8'd1;
       end
 
-      if (skip || (read_req && read_grant)) begin
+      // Restart the count from the read state rather than the grant, which
+      // settles late. The visit began one edge earlier, so the count restarts at 2.
+      if (skip) begin
         wait_count <= 16'd1;
+      end else if (state == ST_READ) begin
+        wait_count <= 16'd2;
       end else if (wait_count != 16'hffff) begin
         wait_count <= wait_count + 16'd1;
       end

@@ -1,4 +1,4 @@
-// Insertion walker and overlap trimmer, one walk context
+// Walk context with overlap trimmer
 
 module tre_lane_walker (
   input  logic               clk,
@@ -60,7 +60,7 @@ module tre_lane_walker (
 
   typedef enum logic [2:0] {
     ST_IDLE,
-    ST_ISSUE,
+    ST_REQUEST,
     ST_WAIT,
     ST_DATA,
     ST_APPEND,
@@ -122,7 +122,7 @@ module tre_lane_walker (
   logic [9:0]  pend_next;
   logic        pend_last;
 
-  // finished part: a release or the part's link write
+  // settled part, sent as a release or written as a link word
   logic        fin_valid;
   logic        fin_release;
   logic        fin_passed;
@@ -134,7 +134,7 @@ module tre_lane_walker (
   logic [9:0]  fin_next;
   logic        fin_last;
 
-  // link rewrite of the entry before a new part, and the part's handle
+  // rewrite of the entry before a new part, and the new part's handle
   logic        relink_valid;
   logic [9:0]  relink_entry;
   logic [63:0] relink_word;
@@ -175,6 +175,7 @@ module tre_lane_walker (
   logic        slots_empty;
   logic        none_free;
   logic        entry_ok;
+  logic        entry_near;
   logic        step;
   logic        part;
   logic        done;
@@ -188,6 +189,7 @@ module tre_lane_walker (
   assign stepping_state = state == ST_DATA || state == ST_APPEND;
   assign slots_empty = !fin_valid && !relink_valid && !handle_valid;
   assign none_free = reserved == 2'd0 && !avail_one;
+  assign entry_near = at_expected || starved || none_free || ready_valid;
   assign entry_ok = at_expected || starved || none_free || (token && ready_valid);
   assign want = stepping_state && slots_empty && !at_expected && !starved && !none_free;
   assign step = stepping_state && slots_empty && entry_ok;
@@ -202,18 +204,21 @@ module tre_lane_walker (
   assign take_reserved = reserved != 2'd0;
   assign finish_step = state == ST_FINISH && slots_empty;
 
-  // claim the bank of the next entry early; only read_go waits for the compare
+  // Claim the next entry's bank from registered data, so that only read_go waits
+  // for the compare and the entry token. A claim that is not used is a lost bank
+  // cycle. The claim still waits for a ready entry, because a walker that waits
+  // for a pop must leave the free list's bank alone.
   always_comb begin
     read_req = 1'b0;
     read_entry = cur;
     read_go = 1'b0;
-    if (state == ST_ISSUE) begin
+    if (state == ST_REQUEST) begin
       read_req = 1'b1;
       read_go = 1'b1;
-    end else if (state == ST_DATA && slots_empty && entry_ok && !cur_last) begin
+    end else if (state == ST_DATA && slots_empty && entry_near && !cur_last) begin
       read_req = 1'b1;
       read_entry = cur_next;
-      read_go = !stop_by_end;
+      read_go = entry_ok && !stop_by_end;
     end
   end
 
@@ -231,11 +236,11 @@ module tre_lane_walker (
       case (state)
         ST_IDLE: begin
           if (start) begin
-            state <= ST_ISSUE;
+            state <= ST_REQUEST;
             reserved <= 2'd2;
           end
         end
-        ST_ISSUE: begin
+        ST_REQUEST: begin
           if (read_grant) begin
             state <= ST_WAIT;
           end
@@ -253,7 +258,7 @@ module tre_lane_walker (
             end else if (read_grant) begin
               state <= ST_WAIT;
             end else begin
-              state <= ST_ISSUE;
+              state <= ST_REQUEST;
             end
           end
         end
@@ -264,6 +269,8 @@ module tre_lane_walker (
             reserved <= 2'd0;
           end
         end
+        // Hold the slot until every write of the walk has landed, because the
+        // next operation on the slot reads those link words.
         ST_DRAIN: begin
           if (return_grant) begin
             ret_pending <= 1'b0;
@@ -286,7 +293,7 @@ module tre_lane_walker (
         reserved <= reserved - 2'd1;
       end
 
-      // pending part: replaced at each new part, finished at the end
+      // hold each new part until the next one shows whether it is the last
       if (step && part) begin
         pend_valid <= 1'b1;
       end else if (finish_step) begin
