@@ -6,9 +6,12 @@ review worked concrete cases through the plan and recomputed its budgets, and
 reported only faults that it could show with a failing case. Each finding is
 listed below with its severity, the fix now in the plan or the reason for none,
 and the test or run that covers it. Testbench runs are named by their ``test=``
-argument. A run that does not exist yet, or has produced no result so far, is
-marked not yet run. When you rename a run, rename it here too. Later changes to
-the architecture are reviewed the same way and added to this table.
+argument. The status of a testbench run is that of the last sign-off testbench
+run on the full RTL, in which ``timeout_race`` was the only failing run. The
+floorplan and scan results are those of the first placement. A run that has
+produced no result so far is marked not yet run. When you rename a run, rename
+it here too. Later changes to the architecture are reviewed the same way and
+added to this table.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +33,10 @@ the architecture are reviewed the same way and added to this table.
      - One lock table, which the intake, the walk contexts and trimmer, the
        release unit and the timeout scan all check and set. The scan skips a
        held slot and returns to it on its next pass.
-     - Pipeline model (Models document, section Pipeline model), and
+     - Pipeline model (Protocol models document, section Pipeline model), and
        ``test=timeout_race`` with a timeout landing on a gap fill and on a walk
-     - not yet run
+     - Model passes. ``timeout_race`` fails, because the scan stops while list
+       operations run on other slots.
    * - 2
      - An empty entry pool stopped the engine. A lost segment followed by 1,024
        appends takes every entry of a lane. The next descriptor waits for an
@@ -47,7 +51,7 @@ the architecture are reviewed the same way and added to this table.
      - ``test=entry_exhaustion``, which fills all 1,024 entries of one lane and
        then sends the in-order filler and traffic for the other lanes, and the
        slot message model
-     - not yet run
+     - both pass
    * - 3
      - A core reset alone duplicated free cells. Initialization writes every
        cell back to the free list, including cells granted before the reset.
@@ -57,10 +61,11 @@ the architecture are reviewed the same way and added to this table.
      - The Integration document requires the upstream writer and the buffer
        neighbor to be reset with the core. The manager counts the pointers it
        holds and drops, and counts, a return that would take the count above
-       8,192.
+       8,192. A pointer counts as granted only once it leaves the engine's
+       pins, which the top reports on the manager's input ``grant_taken``.
      - ``test=core_reset``, a core reset in mid-traffic that checks that stale
        returns are counted and that no pointer is granted twice
-     - not yet run
+     - passes
    * - 4
      - The release and grant ports ran at half rate. With ``rel_out_ready``
        captured in a flop and a single output register, the register can
@@ -70,7 +75,7 @@ the architecture are reviewed the same way and added to this table.
      - Every valid/ready port stage is a two-entry skid buffer.
      - ``test=full_rate``, with the ready held high, which checks one
        descriptor a cycle at ``rel_out`` and two pointers a cycle at ``grant``
-     - not yet run
+     - passes
    * - 5
      - A long walk blocked all four lanes. A walk along a 500-entry list holds
        its slot for about 1,000 cycles. The slot's next descriptor waits at the
@@ -82,7 +87,7 @@ the architecture are reviewed the same way and added to this table.
        configurable entry limit per slot bounds the walk.
      - ``test=long_walk``, a long walk on one slot while in-order traffic runs
        on other slots and lanes, with the throughput measured
-     - not yet run
+     - passes, 4.0 cycles per in-order segment
    * - 6
      - An append could not rewrite the old tail. The SRAMs have no bit mask, so
        setting the old tail's next pointer rewrites its whole link word, whose
@@ -92,8 +97,8 @@ the architecture are reviewed the same way and added to this table.
      - The context keeps the tail entry's count and link flags, and the tail's
        sequence number is the tail-end sequence minus that count.
      - ``test=overlap``, with appends after a split (``keep_cell`` on the old
-       tail), and its cycle trace of link-bank accesses
-     - not yet run
+       tail)
+     - passes
    * - 7
      - A flush could not name its slot. A lane knows only ``slot[9:2]`` and the
        four lanes are one hardened block, so a timeout flush from lane 2 cannot
@@ -103,7 +108,7 @@ the architecture are reviewed the same way and added to this table.
        lane.
      - ``test=timeout_all_lanes``, timeout flushes on slots of every lane,
        checked against the reference model
-     - not yet run
+     - passes
    * - 8
      - A time-base reset alone added coarse steps. Resetting the capture
        register clears Gray bits 16 and 17 with up to a core cycle of skew, so
@@ -115,7 +120,7 @@ the architecture are reviewed the same way and added to this table.
        bit-16 reference is then reloaded without a step.
      - ``test=tb_reset``, a time-base reset alone in mid-traffic with a
        timeout of a few steps, in which no slot may be flushed
-     - not yet run
+     - passes
    * - 9
      - Scan chains could not be balanced across clocks at the top. The
        ``tb_clk`` chain has about 50 flops against at least 1,500 core flops,
@@ -124,9 +129,11 @@ the architecture are reviewed the same way and added to this table.
      - medium
      - Chains are balanced within each clock domain of a level, and the
        ``tb_clk`` chain is exempt.
-     - The CI floorplan and scan check, and the scan shift simulation through
-       every chain
-     - check not yet run, simulation not written yet
+     - The floorplan and scan check (``make check-floorplan-LEVEL``, in CI),
+       and the scan shift simulation through every chain
+       (``make scan-shift-LEVEL``)
+     - Both pass on all three levels. The top has 8 core chains of 537 to
+       538 flops and one ``tb_clk`` chain of 51.
    * - 10
      - The IR drop split left the top short. The SRAM power alone (18.2 mW a
        lane, 0.77 W/mm2 over the die) takes most of a 1.4% top share once the
@@ -138,7 +145,7 @@ the architecture are reviewed the same way and added to this table.
        pitch for each rail, which the Integration document states as an
        assumption.
      - The IR runs of every level with those sources
-     - not yet run
+     - not yet run, because there is no routed layout
    * - 11
      - The locked cell counts (44,000 for a lane, 40,000 for the manager) were
        read as a relaxed target at twice the estimates.
@@ -150,12 +157,14 @@ the architecture are reviewed the same way and added to this table.
        outline that joins the limits at RTL freeze.
      - The cell counts at first synthesis (Plan document, section Cell counts at
        first synthesis)
-     - not yet run
+     - First synthesis ran. ``WALK_CONTEXTS`` 3 is chosen, at 16,215 cells in
+       trial synthesis.
    * - 12
      - The manager's size was miscomputed. 20,000 cells at 0.14 um2 are
        2,800 um2, not 2,600, which gives 53% in a 126 um square.
      - low
-     - The manager's first outline is 128 x 128 um (51.4%), set again from the
-       first synthesis.
-     - The utilization check at the first floorplan
-     - not yet run
+     - The manager's outline was set again from the first synthesis, to a
+       core of 112.32 um square at 52.1%.
+     - The utilization check of the floorplan (``make
+       check-floorplan-LEVEL``)
+     - passes

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The engine ``tre`` is a hard block of about 600 x 190 um in ASAP7. The chip
+The engine ``tre`` is a hard block of 565.2 x 177.12 um in ASAP7. The chip
 places one for each 400GbE port, between the flow tracker that assigns slots,
 the upstream writer that fills packet buffer cells, the consumer of released
 descriptors and the buffer neighbor that returns consumed cells. Its ports and
@@ -55,6 +55,12 @@ manager drops, and counts in ``STALE_RETURNS``, a return that would take it
 above 8,192 pointers. That guards the free list against overrun but is no
 recovery. A stale return that arrives while pointers are granted out is
 accepted, and the pointer is then held twice.
+
+A pointer counts as granted only once it has left the engine's ``grant`` pins.
+The top reports the pointers taken there to the cell manager on its input
+``grant_taken``, a cycle after the transfer. ``FREE_COUNT`` therefore includes
+the pointers still waiting in the engine's grant port, and reads 8,192 after a
+reset even while ``grant_ready`` is low.
 
 A core reset also closes every slot. The flow tracker must open again each slot
 that it still uses, and until it does, that slot's segments pass through with
@@ -117,9 +123,22 @@ Scan and test
 The engine has 65 scan chains on ``scan_in[64:0]`` and ``scan_out[64:0]``,
 numbered as the Interface document gives in section Top-level ports. Chain 64
 is clocked by ``tb_clk`` and every other chain by ``core_clk``, and no chain
-mixes the two. Chains hold at most 600 flops, so a full load takes 600 shift
-cycles (6 us at 100 MHz). The chains invert, because the ASAP7 scan flop has
-only an inverted output.
+mixes the two. Chains hold at most 600 flops, the specification's limit.
+
+====================  =================  ====================
+Chains                Owner              Flops at placement
+====================  =================  ====================
+0 to 47, 12 a lane    Lanes              279 to 280
+48 to 55              Cell manager       162 to 163
+56 to 63              Top, ``core_clk``  537 to 538
+64                    Top, ``tb_clk``    51
+====================  =================  ====================
+
+These lengths are those of the first placement and change with the RTL, so you
+take the final lengths from the delivered netlist. At 538 flops a full load
+takes 538 shift cycles (5.4 us at 100 MHz). The ASAP7 scan flop has only an
+inverted output, so a chain with an odd number of flops inverts the pattern and
+one with an even number does not.
 
 During scan test ``test_mode`` is high. It opens every clock gate, holds the
 SRAM chip enables low and lets the resets bypass their synchronizers. Scan
@@ -137,33 +156,51 @@ The engine's static IR drop, from the bump pads to its cells, is at most 2% of
 the supply on each rail (12.6 mV at 0.63 V), shared as 1.6% at the top and 0.4%
 in each partition. Drop ahead of the pads belongs to the chip's budget.
 
-The top's IR analysis models the supply as bump pads of 16 um footprint on the
-M9 straps, on a 50 um pitch for each rail. Over a 600 x 190 um die that is
-about 45 pads a rail. This is an assumption that the chip must meet. The bump
-map must give each rail at least one pad of that size on the engine's M9
+The M8 and M9 straps are 1.6 um wide, with one VDD and one VSS strap every
+50 um. The top's IR analysis models the supply as bump pads of 16 um footprint
+on the M9 straps, on a 50 um pitch for each rail. Over the 565.2 x 177.12 um
+die that is about 40 pads a rail. This is an assumption that the chip must
+meet. The bump map must give each rail at least one pad of that size on the engine's M9
 straps in every 50 um square. With fewer or smaller pads, the engine's drop
 exceeds its share.
 
 The SRAMs are estimated at 88 mW (18.2 mW a lane and 15.2 mW in the manager),
 about 140 mA a rail at 0.63 V. This rests on the typical-only SRAM views and is
 an estimate. The logic power comes from sign-off's power run on the
-testbench's sustained workload, which has not been run yet.
+testbench's sustained workload, and the IR drop from the IR runs. Neither has
+run yet, because there is no routed layout.
 
 Floorplan footprint
 -------------------
 
-The die is about 600 x 190 um, derived in the Plan document, section Floorplan. It is
-set again from the first synthesis, and fixed when the outline joins the
-limits at RTL freeze. The LEF view gives the final outline and pin positions.
+The die is 565.2 x 177.12 um (0.100 mm2), derived in the Plan document,
+section Floorplan, from the first synthesis. That synthesis had two walk
+contexts in each lane. With three, as the Plan document sets them, the die is
+expected to grow to about 580 x 183 um (estimate). The outline is fixed when
+it joins the limits at RTL freeze, and the LEF view gives the final outline and
+pin positions.
 
-The interface pins (``desc_in_*``, ``rel_out_*``, ``grant_*``, ``ret_*``)
-stand on the north edge. ``clk``, ``rst_n``, the time base, ``test_mode`` and
-the scan ports stand on the south edge. Place the engine with its north edge
-towards the flow tracker and the packet buffer's logic, to keep the chip's
-side of the port budgets short.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-The engine routes signals on M1 to M7 and uses M8 and M9 for power only. The
-chip must route no signal over the engine.
+   * - Edge
+     - Pins at first placement
+   * - North
+     - ``desc_in_*`` and ``rel_out_*`` over about 340 um centered on the die,
+       with ``grant_*`` and ``ret_*`` in the middle 48 um
+   * - South
+     - ``clk``, ``rst_n``, ``tb_clk``, ``tb_rst_n``, ``tb_gray``,
+       ``test_mode`` and ``scan_en`` in the middle, and the scan ports of
+       each chain under the partition or channel that holds it
+   * - East, west
+     - none
+
+Place the engine with its north edge towards the flow tracker and the packet
+buffer's logic, to keep the chip's side of the port budgets short.
+
+The engine routes signals up to M7 and uses M8 and M9 for power only. The chip
+must route no signal over the engine.
 
 Hand-off views
 --------------

@@ -114,8 +114,9 @@ is ``2'b01`` when only one pointer is left to grant, and a returner may send
 Scan chains are numbered as follows. Chains 0 to 47 belong to the lanes (lane
 ``L`` owns chains ``12L`` to ``12L+11``), chains 48 to 55 to the cell manager,
 chains 56 to 63 to the top's ``core_clk`` logic, and chain 64 to the top's
-``tb_clk`` logic. Chains hold at most 600 flops and invert, because the scan
-flop has only an inverted output.
+``tb_clk`` logic. Chains hold at most 600 flops. The scan flop has only an
+inverted output, so a chain with an odd number of flops inverts the data that
+it shifts.
 
 Input descriptor
 ----------------

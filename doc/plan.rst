@@ -23,14 +23,15 @@ Reassembly lane    ``tre_lane``      ``u_lane0`` to ``u_lane3``  22,000 each    
 Cell manager       ``tre_cellmgr``   ``u_cellmgr``               20,000            4 fakeram_256x128
 =================  ================  ==========================  ================  =========================================
 
-The whole engine is about 118,000 cells and 40 SRAMs. The SRAMs are the ASAP7
-platform's fakeram views. They are single-ported, have no bit mask, and come
-with a typical-only Liberty view that gives a 218 ps clock-to-output and 50 ps
-of setup and hold. Timing derates them by 10%. Every figure in this plan that
-rests on that view is an estimate. Each SRAM is used through a wrapper
-(``tre_sram_256x64``, ``tre_sram_256x32``, ``tre_sram_256x128``), and so are the
-clock gates (``tre_clkgate``) and the synchronizers (``tre_sync2``,
-``tre_reset_sync``).
+The estimates add up to about 118,000 cells. The first synthesis gives far
+fewer (section Cell counts at first synthesis). The engine has 40 SRAMs, all
+of them the ASAP7 platform's fakeram views. They are single-ported, have no bit
+mask, and come with a typical-only Liberty view that gives a 218 ps
+clock-to-output and 50 ps of setup and hold. Timing derates them by 10%. Every
+figure in this plan that rests on that view is an estimate. Each SRAM is used
+through a wrapper (``tre_sram_256x64``, ``tre_sram_256x32``,
+``tre_sram_256x128``), and so are the clock gates (``tre_clkgate``) and the
+synchronizers (``tre_sync2``, ``tre_reset_sync``).
 
 Units
 -----
@@ -44,25 +45,30 @@ Top
 
    * - Unit
      - Contents
-   * - Segment input
-     - Input skid buffer and register on ``desc_in``
    * - Distributor
-     - Sends configuration descriptors to the decoder and the others to the lane
-       that ``slot[1:0]`` names, through a two-entry buffer per lane. A
-       descriptor for a full lane stops the input.
+     - Input skid buffer on ``desc_in``, then a two-entry buffer per lane.
+       Configuration descriptors go to the decoder and the others to the lane
+       that ``slot[1:0]`` names. A descriptor for a full lane holds the input.
    * - Release merger
-     - Takes the four lanes' releases and the configuration replies in
-       round-robin order into the output skid buffer on ``rel_out``, and fills
-       ``slot[1:0]`` with the releasing lane's number
+     - A capture register at each lane's release pins and for the
+       configuration replies, a round-robin arbiter over the five, and the
+       output skid buffer on ``rel_out``. It fills ``slot[1:0]`` with the
+       releasing lane's number.
    * - Configuration decoder
      - Register file (timeout, scan interval, lane enable, entry limit, error
        injection) and the 32-bit event counters of each lane and the manager.
        Values reach the partitions through registers.
    * - Time base
-     - Capture register on ``tb_clk``, a two-stage synchronizer per bit, Gray to
-       binary conversion, and the lanes' coarse time ``time_now``
+     - Capture register on ``tb_clk``, a two-stage synchronizer per bit, a
+       pipelined Gray to binary conversion, and the lanes' coarse time
+       ``time_now``
    * - Port stages
-     - Skid buffers on ``grant`` and ``ret`` between the pins and the manager
+     - Skid buffers on ``grant`` and ``ret`` between the pins and the manager,
+       and the ``grant_taken`` register, which tells the manager how many
+       pointers left at the grant pins in the last cycle
+   * - Reset registers
+     - One register of the synchronized core reset for each partition and one
+       for the top
 
 Reassembly lane
 ~~~~~~~~~~~~~~~
@@ -77,9 +83,8 @@ Reassembly lane
      - Input register, a two-entry queue, a four-entry buffer for descriptors
        whose slot is held, and the entry reservation
    * - Slot context update
-     - Reads and writes the 256x128 context SRAM (head, tail, expected and
-       tail-end sequence, 16-bit timer, state, and the tail entry's count and
-       link flags)
+     - Reads the 256x128 context SRAM, classifies the descriptor and commits
+       the new context, the link and handle writes and the release
    * - Insertion walker
      - ``WALK_CONTEXTS`` walk contexts, each following a slot's list at two
        cycles a hop
@@ -90,37 +95,97 @@ Reassembly lane
      - Releases the new descriptor and then every list head that has become
        contiguous
    * - Timeout scan
-     - Visits one slot every ``SCAN_INTERVAL`` cycles and flushes an expired
-       slot
+     - Visits the slots in turn at the lowest priority of the context port and
+       flushes an expired slot
 
 Each lane owns 1,024 list entries. A descriptor is at most 512 bytes, so an
 entry never needs more than one cell. Entry ``e`` lives at index ``e[7:0]`` of
-link bank ``e[9:8]`` (sequence number, count, next pointer, flags) and of handle
-bank ``e[9:8]`` (cell pointer, offset, TCP flags). Free entries are linked
+link bank ``e[9:8]`` and of handle bank ``e[9:8]``. Free entries are linked
 through the next fields of the link banks, and the lane keeps two popped
 entries ready so that an append never waits for a pop.
 
+The link word (fakeram_256x64), handle word (fakeram7_256x32) and context word
+(fakeram_256x128, one for each of the lane's 256 slots) are laid out as follows.
+
+========  ==========================================  ========  ======================
+Link      Field                                       Handle    Field
+========  ==========================================  ========  ======================
+31:0      Sequence number of the entry's first byte   12:0      Cell pointer
+41:32     Byte count                                  21:13     Offset in the cell
+51:42     Next entry                                  29:22     TCP flags
+52        ``keep_cell``                               31:30     Zero
+53        Last entry of the list (next is zero)
+63:54     Zero
+========  ==========================================  ========  ======================
+
+=========  ==========================================================
+Context    Field
+=========  ==========================================================
+9:0        Head entry
+19:10      Tail entry
+51:20      ``expected``
+83:52      Tail-end sequence number, the end of the tail entry
+99:84      Timer
+109:100    Tail entry's byte count
+110        Tail entry's ``keep_cell``
+121:111    Entries held by the slot
+122        Slot open
+127:123    Zero, never read
+=========  ==========================================================
+
 Because the SRAMs have no bit mask, every write replaces a whole word. An
 append must set the old tail's next pointer without reading the old tail, so the
-context keeps a copy of the tail entry's count and link flags, and the tail's
-sequence number is the tail-end sequence minus that count.
+context keeps a copy of the tail entry's count and ``keep_cell``, and the
+tail's sequence number is the tail-end sequence minus that count. A held part
+has no room for bits 38:0 of its descriptor and is released with them zero.
+
+The context stage steps through read, classify and commit. In commit it writes
+the context, requests its release, its cell return and its link and handle
+writes, and hands a walk or a flush to its unit. It keeps the slot until every one of those is
+granted, because the next operation on the slot reads them. An in-order
+descriptor for an empty list needs no link write and takes four cycles, while
+an append can take longer under walk traffic.
 
 Every list operation takes its slot in one lock table, which each unit checks
 and sets before it starts. The intake holds the slot from its slot compare to
-its context write, the walk contexts and the trimmer for the whole insertion,
-the release unit while it releases, and the timeout scan from its context read
-to the end of a flush. The scan skips a held slot and comes back on its next
-pass. A descriptor whose slot is held waits in the intake's four-entry buffer,
-which keeps order within a slot, while descriptors of other slots go ahead.
+the end of its commit, the walk contexts and the trimmer for the whole
+insertion, the release unit while it releases, and the timeout scan from its
+context read to the end of a flush. The scan takes the lock when its read is
+granted. Only one context read is granted in a cycle and the intake's read
+wins the port, so the intake and the scan never take one slot at the same edge.
+The scan skips a held slot and comes back on its next pass. A descriptor whose
+slot is held waits in the intake's four-entry buffer, which keeps order within
+a slot, while descriptors of other slots go ahead.
 
 No operation waits for an entry while it holds a slot. The intake reserves the
 entries that an operation needs before it starts, and a descriptor that cannot
-have them, or whose slot is at its entry limit, is released at once with that
-reason.
+have them, or whose slot already holds ``ENTRY_LIMIT`` entries, is released at
+once with that reason (``SLOT_LIMIT`` when both apply). One take or reservation
+of entries is made a cycle, through a token that the context stage owns in its
+classify cycle and that otherwise goes to the lowest-numbered walk context that
+may need an entry.
 
-At the link banks the walker has fixed priority. The release unit, intake
-writes, trimmer writes and free-list pushes take the remaining bank cycles, in
-that order.
+Each walk context holds one pending part and settles it when the next part
+appears or the walk ends, because only then is the part's ``keep_cell`` known.
+A walk releases its in-order part first, then any ``NO_ENTRY`` parts, and only
+then does the release unit release the list heads that have become contiguous.
+A walk context ends only when its own link and handle writes are granted.
+
+At the link banks the walker has fixed priority. A walk context that holds read
+data claims the bank of its next entry in that cycle, before the sequence
+compare, and it waits for a ready entry before it claims. The release unit,
+intake writes, trimmer writes and free-list pushes take the remaining bank
+cycles, in that order. The release output takes the intake first, then the
+release unit, then the walk contexts, and the return output the intake and then
+the walk contexts.
+
+The timeout scan visits one slot every ``SCAN_INTERVAL`` cycles, with a visit
+taking three cycles (read, check, back to idle). Below an interval of 3 it
+therefore visits a slot every three cycles, and under traffic it waits for free
+context cycles. A held slot costs one cycle to skip. Under steady list traffic
+on other slots the testbench finds that the scan stops altogether, which misses
+the specification's bound on a flush (Design review document, finding 1). The lane registers
+``time_now`` at its pin, so its timers see the coarse time one cycle late.
 
 Cell manager
 ~~~~~~~~~~~~
@@ -136,20 +201,65 @@ Cell manager
        256x128 banks, word ``w`` in bank ``w mod 4`` at index ``w div 4``. The
        upper 16 bits of a word are written as zero and never read.
    * - Grant path
-     - Bank read, a register for the raw word, the (112,104) SEC-DED decoder
-       and corrector, and a 16-pointer grant buffer that sends two pointers a
-       cycle
+     - Bank read, the raw word register, the syndrome register, the (112,104)
+       SEC-DED corrector, a grant buffer of two words (16 pointers) and a
+       two-entry grant port that sends two pointers a cycle
+   * - Return queues
+     - A queue of eight pointers with a fill count for each lane, captured at
+       the lane's pins, and a two-pair buffer for the buffer neighbor
    * - Return arbiter
-     - ``tre_cellmgr_retarb``, between five requesters: four lane return
-       queues of eight entries with fill counts, and the buffer neighbor,
-       which has every other cycle. Spare gates and flops stand next to it.
+     - ``tre_cellmgr_retarb``, between the five requesters. The neighbor has
+       every other cycle, and the lanes share the rest in round-robin order.
+       Spare gates and flops stand next to it.
    * - Return assembly
      - Collects returned pointers into words, encodes them and writes them at
        the tail. Grants are taken from here when the FIFO holds no complete
        word.
    * - Free count
-     - Counts the pointers held and drops, and counts, a return that would take
-       the count above 8,192
+     - Counts the pointers held and drops, and counts, a return that would
+       take the count above 8,192
+
+A grant takes the following stages, counted from the cycle in which the head
+read is decided.
+
+=====  ===========================================================
+Cycle  Stage
+=====  ===========================================================
+0      Head read decided
+1      Bank chip enable and address registered
+2      Bank read
+3      Raw word registered
+4      Syndrome and overall parity registered
+5      Corrected word loaded into the grant buffer, or dropped
+6      First pair in the grant port
+7      Top's grant register, ``grant_valid`` at the pins
+=====  ===========================================================
+
+A head read is issued when at most two words are ahead of it in the pipeline,
+and never in two cycles running, so the raw register always has room for the
+data. The grant port captures ``grant_ready`` in a flop and applies a transfer
+in the next cycle, when it already shows the pair behind the one taken, so it
+still moves a pair every cycle. When the FIFO runs out of complete words, the
+port waits until the pipeline and the grant buffer are empty and then takes
+pairs from the assembly buffer, which costs one cycle without a grant.
+
+A return is captured in its queue at the port and waits for the arbiter, which
+moves up to two pointers of one requester a cycle into the assembly buffer.
+With 8,191 or more pointers held it moves one, so a dropped return gets its
+own event. A word closes at eight pointers, its check bits are registered in
+the cycle of the write decision, and it is written at the tail.
+
+The head read and the tail write share the four banks. A tail write that falls
+on the bank of a head read in the same cycle yields and goes in the next cycle.
+Reads never come in two cycles running, so a closed word waits at most one
+cycle, and the assembly cannot fill another word in that time. The assembly
+therefore never refuses a move.
+
+``FREE_COUNT`` counts a returned pointer when it reaches the assembly and a
+granted one when it leaves the engine's pins. The top reports the pointers
+taken at its grant pins on the manager's input ``grant_taken[1:0]`` a cycle
+after the transfer. The pointers between the manager's port and the pins still
+count as held, so a stale return of one of them after a core reset is dropped.
 
 Clocks, resets and modes
 ------------------------
@@ -212,26 +322,31 @@ of the ECO join existing clock-gate leaves.
 Latency and throughput
 ----------------------
 
-An in-order descriptor for a slot with an empty list, without contention, takes
-the following stages.
+An in-order descriptor for a slot with an empty list, without contention,
+passes the following registers. Edge 0 is the rising edge at which
+``desc_in`` takes it.
 
-=====  =====================================================
-Cycle  Stage
-=====  =====================================================
-0      Accepted at ``desc_in`` into the input register
-1      Lane buffer in the distributor
-2      Lane input register
-3      Context read issued
-4      Context read data registered
-5      Classified, context written, release registered
-6      Lane release output register
-7      Merger register
-8      ``rel_out_valid`` high
-=====  =====================================================
+====  =====  ========================================================
+Edge  Level  Register loaded
+====  =====  ========================================================
+0     Top    Distributor input register
+1     Top    Distributor lane buffer
+2     Lane   Intake input register
+3     Lane   Descriptor register, context read issued
+4     Lane   Context read data
+5     Lane   Classification
+6     Lane   Context written, release output register (``rel_valid``)
+7     Top    Merger capture register
+8     Top    Merger output register, which sets ``rel_out_valid``
+====  =====  ========================================================
 
-The plan is 8 cycles against the specification's limit of 11. The three spare
-cycles allow a pipeline stage on the long routes between the outer lanes and
-the merger, should the top need one.
+The top takes the descriptor from edge 0 to edge 2 and the release from edge 6
+to edge 8, and the lane needs four edges from its input register to its
+release register. With ``rel_out_ready`` high the transfer completes at edge 9.
+The latency is 8 cycles, counted as the specification counts it, against its
+limit of 11. The testbench measures 8. The three spare cycles allow a pipeline
+stage on the long routes between the outer lanes and the merger, should the top
+need one.
 
 A minimum-size Ethernet frame takes 64 bytes plus 8 bytes of preamble and
 12 bytes of gap, 84 bytes or 672 bits on the line. At 400 Gb/s that is
@@ -260,21 +375,24 @@ A minimum-size Ethernet frame takes 64 bytes plus 8 bytes of preamble and
 An in-order descriptor for a slot with an empty list needs one context read and
 one context write. A lane therefore accepts one every four cycles and keeps two
 context accesses in four for the timeout scan, the release and the walks. An
-out-of-order insertion costs two cycles per hop, and with two walk contexts a
-lane sustains one hop a cycle. Note that the engine's rate assumes traffic
-spread over the lanes. When every descriptor names one lane, the engine runs at
-that lane's 234.4 M/s.
+out-of-order insertion costs two cycles per hop, and with two or more walk
+contexts a lane sustains one hop a cycle. Note that the engine's rate assumes
+traffic spread over the lanes. When every descriptor names one lane, the engine
+runs at that lane's 234.4 M/s.
 
 The testbench's sustained workload measures the in-order rate, and its latency
 run the largest latency. Their goals are ``bench_inorder_cycles_per_segment``
-(at most 4.0) and ``bench_release_latency_cycles`` (at most 11).
+(at most 4.0) and ``bench_release_latency_cycles`` (at most 11). The testbench
+measures 4.0 cycles per in-order segment, also with a long walk running on
+another slot.
 
 Timing budgets
 --------------
 
 Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The
 setup uncertainty is 32 ps and the hold uncertainty 8 ps. LVT is the base
-flavor. SLVT may be used for at most 32% of the cells at each level.
+flavor. The specification allows SLVT for at most 32% of the cells at each
+level.
 
 Walk loop
 ~~~~~~~~~
@@ -284,8 +402,8 @@ from the entry just read. The link bank's read data is registered, and in the
 next cycle it goes through the modular sequence compare (the new end against
 the entry's sequence, and the new start against the entry's end, as a
 carry-save sum and one subtraction), the stop-or-advance decision and the bank
-select, back to the address pins of the four link banks. Those pins stand up
-to about 30 um apart across the walker channel and 84 um along it.
+select, back to the address pins of the four link banks. As placed, those pins
+stand 26.4 um apart across the walker channel and up to about 85 um along it.
 
 The address cycle is budgeted at SS below. Cell delays are for LVT scan flops
 and gates at typical loads, and the SRAM setup comes from the typical-only
@@ -304,7 +422,7 @@ Carry-save stage                                                    60
 32-bit subtraction to sign and zero                                 290
 Stop-or-advance decision                                            90
 Bank select and address multiplexer                                 100
-Drive and wire to four address pins (about 114 um, 4 x 5 fF pins)   110
+Drive and wire to four address pins (about 111 um, 4 x 5 fF pins)   110
 Path total                                                          740
 Margin                                                              193
 ==================================================================  ==========
@@ -323,8 +441,10 @@ interleave so that the banks still serve one hop a cycle. Popping a free entry
 is the same kind of loop without the compare, at about 300 ps of path, and is
 also fixed at two cycles.
 
-In the manager the raw bank word is registered before the SEC-DED decoder, so
-the SRAM's clock-to-output and the syndrome tree fall into different cycles.
+In the manager the raw bank word is registered before the SEC-DED decoder, and
+the syndrome is registered before the correction, so the SRAM's
+clock-to-output, the syndrome tree and the corrector fall into different
+cycles.
 
 Ports
 ~~~~~
@@ -357,88 +477,189 @@ The time base (``tb_clk``, ``tb_rst_n``, ``tb_gray``) has half of 6.4 ns
 outside, and the scan and test ports half of 10 ns in ``shift`` mode. Inputs are
 timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 5 fF load.
 
+Partition ports
+~~~~~~~~~~~~~~~
+
+The specification fixes only the driver (``BUFx4_ASAP7_75t_R``) and the load
+(5 fF) of a partition port. The budgets are the project's own. Every partition
+port is driven from, or captured by, a flop next to its pin on both sides of
+the edge, and its budget counts from the mean clock arrival at those flops, as
+at the top.
+
+Every partition port has 0.6 T outside in ``func`` mode, 0.6 x 1,066.7 = 640 ps,
+which leaves 1,066.7 - 640 - 32 = 394.7 ps inside. In ``shift`` mode every
+partition port has half of 10 ns. The minimum external delay is zero, so each
+side meets hold on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Path
+     - Inside the driving level
+     - Top wire
+     - Inside the receiving level
+   * - Top register to partition input
+     - Clock to output, within the 640 ps
+     - The rest of 640 ps
+     - 394.7 ps for the input buffer, fan-out and setup
+   * - Partition output to top register
+     - 394.7 ps for clock to output and output buffer
+     - About 610 ps (640 ps less the top's setup)
+     - Setup
+   * - Lane return to manager, and the ready back
+     - 394.7 ps
+     - 1,066.7 - 32 - 2 x 394.7 = 245.3 ps
+     - 394.7 ps
+
+The top's wires are the long ones. The longest, from the logic above the
+manager to a far lane's north pins, is about 250 um and has 610 to 640 ps. A
+return from ``u_lane0`` crosses ``u_lane1`` on the top's M6 share or on M7 to
+the manager's west pins, about 160 um in 245 ps. Inside a partition a pin is
+at most about 30 um from its register, and 394.7 ps covers a scan flop's
+clock-to-output (about 55 ps at SS LVT) and an output buffer, or an input
+buffer, a reset or configuration fan-out tree and a setup. The split also
+matches the budget that synthesis assumes for a black box without a timing
+view (outputs from 0.4 T, inputs due at 0.6 T), so the top's synthesis sees
+the same budgets before the partition views exist.
+
+Placed timing
+~~~~~~~~~~~~~
+
+The first placement was timed in ``func`` and ``shift`` mode with ideal
+clocks, placement parasitics and the SS corner with 5% OCV. The lane ran at
+``WALK_CONTEXTS`` 2, and the top with the partitions' placed timing views.
+
+==========  ====================  ======================  =====================
+Level       Worst slack, func     Failing endpoints       Worst slack, shift
+==========  ====================  ======================  =====================
+Lane        -212.0 ps             180                     +4,361 ps
+Manager     +14.9 ps              0                       +4,592 ps
+Top         +21.2 ps              0                       +512 ps
+==========  ====================  ======================  =====================
+
+The lane's misses come from its RTL, not from placement. ``cfg_entry_limit``
+and ``cfg_scan_interval`` run through about 15 gates into the free list and
+the timeout scan, although their budget allows only a buffer and a setup
+inside. These inputs must be registered at the lane's pins, as ``time_now``
+already is. The worst register-to-register path, from a
+walk context's stop decision to its pending-part count, misses by 145 ps. The
+cells sit next to their SRAM pins, and global routing finds free tracks at
+every over-full edge on all three levels.
+
 Floorplan
 ---------
 
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
-Utilization counts standard cells and macros over the core area. The outlines
-start from the estimated cell counts at about 0.14 um\ :sup:`2` a cell. When
-the first synthesis gives the real counts, you set the outlines again with the
-same arithmetic.
+Utilization counts standard cells after the scan swap, without tap cells, and
+macros over the core area. The outlines are derived from the first synthesis
+as follows, and the floorplan check fails a partition whose utilization is more
+than 2 points off its target, which tells you when to derive them again.
 
-=======================================  ==================================  ==================
-Step                                     Lane                                Manager
-=======================================  ==================================  ==================
-Standard cells                           22,000 x 0.14 = 3,080 um2           20,000 x 0.14 =
-                                                                             2,800 um2
-Macros                                   4 x 702.24 + 4 x 351.12 +           4 x 1,404.48 =
-                                         1,404.48 = 5,617.92 um2             5,617.92 um2
-Total                                    8,697.92 um2                        8,417.92 um2
-Starting utilization                     54%                                 52%
-Core area (total / utilization)          16,107 um2                          16,188 um2
-Aspect                                   1.5:1 tall, 103.6 x 155.4 um        square, 127.2 um
-Outline, rounded up                      104 x 156 um                        128 x 128 um
-Utilization at that outline              53.6%                               51.4%
-=======================================  ==================================  ==================
+=============================================  ==========================  ==========================
+Step                                           Lane                        Manager
+=============================================  ==========================  ==========================
+Cells at first synthesis                       12,877                      5,436
+Cell area after the scan swap                  2,223.0 um2                 949.6 um2
+Macros                                         4 x 702.24 + 4 x 351.12 +   4 x 1,404.48 =
+                                               1,404.48 = 5,617.92 um2     5,617.92 um2
+Total                                          7,840.9 um2                 6,567.5 um2
+Target utilization                             54%                         52%
+Core area (total / utilization)                14,520 um2                  12,630 um2
+Aspect                                         1.5:1 tall, 98.39 x         square, 112.38 um
+                                               147.58 um
+Core on the row and site grid                  98.39 x 147.69 um           112.32 x 112.32 um
+Utilization at that core                       54.0%                       52.1%
+Die (core plus 0.324 um each side and          99.048 x 149.85 um          112.968 x 114.48 um
+1.08 um top and bottom)
+=============================================  ==========================  ==========================
 
-A fakeram_256x64 is 16.72 x 42 um (702.24 um2), a fakeram7_256x32 is
-8.36 x 42 um (351.12 um2), and a fakeram_256x128 is 16.72 x 84 um
-(1,404.48 um2).
+A cell takes about 0.17 um\ :sup:`2` after the scan swap, more than the
+0.14 um\ :sup:`2` that the estimates assumed. A fakeram_256x64 is 16.72 x 42 um
+(702.24 um2), a fakeram7_256x32 is 8.36 x 42 um (351.12 um2), and a
+fakeram_256x128 is 16.72 x 84 um (1,404.48 um2). Macros have a keep-out of
+2.16 x 1.08 um inside a partition, and partitions one of 1.08 x 1.08 um in the
+top.
+
+The lane outline was set at ``WALK_CONTEXTS`` 2. At 3 the trial synthesis adds
+about 3,500 cells, and the same arithmetic gives a core of about 102 x 153 um
+(estimate), so the lane outline is derived again from the next synthesis.
 
 Macros in the lane
 ~~~~~~~~~~~~~~~~~~
 
 Every fakeram has its pins on its west edge on M4, so the macros stand in
-columns with their pins facing a logic channel.
+columns with their pins facing a logic channel. They stand on the south edge in
+three rows at a pitch of 43.2 um (42 um and a gap on the 2.16 um grid), and the
+context SRAM takes the two lower rows of its column.
 
-======================  ==========================================  ===========  ===========
-Column                  Macros, south to north                      Orientation  Pins face
-======================  ==========================================  ===========  ===========
-West edge               link banks 0 and 1, handle bank 0           MY           east
-Center                  link banks 2 and 3                          R0           west
-Center, above           handle banks 1 and 2, back to back          R0 and MY    west, east
-East edge               context SRAM, handle bank 3                 R0           west
-======================  ==========================================  ===========  ===========
+======================  ==========================================  =============  =============
+Column                  Macros, south to north                      Orientation    Pins face
+======================  ==========================================  =============  =============
+West edge               link banks 0 and 1, handle bank 0           MY             east
+Center                  link banks 2 and 3                          R0             west
+Center, top row         handle banks 1 and 2, back to back          R0 and MY      west, east
+East edge               context SRAM, handle bank 3                 R0             west
+======================  ==========================================  =============  =============
 
-Each column is 126 um tall (3 x 42, 84 + 42 and 84 + 42 um), which leaves a
-30 um band along the north edge for the intake and release logic under the
-lane's port pins. The three columns are 3 x 16.72 = 50.16 um wide. The walker
-sits in a 30 um channel between the west and center columns, where the four
-link banks' address pins face it, and the intake, context and release logic
-take the remaining 104 - 50.16 - 30 = 23.84 um between the center and east
-columns. With M6 thinned for the top, the lane's 128-bit port buses and the
-bank buses crowd M5 around the SRAM pins, so the channels are not narrowed
-further.
+The columns are 3 x 16.72 = 50.16 um wide. The walker sits in a 26.4 um
+channel between the west and center columns, where the four link banks' address
+pins face it, and the intake, context and release logic take the
+98.39 - 50.16 - 26.4 = 21.8 um channel between the center and east columns.
+The macros reach 130.6 um, which leaves a north band of about 17 um for the
+port registers under the lane's north pins. The manager-side pins stand at the
+foot of that band, where the return queue sits between the walker and the
+release logic.
 
 Macros in the manager
 ~~~~~~~~~~~~~~~~~~~~~
 
-Bank 0 stands on the west edge (MY) and bank 1 on the east edge (R0). Banks 2
-(R0) and 3 (MY) stand back to back in the middle. The four banks take
-4 x 16.72 = 66.88 um of width, which leaves two channels of 30.56 um for the
-grant and return logic, each facing two banks' pins. Above the 84 um banks a
-44 um band holds the grant buffer, the arbiter and the assembly buffer, under
-the north pins.
+The banks stand on the south edge. Bank 0 is on the west edge (MY) and bank 1
+on the east edge (R0). Banks 2 (R0) and 3 (MY) stand back to back in the
+middle. The four banks take 4 x 16.72 = 66.88 um of the 112.32 um core, which
+leaves two channels of 22.7 um for the grant and return logic, each facing two
+banks' pins. Above the 84 um banks a band of about 27 um holds the grant
+buffer, the arbiter and the assembly buffer, under the north pins.
+
+Each channel carries about 480 used SRAM pins, which leave the banks on M4
+and turn along the channel on M3 and M5. The 18.4 um of rows between the
+keep-outs hold about 890 tracks on those two layers, so about half are left
+for the logic. The floorplan check fails any SRAM whose pins face less than
+10 um.
 
 Die
 ~~~
 
 The partitions stand in one row, west to east ``u_lane0``, ``u_lane1``,
-``u_cellmgr``, ``u_lane2``, ``u_lane3``, with plain channels of 12 um between
-them (the specification allows at most 12 um). The west lanes are placed R0 and
-the east lanes MY, so every lane's manager edge faces the manager.
+``u_cellmgr``, ``u_lane2``, ``u_lane3``, on a grid of 0.432 x 8.64 um that keeps
+their M4 and M5 pins and the free M6 tracks on the top's tracks, mirrored
+copies included. The west lanes are placed R0 and the east lanes MY, so every
+lane's manager edge faces the manager.
 
-The row is 4 x 104 + 128 + 4 x 12 = 592 um wide and 156 um tall. With 4 um at
-each end, a 20 um strip along the north edge for the port registers and the
-buses that turn from the pins to the distributor and merger, and a 14 um strip
-along the south edge for the time-base synchronizer and the test logic, the
-die is 600 x 190 um (0.114 mm2). The manager stands on the row's south line,
-and the 128 x 28 um space north of it holds the distributor, merger and
-configuration logic. The top's own 10,000 cells (1,400 um2) fill that space
-to 39%, and the strips take the rest. The 40 SRAMs cover 28,090 um2, a
-quarter of the die.
+============================================  =====================================
+Step                                          um
+============================================  =====================================
+Partitions                                    4 x 99.048 + 112.968 = 509.16
+Channels, 10.8 um asked, on the grid          11.112, 11.112, 11.016, 11.112
+Margins                                       5.616 west, 6.072 east
+Die width                                     565.2
+South strip, partitions, north strip          8.64 + 149.85 + 18.63 = 177.12
+Die                                           565.2 x 177.12 (0.100 mm2)
+============================================  =====================================
+
+The channels are 11.0 to 11.1 um wide, inside the specification's limit of
+12 um. The north strip holds the port registers and the buses that turn from
+the pins to the distributor and merger, and the south strip the pins of the
+clocks, resets, time base and scan. The manager is shorter than the lanes, and
+the 113 x 54 um space north of it holds the distributor, merger and
+configuration logic. At placement the top's own cells take 2,352.9 um2, about
+9% of the core area outside the partitions. The 40 SRAMs cover
+28,090 um2, 28% of the die.
+
+With the lane at ``WALK_CONTEXTS`` 3 the die is expected to grow to about
+580 x 183 um (estimate).
 
 Pins
 ~~~~
@@ -452,39 +673,64 @@ Pins
      - Manager side (lane), west and east (manager)
      - South
    * - Lane
-     - ``in_*``, ``rel_*``, ``cfg_*``, ``evt_*``, ``init_done``
-     - ``ret_valid``, ``ret_ready``, ``ret_ptr[12:0]``
-     - ``clk``, ``rst_n``, ``time_now[15:0]``, ``test_mode``, ``scan_*``
+     - ``cfg_*``, ``evt_*`` and ``init_done`` to the west, ``in_*`` and
+       ``rel_*`` from the walker channel eastward
+     - ``ret_valid``, ``ret_ready``, ``ret_ptr[12:0]`` at 132 to 138 um
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_*`` in the walker channel,
+       ``time_now[15:0]`` and ``scan_*`` in the east channel
    * - Manager
-     - ``grant_*``, ``nbr_ret_*``, ``cfg_*``, ``evt_*``, ``free_count``,
-       ``inject_state``, ``init_done``
+     - ``grant_*`` (``grant_taken`` included) and ``nbr_ret_*`` in the middle,
+       ``cfg_*`` and ``inject_state`` to the west, ``evt_*``,
+       ``free_count`` and ``init_done`` to the east
      - ``lane0_ret_*`` and ``lane1_ret_*`` west, ``lane2_ret_*`` and
-       ``lane3_ret_*`` east
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_*``
+       ``lane3_ret_*`` east, the far lane at 90 to 101 um and the near lane
+       at 102 to 112.5 um
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_*`` in the two channels
    * - Top
-     - ``desc_in_*``, ``rel_out_*``, ``grant_*``, ``ret_*``
+     - ``desc_in_*`` and ``rel_out_*`` over about 340 um centered on the
+       manager, ``grant_*`` and ``ret_*`` in the middle 48 um
      - none
-     - ``clk``, ``rst_n``, ``tb_*``, ``test_mode``, ``scan_*``
+     - ``clk``, ``rst_n``, ``tb_*``, ``test_mode``, ``scan_en`` under the
+       manager, each partition's ``scan_*`` under its own scan pins, and the
+       top's chains beside the manager
 
-The manager's west and east pins stand in its north band, above banks 0 and 1.
+Heights of the manager-side pins count from the south edge of the partition.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
-The partitions route M1 to M6 and leave every third M6 track over them to the
-top, which routes M1 to M7. M8 and M9 carry only power. The top needs the M6
+The partitions route M2 to M6 and leave every third M6 track over them to the
+top, which routes M2 to M7. M8 and M9 carry only power. The top needs the M6
 tracks because the channels are kept narrow. Over a lane, M6 (horizontal,
-0.064 um pitch) has 156 / 0.064 = 2,437 tracks, and the top's third is 812. The
-buses that cross ``u_lane1`` to reach ``u_lane0`` (130 descriptor signals in,
-130 out, 44 configuration, 6 event and status, and 15 return) need 325 of them, and the
-same holds for ``u_lane2`` and ``u_lane3``.
+0.064 um pitch) has 149.85 / 0.064 = 2,341 tracks, and the top's third is 780.
+The buses that cross ``u_lane1`` to reach ``u_lane0`` (130 descriptor signals
+in, 130 out, 44 configuration, 6 event and status, and 15 return) need 325 of
+them, and the same holds for ``u_lane2`` and ``u_lane3``. A partition's
+abstract blocks M1 to M5 and two of every three M6 tracks.
 
 Power
 -----
 
-A partition's grid is M1 and M2 rails with M5 and M6 straps. M5 straps cross
-each SRAM to reach its M4 supply pins. The partition's supply pins are its M6
-straps, which the top's M8 and M9 mesh reaches through M7.
+A partition's grid is M1 and M2 rails with M5 and M6 straps, and its M6 straps
+are its supply pins. The top's M8 and M9 mesh reaches them through M7 straps
+over the whole die. The grid as built is as follows.
+
+=========  ==============  ====================  =============================================
+Level      Layer           Width at pitch (um)   Use
+=========  ==============  ====================  =============================================
+Partition  M1, M2          0.018, every row      Rails
+Partition  M5              0.12 at 5.4           Straps
+Partition  M5              0.12 at 2.7           Straps across every SRAM to its M4 supply pins
+Partition  M6              0.288 at 5.4          Straps, and the partition's supply pins
+Top        M1, M2, M5, M6  as in a partition     The top's own cells
+Top        M7              0.544 at 10.8         Straps over the die, joined to the partitions'
+                                                 M6 pins
+Top        M8, M9          1.6, a pair at 50     Mesh that carries the supply from the bumps
+=========  ==============  ====================  =============================================
+
+The M6 to M7 and M8 to M9 vias are cut at a pitch of 0.078 um and 0.114 um.
+The grid generator's default via arrays break the rule deck's cut spacing on
+those layers, so the pitch is set by hand.
 
 The static IR drop limit of 2% per rail is shared between the levels, because
 their drops add. At the SS supply of 0.63 V the shares are as follows.
@@ -516,47 +762,52 @@ Total                      18.2 mW    15.2 mW
 =================  ======  =========  =====================================
 
 Over the engine this is 4 x 18.2 + 15.2 = 88 mW, about 140 mA a rail at
-0.63 V and 0.77 W/mm2 over the die, before any logic power. The logic power
-comes from the activity of the testbench's sustained workload.
+0.63 V and 0.88 W/mm2 over the 0.100 mm2 die, before any logic power. The
+logic power comes from the activity of the testbench's sustained workload. No
+IR analysis has run yet, because there is no routed layout.
 
 Scan
 ----
 
-Every flop is in a scan chain of at most 600 flops, and a chain never mixes
-clocks, so no lockup latch is needed. The chains of one clock domain in a level
-are balanced to 10%, which means that the longest is at most 10% longer than
-the shortest. Each partition's chains go straight to top-level scan ports, and
-the top adds its own.
+Every flop is in a scan chain of at most 600 flops (the specification's
+limit), and a chain never mixes clocks, so no lockup latch is needed. The
+chains of one clock domain in a level are balanced to 10%, which means that the
+longest is at most 10% longer than the shortest. Each partition's chains go straight to top-level scan ports, and
+the top adds its own. The chains at first placement, with the lane at
+``WALK_CONTEXTS`` 2, are as follows.
 
-===========  ============  ======  ====================================
-Level        Clock         Chains  Capacity at 600 flops
-===========  ============  ======  ====================================
-Lane, each   ``core_clk``  12      7,200 flops, about a third of 22,000
-Manager      ``core_clk``  8       4,800 flops
-Top          ``core_clk``  8       4,800 flops
-Top          ``tb_clk``    1       about 50 flops, exempt from balance
-===========  ============  ======  ====================================
+===========  ============  ======  ======  ==============  ========================
+Level        Clock         Chains  Flops   Chain length    Capacity at 600 flops
+===========  ============  ======  ======  ==============  ========================
+Lane, each   ``core_clk``  12      3,357   279 to 280      7,200
+Manager      ``core_clk``  8       1,301   162 to 163      4,800
+Top          ``core_clk``  8       4,303   537 to 538      4,800
+Top          ``tb_clk``    1       51      51              exempt from balance
+===========  ============  ======  ======  ==============  ========================
 
 That is 4 x 12 + 8 + 8 + 1 = 65 chains, with 65 ``scan_in`` and 65
 ``scan_out`` ports, numbered as the Interface document gives in section
-Top-level ports. The ``tb_clk`` chain is exempt from the balance rule because
-balancing the top's few ``tb_clk`` flops against at least 1,500 core flops would
-take about 30 core chains.
+Top-level ports. At ``WALK_CONTEXTS`` 3 the lane has about 3,900 flops (trial
+synthesis), about 330 a chain, and the chains are stitched again. The top's
+eight core chains have room for about 500 more flops before a ninth is needed.
+The ``tb_clk`` chain is exempt from the balance rule because balancing its
+51 flops against the top's 4,303 core flops would take about 80 core chains.
 
-The ASAP7 scan flop has only an inverted output, so chains invert. A chain
+The ASAP7 scan flop has only an inverted output, so a chain with an odd number
+of flops inverts the pattern and one with an even number does not. A chain
 never ends on the first stage of a synchronizer, because the clock-domain
-crossing check fails such a chain. ``scan_en`` has its own buffer
-tree. The shift rate is 100 MHz on both clocks.
+crossing check fails such a chain. ``scan_en`` has its own buffer tree, with a
+fanout of at most 24 at placement. The shift rate is 100 MHz on both clocks.
 
 Sizing
 ------
 
-``WALK_CONTEXTS`` is a parameter of ``tre_lane`` with a range of 1 to 3. It
-is planned at 2, which gives the lane one hop a cycle. At 1 a lane walks at
-half that rate, and at 3 the hop rate stays the same but a third walk can start
-while two are in progress. Each context adds its registers and a sequence
-compare. The value is set from the first synthesis so that the lane comes
-nearest its estimate of 22,000 cells.
+``WALK_CONTEXTS`` is a parameter of ``tre_lane`` with a range of 1 to 3. It is
+set to 3, the value that brings the lane nearest its estimate of
+22,000 cells. At 1 a lane walks at half the rate of 2, and at 3 the hop rate
+stays at one a cycle but a third walk can start while two are in progress.
+Each context adds its registers and a sequence compare. The floorplan, scan
+and timing figures in this plan were taken at 2 and are taken again at 3.
 
 The specification's cell counts are ceilings at twice the estimates. The size
 is held by ``WALK_CONTEXTS``, by the starting utilization of each partition,
@@ -565,13 +816,31 @@ and by the outline that joins the limits at RTL freeze.
 Cell counts at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========  ================  ==============  ============================================
-Level      Estimate          Ceiling         First synthesis
-=========  ================  ==============  ============================================
-Top        10,000 own        20,000          to be filled from the first synthesis run
-Lane       22,000            44,000          to be filled from the first synthesis run
-Manager    20,000            40,000          to be filled from the first synthesis run
-=========  ================  ==============  ============================================
+These are the figures of the first synthesis. They move with each RTL change.
+The lane's trial synthesis used LVT cells only and its own port delays of
+300 ps. The project's synthesis uses LVT, SLVT and RVT cells with the
+project's constraints.
+
+=======================================  ========  ========  ===========  ========
+Level                                    Estimate  Ceiling   Cells        Flops
+=======================================  ========  ========  ===========  ========
+Top, own logic                           10,000    20,000    12,463       4,225
+Lane, ``WALK_CONTEXTS`` 1, trial         22,000    44,000    10,139       2,702
+Lane, ``WALK_CONTEXTS`` 2, trial         22,000    44,000    12,683       3,318
+Lane, ``WALK_CONTEXTS`` 3, trial         22,000    44,000    16,215       3,934
+Lane, ``WALK_CONTEXTS`` 2                22,000    44,000    12,877       3,357
+Manager                                  20,000    40,000    5,436        1,301
+=======================================  ========  ========  ===========  ========
+
+The estimates are estimates, and no cell is added to reach them. The lane at
+its largest setting and the manager stay well below their estimates, and so
+does the engine as a whole, at about 82,800 cells with ``WALK_CONTEXTS`` 3
+against 118,000. Only the top's own logic is larger than its estimate, by a
+quarter, and it stays well under its ceiling. SLVT takes 3.9% of the lane's
+cells, 2.4% of the manager's and 0.2% of the top's.
+
+The synthesized netlists of all three levels are proved equivalent to the RTL,
+and so are the placed, scan-stitched netlists of the lane and the manager.
 
 Model checking
 --------------
@@ -583,12 +852,13 @@ does not expect is an error. The pipeline model covers the lane cycle by cycle
 with two walk contexts, the release unit, the timeout scan, the lock table, the
 entry reservation, the free list and the bank priority. Both check ownership of
 entries and cells, data, order and deadlock, at the smallest size at which
-requests collide.
+requests collide. Both pass at their default sizes, the slot message model
+with 417,822 states and the pipeline model with 728,514.
 
-You run them with ``make model``, outside CI. The Models document gives their
-sizes, what each leaves out, what they found and what their writer had to
-decide. Rules that the models settled are stated in the Interface document, and
-each counterexample becomes a testbench case.
+You run them with ``make model``, outside CI. The Protocol models document
+gives their sizes, what each leaves out, what they found and what their writer
+had to decide. Rules that the models settled are stated in the Interface
+document, and each counterexample becomes a testbench case.
 
 Verification and sign-off
 -------------------------
@@ -597,10 +867,33 @@ The testbench is written from the Interface document by someone other than the
 RTL's author and tests the partitions where they stand in the top. Sign-off is
 configured for each hardened partition and for the top, and the ECO revision is
 the variant ``rev=eco`` of the manager and the top. The project's own scripts
-measure what sign-off does not: partition utilization, channel widths, the SLVT
-share at each level, flat timing across the levels, scan shift through every
-chain, an unknown-value check after reset, and the cycle trace of port activity
-and link-bank accesses.
+measure what sign-off does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Make target
+     - At first placement
+   * - Utilization, outline, channels, macros, pins, layers and scan chains
+     - ``check-floorplan-LEVEL``
+     - passes on all three levels
+   * - Scan shift through every chain of the stitched netlist
+     - ``scan-shift-LEVEL``
+     - passes on all three levels
+   * - No unknown control in the top after reset
+     - ``x-check``
+     - passes
+   * - Placed netlist against the RTL
+     - ``eq-placed-LEVEL``
+     - passes for the lane and the manager
+
+CI runs the testbench, and the floorplan check, the scan shift and the
+placed equivalence on the lane, together with tests that these checks fail on
+broken inputs. The project also measures the SLVT share at each level, flat
+timing across the levels and the cycle trace of port activity and link-bank
+accesses. Flat timing across the levels has not run yet.
 
 ECO revision
 ------------
@@ -617,9 +910,10 @@ the top are signed off again. Both revisions are delivered.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. Until the first synthesis and floorplan have run,
-every size and timing figure in this plan is an estimate. At freeze the outline
-joins the locked limits, coverage joins the CI run, and the frozen RTL's cycle
-trace of port activity and link-bank accesses becomes the reference. Any later
-restructuring must match that trace cycle for cycle. The base design is frozen
-again after routing, and the ECO starts from that database.
+The RTL is not frozen yet. The sizes and timing in this plan come from the
+first synthesis and placement and move with every RTL change until freeze. At
+freeze the outline joins the locked limits, coverage joins the CI run, and the
+frozen RTL's cycle trace of port activity and link-bank accesses becomes the
+reference. Any later restructuring must match that trace cycle for cycle. The
+base design is frozen again after routing, and the ECO starts from that
+database.
