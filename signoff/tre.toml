@@ -1,0 +1,58 @@
+include = "signoff/tre.limits.toml"
+design = "designs/tre.json"
+
+[files]
+synth = "build/tre/synth/synth.v"
+def = "build/tre/final/final.def"
+gds = "build/tre/final/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/drive.sdc", "constraints/tre.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drive.sdc", "constraints/tre.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.gray_capture*", "u_timebase.tb_reset_state*"]
+reason = "tb_clk capture of the Gray time base, one bit changing at a time, and the time-base reset state; each bit has its own two-stage synchronizer into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "tb_rst_n"]
+modes = ["func"]
+reason = "outside resets, each through a two-stage reset synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "tb_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so that the tester drives both resets directly and holds them through the shift"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "tre_lane"
+
+[[macro]]
+name = "tre_cellmgr"
