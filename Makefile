@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/layout.mk
+include scripts/checks.mk
 
 PARTITIONS := tre_lane tre_cellmgr
 LEVELS := $(PARTITIONS) tre
@@ -131,9 +132,28 @@ test-check-floorplan: build/tre_lane/place/5_place.def
 	@tclsh scripts/check_floorplan_test.tcl tre_lane flow/tre_lane/setup.tcl \
 	  build/tre_lane/fp/2_scan_swap.def build/tre_lane/place/5_place.def
 
-# Continuous integration: the lane through placement, its checks, the
-# placed netlist's equivalence, and the early sign-off of every level
-CI_TARGETS += place-tre_lane check-floorplan-tre_lane test-check-floorplan eq-placed-tre_lane \
+# Testbench groups of the sign-off, each level in its own folder
+SIGNOFF_CORES ?= 8
+BENCH_GROUPS ?= lock,design,bench
+
+define bench_rules
+bench-$(1):
+	signoff run signoff/$(1).toml --only $(BENCH_GROUPS) -j $(SIGNOFF_CORES) --out build/signoff/$(1).bench
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call bench_rules,$(level))))
+
+.PHONY: model $(addprefix bench-,$(LEVELS))
+
+# Model checks, outside CI
+model:
+	$(MAKE) -C model
+
+# Continuous integration: the testbench of every level, the lane through
+# placement, its checks, the placed netlist's equivalence, and the early
+# sign-off of every level
+CI_TARGETS += $(addprefix bench-,$(LEVELS)) \
+  place-tre_lane check-floorplan-tre_lane test-check-floorplan eq-placed-tre_lane \
   early-tre_lane early-synth-tre_cellmgr early-synth-tre
 
 ci: $(CI_TARGETS)
