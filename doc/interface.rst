@@ -193,10 +193,10 @@ the input held.
      - The slot is closed, or its lane is disabled; the segment passes through untouched
    * - 4
      - ``NO_ENTRY``
-     - The lane had no free list entry for the segment; it passes through untouched
+     - The lane had no free list entry for the segment, which passes through untouched, or for a later part of it, which passes through with its own ``seq``, ``count`` and ``offset``
    * - 5
      - ``SLOT_LIMIT``
-     - The slot already holds its configured maximum of entries; the segment passes through untouched
+     - The slot already holds ``ENTRY_LIMIT`` or more entries; the segment passes through untouched
    * - 6
      - ``CFG_REPLY``
      - Reply to a configuration read
@@ -271,14 +271,14 @@ not store them. A part released at once carries them unchanged.
 **Entries.** Each lane owns 1,024 entries. Before a segment for an open slot
 that needs the list starts (any segment for an open slot whose list is not
 empty, or that lies after ``expected``), the lane reserves two entries. When
-fewer than two are free, or when the slot already holds ``ENTRY_LIMIT``
-entries, the segment is released at once, unchanged but for ``reason``
+fewer than two are free, or when the slot already holds ``ENTRY_LIMIT`` or
+more entries, the segment is released at once, unchanged but for ``reason``
 (``NO_ENTRY`` or ``SLOT_LIMIT``) and ``slot[1:0]``, and the slot is left as it
 was. A segment that needs more than two held parts takes a further entry for
 each from the free list as the lane reaches that part. If none is free then,
 that part and every later part of the segment are released at once with
 reason ``NO_ENTRY``, and the rule above still sets ``keep_cell``: the highest
-held part keeps its cell. ``ENTRY_LIMIT`` is checked before the segment
+held part is the one with ``keep_cell`` clear. ``ENTRY_LIMIT`` is checked before the segment
 starts, so the parts of one segment can take a slot above it. When both
 apply, the reason is ``SLOT_LIMIT``. The free count can only be known from the ports when the
 lane has been idle for 64 cycles.
@@ -301,9 +301,13 @@ plus the flush itself later.
 Order
 -----
 
-Within a slot, releases leave in sequence order, and in the order in which the
-rules above create them. Across slots, and across lanes, the order of releases
-is free. Configuration replies leave in the order of their reads, and their
+Within a slot, ``IN_ORDER``, ``TIMEOUT`` and ``CLOSE`` releases leave in
+sequence order, and in the order in which the rules above create them.
+Pass-through releases (reasons 3, 4 and 5) leave when they are decided, so
+they can come before lower parts that the slot still holds. Within one
+segment, a part released in order leaves first and its ``NO_ENTRY`` parts
+follow in sequence order. Across slots, and across lanes, the order of
+releases is free. Configuration replies leave in the order of their reads, and their
 order against descriptors is free. Cell returns from the lanes and the buffer
 neighbor join the free list in an order that the return arbiter sets, and
 grants leave in free-list order.

@@ -853,7 +853,7 @@ with two walk contexts, the release unit, the timeout scan, the lock table, the
 entry reservation, the free list and the bank priority. Both check ownership of
 entries and cells, data, order and deadlock, at the smallest size at which
 requests collide. Both pass at their default sizes, the slot message model
-with 417,822 states and the pipeline model with 728,514.
+with 434,326 states and the pipeline model with 728,514.
 
 You run them with ``make model``, outside CI. The Protocol models document
 gives their sizes, what each leaves out, what they found and what their writer

@@ -10,9 +10,19 @@ CFLAGS := -O2 -mcx16 -pthread
 THREADS := 4
 TIME_LIMIT := 300
 
-.PHONY: all slot pipeline findings
+.PHONY: all slot pipeline findings rumur
 
 all: slot pipeline
+
+# Install the checker from the distribution when it is missing
+SUDO := $(if $(filter 0,$(shell id -u)),,sudo)
+
+rumur:
+	@command -v $(RUMUR) > /dev/null || { \
+	  echo "model: rumur not found, installing the rumur package"; \
+	  $(SUDO) apt-get update && $(SUDO) apt-get install -y rumur; }
+	@command -v $(RUMUR) > /dev/null || { echo "model: FAIL, $(RUMUR) is not installed"; exit 1; }
+	@echo "model: $$($(RUMUR) --version)"
 
 # Generate, compile and run one verifier: $(1) source, $(2) name in the build folder.
 # A missing source, a verifier that finds an error and one that runs past the
@@ -58,14 +68,16 @@ define replay
 	fi
 endef
 
-slot:
+slot: rumur
 	$(call check,slot_messages.m,slot_messages)
 
-pipeline:
+pipeline: rumur
 	$(call check,lane_pipeline.m,lane_pipeline)
 
-findings:
-	$(call replay,parts,s/^  ENTRIES_BEFORE_PARTS: 1;/  ENTRIES_BEFORE_PARTS: 0;/,no part outlives its cell)
-	$(call replay,limit,s/^  LIMIT_COUNTS_PARTS: 1;/  LIMIT_COUNTS_PARTS: 0;/,slot within its entry limit)
+# The limit replay no longer shows a fault. It shows that one segment can take
+# a slot above ENTRY_LIMIT, which the rules now allow.
+findings: rumur
+	$(call replay,parts,s/^  KEEP_HIGHEST_HELD: 1;/  KEEP_HIGHEST_HELD: 0;/,no part outlives its cell)
+	$(call replay,limit,s/^  LIMIT_OVERSHOOT: MAX_PARTS - 1;/  LIMIT_OVERSHOOT: 0;/,slot within one segment of its entry limit)
 	$(call replay,hold,s/^  HOLD_BEFORE_RELEASE: 1;/  HOLD_BEFORE_RELEASE: 0;/,held entries after expected)
-	$(call replay,window,s/^  AHEAD: 6;/  AHEAD: 9;/,held entries after expected)
+	$(call replay,window,s/^  HALF_IS_BEFORE: 1;/  HALF_IS_BEFORE: 0;/; s/^  AHEAD: 6;/  AHEAD: 9;/,held entries after expected)

@@ -14,11 +14,15 @@ const
   BEHIND: 2;
   AHEAD: 6;
 
-  -- Rule choices, 1 for the rule that the model proposes, 0 for the contract's
-  -- current wording, as listed in Protocol models, "Findings and decisions".
-  ENTRIES_BEFORE_PARTS: 1;
-  LIMIT_COUNTS_PARTS: 1;
+  -- Slot rules, 1 for the rule in force and 0 for the earlier wording that
+  -- the findings target puts back
+  KEEP_HIGHEST_HELD: 1;
   HOLD_BEFORE_RELEASE: 1;
+  HALF_IS_BEFORE: 1;
+
+  -- ENTRY_LIMIT is checked before a segment starts, so the segment's own
+  -- parts can take the slot this far above it
+  LIMIT_OVERSHOOT: MAX_PARTS - 1;
 
 type
   Seq: 0..SEQ_SPACE-1;
@@ -86,6 +90,16 @@ end;
 function EndOf(seq: Seq; count: Count): Seq;
 begin
   return (seq + count) % SEQ_SPACE;
+end;
+
+-- A byte half the sequence space away from expected counts as released
+function Released(byte: Seq): boolean;
+begin
+  if HALF_IS_BEFORE = 1 then
+    return Distance(expected, byte) >= HALF;
+  else
+    return Before(byte, expected);
+  endif;
 end;
 
 function Inside(byte: Seq; seq: Seq; count: Count): boolean;
@@ -228,6 +242,10 @@ var
   last_fresh: boolean;
   e: Entry;
   starved: boolean;
+  available: 0..ENTRIES;
+  held_count: 0..MAX_PARTS;
+  highest_held: 0..MAX_PARTS;
+  held: 0..MAX_PARTS;
 begin
   needs_list := length > 0 | Before(expected, seq);
 
@@ -256,7 +274,7 @@ begin
   for i := 0 to MAX_COUNT - 1 do
     if i < count then
       byte := (seq + i) % SEQ_SPACE;
-      fresh := !Before(byte, expected) & !HeldByte(byte);
+      fresh := !Released(byte) & !HeldByte(byte);
       if fresh & !last_fresh then
         parts[part_count].seq := byte;
         parts[part_count].count := 1;
@@ -268,21 +286,32 @@ begin
       last_fresh := fresh;
     endif;
   endfor;
-  for i := 0 to MAX_PARTS - 1 do
-    if i < part_count then parts[i].keep := i < part_count - 1; endif;
-  endfor;
 
   in_order := part_count > 0 & parts[0].seq = expected;
   to_hold := part_count;
   if in_order then to_hold := to_hold - 1; endif;
 
-  -- drop, pass through, or hold and release
+  -- count the parts that will get an entry
+  available := reserved_count + FreeEntries();
+  held_count := to_hold;
+  if held_count > available then held_count := available; endif;
+  highest_held := held_count;
+  if in_order then highest_held := held_count + 1; endif;
+
+  -- clear keep_cell on the highest held part, or else on the highest part
+  for i := 0 to MAX_PARTS - 1 do
+    if i < part_count then
+      if KEEP_HIGHEST_HELD = 1 & held_count > 0 then
+        parts[i].keep := i + 1 != highest_held;
+      else
+        parts[i].keep := i < part_count - 1;
+      endif;
+    endif;
+  endfor;
+
+  -- drop, or hold and release
   if part_count = 0 then
     returned_cell[cell] := returned_cell[cell] + 1;
-  elsif LIMIT_COUNTS_PARTS = 1 & needs_list & length + to_hold > entry_limit then
-    PassThrough(seq, count, cell, SLOT_LIMIT);
-  elsif ENTRIES_BEFORE_PARTS = 1 & to_hold > reserved_count + FreeEntries() then
-    PassThrough(seq, count, cell, NO_ENTRY);
   else
     if in_order & HOLD_BEFORE_RELEASE = 0 then
       Emit(parts[0].seq, parts[0].count, cell, parts[0].keep, IN_ORDER);
@@ -292,24 +321,28 @@ begin
 
     -- hold every other part, then release what has become contiguous
     starved := false;
+    held := 0;
     for i := 0 to MAX_PARTS - 1 do
       if i < part_count & (i > 0 | !in_order) then
         if !starved & reserved_count = 0 & FreeEntries() = 0 then
           starved := true;
         endif;
         if starved then
-          PassThrough(parts[i].seq, parts[i].count, cell, NO_ENTRY);
+          Emit(parts[i].seq, parts[i].count, cell, parts[i].keep, NO_ENTRY);
         elsif reserved_count > 0 then
           reserved_count := reserved_count - 1;
           e := reserved[reserved_count];
           owner[e] := ENTRY_HELD;
           Hold(e, parts[i]);
+          held := held + 1;
         else
           Take(ENTRY_HELD, e);
           Hold(e, parts[i]);
+          held := held + 1;
         endif;
       endif;
     endfor;
+    assert held = held_count "held parts differ from those counted for keep_cell";
 
     if in_order & HOLD_BEFORE_RELEASE = 1 then
       Emit(parts[0].seq, parts[0].count, cell, parts[0].keep, IN_ORDER);
@@ -510,8 +543,9 @@ begin
 endstartstate;
 endruleset;
 
--- Owners of a cell: the free list, the upstream, the last part of its
--- segment (held or on the release stream), the consumer or a return queue
+-- Owners of a cell: the free list, the upstream, the part of its segment
+-- with keep_cell clear (held or on the release stream), the consumer or a
+-- return queue
 function CellTokens(c: Cell): 0..15;
 var n: 0..15;
 begin
@@ -554,8 +588,8 @@ invariant "held entries sorted and apart"
 invariant "held entries after expected"
   length > 0 -> Before(expected, entry[list[0]].seq);
 
-invariant "slot within its entry limit"
-  length <= entry_limit;
+invariant "slot within one segment of its entry limit"
+  length <= entry_limit + LIMIT_OVERSHOOT;
 
 -- Cells
 
