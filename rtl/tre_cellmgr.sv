@@ -41,6 +41,14 @@ module tre_cellmgr (
   output logic         init_done
 );
 
+  // Register the reset at the pin, since it fans out to every control flop
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+
   // Test enable for the clock gates
   logic test_enable;
 
@@ -58,7 +66,7 @@ module tre_cellmgr (
   logic       init_finished;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       init_busy     <= 1'b1;
       init_index    <= 8'd0;
       init_finished <= 1'b0;
@@ -77,7 +85,7 @@ module tre_cellmgr (
   logic neighbor_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       neighbor_slot <= 1'b0;
     end else begin
       neighbor_slot <= ~neighbor_slot;
@@ -97,7 +105,7 @@ module tre_cellmgr (
   assign tail_bank = tail_word[1:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       head_word  <= 10'd0;
       tail_word  <= 10'd0;
       fifo_words <= 11'd1024;
@@ -144,7 +152,7 @@ module tre_cellmgr (
   logic            bank_tail;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       bank_ce   <= 4'd0;
       bank_we   <= 4'd0;
       bank_init <= 1'b0;
@@ -200,7 +208,7 @@ module tre_cellmgr (
 
   // A write from the cfg port wins over clearing the enables in the same cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       inject_armed <= 16'd0;
     end else if (cfg_inject_write) begin
       inject_armed <= cfg_inject_data;
@@ -243,7 +251,7 @@ module tre_cellmgr (
 
   // Head read tracking
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_issue  <= 1'b0;
       read_expect <= 1'b0;
     end else begin
@@ -309,7 +317,7 @@ module tre_cellmgr (
   assign raw_leave = word_drop | grant_load;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       raw_valid   <= 1'b0;
       raw_checked <= 1'b0;
     end else if (read_expect) begin
@@ -336,7 +344,7 @@ module tre_cellmgr (
 
   tre_cellmgr_grantbuf u_grantbuf (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n         (reset_n),
     .test_enable (test_enable),
     .load        (grant_load),
     .load_data   (corrected),
@@ -368,7 +376,7 @@ module tre_cellmgr (
 
   tre_cellmgr_grantport u_grantport (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n         (reset_n),
     .test_enable (test_enable),
     .push        (port_push),
     .push_valid  (port_push_valid),
@@ -401,7 +409,7 @@ module tre_cellmgr (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     tre_cellmgr_retq u_retq (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n         (reset_n),
       .test_enable (test_enable),
       .open        (init_finished),
       .in_valid    (lane_in_valid[lane]),
@@ -415,7 +423,7 @@ module tre_cellmgr (
 
   tre_cellmgr_nbrq u_nbrq (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n         (reset_n),
     .test_enable (test_enable),
     .open        (init_finished),
     .in_valid    (nbr_ret_valid),
@@ -434,7 +442,7 @@ module tre_cellmgr (
   // its bank, and the assembly cannot reach eight pointers again in that time.
   tre_cellmgr_retarb u_retarb (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n              (reset_n),
     .neighbor_slot    (neighbor_slot),
     .neighbor_request (neighbor_count != 2'd0),
     .lane_fill        (lane_fill),
@@ -481,7 +489,7 @@ module tre_cellmgr (
 
   tre_cellmgr_assembly u_assembly (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n         (reset_n),
     .test_enable (test_enable),
     .in_count    (accept_count),
     .in_pair     (offer_pair),
@@ -499,11 +507,15 @@ module tre_cellmgr (
   // the engine's pins are still held, so that a stale return of one of them
   // after a reset is dropped. Queued returns count once they reach the
   // assembly.
+  logic [1:0] taken_at_pins;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
+      taken_at_pins <= 2'd0;
       held_count <= 14'd8192;
     end else begin
-      held_count <= held_count + {12'd0, accept_count} - {12'd0, grant_taken} - (word_drop ? 14'd8 : 14'd0);
+      taken_at_pins <= grant_taken;
+      held_count <= held_count + {12'd0, accept_count} - {12'd0, taken_at_pins} - (word_drop ? 14'd8 : 14'd0);
     end
   end
 
@@ -515,7 +527,7 @@ module tre_cellmgr (
   logic stale_event;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       corrected_event     <= 1'b0;
       uncorrectable_event <= 1'b0;
       stale_event         <= 1'b0;

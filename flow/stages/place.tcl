@@ -66,6 +66,24 @@ detailed_placement
 check_placement -verbose
 report_design_area
 
+# Join the supply pins of swapped, repair and spare cells
+global_connect
+
+# Stop on a cell whose supply pin reaches no net
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$iterm getName /]
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "[llength $unconnected] supply pins reach no net, such as [lrange $unconnected 0 4]"
+}
+flow_note "every supply pin is connected"
+
 # Route globally to measure congestion
 global_route -allow_congestion -congestion_report_file $build_dir/place/congestion.rpt
 
