@@ -350,7 +350,8 @@ neighbor within 2.
 
 A returned pointer counts in ``FREE_COUNT`` when it leaves its queue, and a
 granted one a cycle after its transfer, so the register is exact only after
-the ports have been idle for 64 cycles. The stale check is made as a pointer
+the ports have been idle for 512 cycles (a run of uncorrectable words keeps it
+moving for up to 400 cycles while the grant pipeline drops them). The stale check is made as a pointer
 leaves its queue. With 8,191 or more pointers held, one pointer moves a cycle,
 so each dropped pointer is counted once, and which requester's pointer is
 dropped follows the arbitration order.

@@ -795,14 +795,15 @@ module tre_tb;
                    int'(rng.next() % 256), 39'(rng.next())), gap);
   endtask
 
+  // bits 38:0 are random: parts released at once carry them, parts from a list drop them
   task automatic segment(int slot, bit [31:0] seq, int count, int gap = 0, int kind = KIND_SEGMENT,
-                         bit measure = 0, bit noisy = 0);
+                         bit measure = 0);
     int p;
     int offset;
     take_cell(p);
     offset = rng.range(0, 512 - count);
     push(make_desc(kind, 0, 0, slot, seq, count, offset, p, int'(rng.next() % 256),
-                   noisy ? 39'({rng.next(), rng.next()}) : 39'(0)), gap, 0, measure);
+                   39'({rng.next(), rng.next()})), gap, 0, measure);
   endtask
 
   // descriptors that the write governs must not follow within four cycles

@@ -250,7 +250,6 @@ package tre_tb_pkg;
     SlotState   cur;
     bit [127:0] pred[$];
     bit         dup[$];
-    bit         ambiguous_order;
   endclass
 
   // ---------------------------------------------------------------------
@@ -391,10 +390,7 @@ package tre_tb_pkg;
       if (short_of_entries || over_limit) begin
         bit [127:0] r;
         r = d;
-        if (LIMIT_COUNTS_PARTS)
-          r[124:122] = 3'(over_limit ? REASON_SLOT_LIMIT : REASON_NO_ENTRY);
-        else
-          r[124:122] = 3'(short_of_entries ? REASON_NO_ENTRY : REASON_SLOT_LIMIT);
+        r[124:122] = 3'(over_limit ? REASON_SLOT_LIMIT : REASON_NO_ENTRY);
         c.pred.push_back(r);
         s.passed++;
         return 0;
@@ -408,32 +404,54 @@ package tre_tb_pkg;
       return 1;
     end
 
-    // classify the parts
-    in_order       = 0;
-    out_of_entries = 0;
-    for (int i = 0; i < n; i++) begin
-      bit [127:0] part;
-      bit [31:0]  part_seq;
-      part_seq     = s.expected + 32'(low[i]);
-      part         = d;
-      part[110:79] = part_seq;
-      part[78:69]  = 10'(high[i] - low[i]);
-      part[68:60]  = 9'(longint'(d_offset(d)) + low[i] - head);
-      part[121]    = (i != n - 1);
-      if (i == 0 && low[i] == 0) begin
-        part[124:122] = 3'(REASON_IN_ORDER);
-        c.pred.push_back(part);
-        in_order = 1;
-      end else begin
-        if (!out_of_entries) begin
-          if (reserved > 0)
-            reserved--;
-          else if (free_entries > 0)
-            free_entries--;
-          else
-            out_of_entries = 1;
+    // classify the parts: the one at expected goes at once, the others take
+    // the reserved entries, then one each from the free list while it lasts
+    begin
+      int  status[$];
+      int  keep_clear;
+      bit  any_held;
+      in_order       = 0;
+      out_of_entries = 0;
+      any_held       = 0;
+      for (int i = 0; i < n; i++) begin
+        if (i == 0 && low[i] == 0)
+          status.push_back(0);
+        else begin
+          if (!out_of_entries) begin
+            if (reserved > 0)
+              reserved--;
+            else if (free_entries > 0)
+              free_entries--;
+            else
+              out_of_entries = 1;
+          end
+          status.push_back(out_of_entries ? 2 : 1);
+          if (!out_of_entries)
+            any_held = 1;
         end
-        if (out_of_entries) begin
+      end
+
+      // exactly one part gives the cell away: the highest held one if any
+      keep_clear = n - 1;
+      if (any_held)
+        for (int i = 0; i < n; i++)
+          if (status[i] == 1)
+            keep_clear = i;
+
+      for (int i = 0; i < n; i++) begin
+        bit [127:0] part;
+        bit [31:0]  part_seq;
+        part_seq     = s.expected + 32'(low[i]);
+        part         = d;
+        part[110:79] = part_seq;
+        part[78:69]  = 10'(high[i] - low[i]);
+        part[68:60]  = 9'(longint'(d_offset(d)) + low[i] - head);
+        part[121]    = (i != keep_clear);
+        if (status[i] == 0) begin
+          part[124:122] = 3'(REASON_IN_ORDER);
+          c.pred.push_back(part);
+          in_order = 1;
+        end else if (status[i] == 2) begin
           part[124:122] = 3'(REASON_NO_ENTRY);
           late.push_back(part);
           s.passed++;
@@ -442,17 +460,22 @@ package tre_tb_pkg;
           e.seq    = part_seq;
           e.count  = int'(high[i] - low[i]);
           e.offset = int'(part[68:60]);
-          e.ptr   = d_cell(d);
+          e.ptr    = d_cell(d);
           e.flags  = d_flags(d);
           e.keep   = part[121];
           e.origin = op.id;
           insert_entry(s, e);
+          s.held_low++;
           s.held_high++;
         end
       end
     end
 
-    // release every entry that joins the in-order part
+    // parts released at once leave before any part released from the list
+    foreach (late[i])
+      c.pred.push_back(late[i]);
+
+    // then every entry that has joined the in-order part
     if (in_order) begin
       s.expected = s.expected + 32'(high[0]);
       while (s.entries.size() > 0 && s.entries[0].seq == s.expected) begin
@@ -461,17 +484,6 @@ package tre_tb_pkg;
         s.entries.pop_front();
       end
     end
-
-    // NO_ENTRY parts lie above every held byte, so they go last
-    if (in_order && late.size() > 0)
-      c.ambiguous_order = 1;
-    foreach (late[i])
-      c.pred.push_back(late[i]);
-
-    // parts that a strict reading counts as held are those still in the list
-    foreach (s.entries[i])
-      if (s.entries[i].origin == op.id)
-        s.held_low++;
 
     // timer loads
     if (s.entries.size() > 0 && (!list_before || in_order))
@@ -738,6 +750,7 @@ package tre_tb_pkg;
     int         ptr_slot[POINTERS];
     longint     lane_last_entry_op[LANES];
     longint     lane_last_op[LANES];
+    longint     lane_last_release[LANES];
     longint     stale_returns;
     longint     ecc_corrected;
     longint     ecc_uncorrectable;
@@ -774,6 +787,7 @@ package tre_tb_pkg;
       for (int l = 0; l < LANES; l++) begin
         lane_last_entry_op[l] = cycle - 1000;
         lane_last_op[l]       = cycle - 1000;
+        lane_last_release[l]  = cycle - 1000;
       end
       stale_returns     = 0;
       ecc_corrected     = 0;
@@ -876,13 +890,8 @@ package tre_tb_pkg;
       t.ops.push_back(op);
       t.last_op_cycle = cycle;
       t.expired_since = 0;
-      foreach (t.cands[i]) begin
+      foreach (t.cands[i])
         t.cands[i].dup.push_back(apply_op(t.cands[i], op));
-        if (t.cands[i].ambiguous_order) begin
-          miss($sformatf("stimulus: slot %0d mixes an in-order release with NO_ENTRY parts", slot));
-          t.cands[i].ambiguous_order = 0;
-        end
-      end
       settle_cell(t, t.ops.size() - 1);
     endfunction
 
@@ -914,11 +923,13 @@ package tre_tb_pkg;
       int       at;
       int       slot;
       int       cands_before;
+      bit       replaced;
 
       slot = d_slot(r);
       t    = tracks[slot];
       at   = t.observed.size();
       reason_tally[d_reason(r)]++;
+      lane_last_release[slot % LANES] = cycle;
       if (first_reason[slot] < 0)
         first_reason[slot] = d_reason(r);
 
@@ -926,8 +937,11 @@ package tre_tb_pkg;
         if (t.cands[i].pred.size() > at && t.cands[i].pred[at] == r)
           keep.push_back(t.cands[i]);
 
-      if (keep.size() == 0 && d_reason(r) == REASON_TIMEOUT)
-        keep = place_flush(t, r, cycle);
+      replaced = 0;
+      if (keep.size() == 0 && d_reason(r) == REASON_TIMEOUT) begin
+        keep     = place_flush(t, r, cycle);
+        replaced = 1;
+      end
 
       if (keep.size() == 0) begin
         t.slot_misses++;
@@ -945,7 +959,7 @@ package tre_tb_pkg;
       t.cands = keep;
       t.observed.push_back(r);
       t.expired_since = 0;
-      if (cands_before != 1 || keep.size() != 1)
+      if (replaced || cands_before != 1 || keep.size() != 1)
         foreach (t.ops[k])
           settle_cell(t, k);
 
@@ -1058,7 +1072,9 @@ package tre_tb_pkg;
       end
     endfunction
 
-    // a slot whose timer has run out must be flushed within one scan pass
+    // A slot whose timer has run out must be flushed within one scan pass of
+    // the lane going quiet, because the scan waits while other work uses the
+    // context SRAM.
     function void check_deadlines(longint cycle);
       bit [31:0] limit;
       bit [31:0] interval;
@@ -1088,11 +1104,18 @@ package tre_tb_pkg;
         end
         if (t.expired_since == 0)
           t.expired_since = cycle;
-        else if (cycle - t.expired_since > 256 * longint'(pace) + 64 + TIME_LAG + 8 * longint'(s.entries.size()) &&
-                 t.expired_since < cycle) begin
-          miss($sformatf("slot %0d: %0d held entries not flushed %0d cycles after the timer expired (TIMEOUT %0d, SCAN_INTERVAL %0d)",
-                         t.slot, s.entries.size(), cycle - t.expired_since, limit, interval));
-          t.expired_since = cycle + 64'd1000000000;
+        else begin
+          longint since;
+          since = t.expired_since;
+          if (lane_last_op[i % LANES] + 64 > since)
+            since = lane_last_op[i % LANES] + 64;
+          if (lane_last_release[i % LANES] > since)
+            since = lane_last_release[i % LANES];
+          if (cycle - since > 256 * longint'(pace) + 64 + TIME_LAG + 8 * longint'(s.entries.size()) && since < cycle) begin
+            miss($sformatf("slot %0d: %0d held entries not flushed %0d cycles after the timer expired and the lane went quiet (TIMEOUT %0d, SCAN_INTERVAL %0d)",
+                           t.slot, s.entries.size(), cycle - since, limit, interval));
+            t.expired_since = cycle + 64'd1000000000;
+          end
         end
       end
     endfunction

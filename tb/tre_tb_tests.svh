@@ -105,7 +105,7 @@
             open_slot(s.slot_id, rng.next(), rng.range(0, gap_max));
           close_slot(s.slot_id, rng.range(0, gap_max));
           if (rng.chance(20) && !traffic_stop)
-            segment(s.slot_id, rng.next(), rng.range(1, 512), rng.range(0, gap_max), KIND_SEGMENT, 0, 1);
+            segment(s.slot_id, rng.next(), rng.range(1, 512), rng.range(0, gap_max), KIND_SEGMENT, 0);
           active.delete(i);
           continue;
         end
@@ -116,7 +116,7 @@
           segment(s.slot_id, s.seq0 + 32'(start), count, rng.range(0, gap_max));
         end
         if (rng.chance(2))
-          segment(s.slot_id, rng.next(), rng.range(1, 512), rng.range(0, gap_max), rng.range(5, 7), 0, 1);
+          segment(s.slot_id, rng.next(), rng.range(1, 512), rng.range(0, gap_max), rng.range(5, 7), 0);
         while (desc_queue.size() > 24)
           @(negedge clk);
       end
@@ -422,7 +422,7 @@
       segment(a, e + 560, 140);
       close_slot(a);
 
-      segment(a, e + 1000, 60, 0, KIND_SEGMENT, 0, 1);
+      segment(a, e + 1000, 60);
       close_slot(a);
 
       open_slot(a, e + 5000);
@@ -430,7 +430,7 @@
       open_slot(a, e3);
       segment(a, e3, 5);
       for (int kind = 5; kind <= 7; kind++)
-        segment(a, e3 + 5, 5, 0, kind, 0, 1);
+        segment(a, e3 + 5, 5, 0, kind, 0);
       segment(a, e3 + 5, 5);
       segment(a, e3 + 5, 5);
       segment(a, e3 + 20, 10);
@@ -475,9 +475,21 @@
       open_slot(slot_of(lane, 250), next_seq[slot_of(lane, 250)]);
       segment(slot_of(lane, 250), next_seq[slot_of(lane, 250)], 100);
     end
+    // cells from anywhere in the writer's pool, so that every pointer bit varies
     for (int i = 0; i < 24; i++)
-      for (int lane = 0; lane < LANES; lane++)
-        segment(slot_of(lane, 250), next_seq[slot_of(lane, 250)] + 32'(rng.range(0, 60)), rng.range(1, 40));
+      for (int lane = 0; lane < LANES; lane++) begin
+        int at;
+        int p;
+        int count;
+        while (pool.size() < 2)
+          @(negedge clk);
+        at    = rng.range(0, pool.size() - 1);
+        p     = pool[at];
+        count = rng.range(1, 40);
+        pool.delete(at);
+        push(make_desc(KIND_SEGMENT, 0, 0, slot_of(lane, 250), next_seq[slot_of(lane, 250)] + 32'(rng.range(0, 60)),
+                       count, rng.range(0, 512 - count), p, int'(rng.next() % 256), '0));
+      end
     close_range(250, 1, 4'hF);
     wait_quiet(64);
     check_registers(READ_EXACT);
@@ -562,8 +574,8 @@
     segment(lane2_slot, e, 10);
     lane_idle_then_write(REG_LANE_ENABLE, 32'hFFFF_FFFB);
     cfg_read(REG_LANE_ENABLE, READ_EXACT);
-    segment(lane2_slot, e + 10, 10, 0, KIND_SEGMENT, 0, 1);
-    segment(lane2_slot, e + 100, 10, 0, KIND_SEGMENT, 0, 1);
+    segment(lane2_slot, e + 10, 10, 0, KIND_SEGMENT, 0);
+    segment(lane2_slot, e + 100, 10, 0, KIND_SEGMENT, 0);
     lane_idle_then_write(REG_LANE_ENABLE, 32'hF);
     segment(lane2_slot, e + 10, 10);
     lane_idle_then_write(REG_ENTRY_LIMIT, 32'hFFFF_F803);
@@ -571,8 +583,8 @@
     segment(lane2_slot, e + 100, 10);
     segment(lane2_slot, e + 200, 10);
     segment(lane2_slot, e + 300, 10);
-    segment(lane2_slot, e + 400, 10, 0, KIND_SEGMENT, 0, 1);
-    segment(lane2_slot, e + 150, 10, 0, KIND_SEGMENT, 0, 1);
+    segment(lane2_slot, e + 400, 10, 0, KIND_SEGMENT, 0);
+    segment(lane2_slot, e + 150, 10, 0, KIND_SEGMENT, 0);
     lane_idle_then_write(REG_ENTRY_LIMIT, 32'h400);
     segment(lane2_slot, e + 400, 10);
     segment(lane2_slot, e + 20, 80);
@@ -637,8 +649,9 @@
     int word_f[$];
     int word_g[$];
     int word_h[$];
+    int swept[$];
     int left;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     grant_policy    = READY_HIGH;
     start_engine();
 
@@ -691,15 +704,37 @@
     cfg_read(REG_ECC_UNCORRECTABLE, READ_LOOSE);
     wait_quiet(16);
 
+    // every position of both fields, two flips a word: a flip lost at any
+    // position leaves a corrected word where an uncorrectable one is due
+    note("every injection position, two flips a word");
+    for (int k = 0; k < 112; k++) begin
+      int word[$];
+      cfg_write(REG_ECC_INJECT, 32'h8080 | (32'((k + 56) % 112) << 8) | 32'(k));
+      wait_sent();
+      cycles(8);
+      word.delete();
+      for (int i = 0; i < 8; i++) begin
+        word.push_back(pool.pop_front());
+        ret_queue.push_back('{ptr: word[i], stale: 0});
+      end
+      while (ret_queue.size() > 0 || ret_valid != 2'b00)
+        @(negedge clk);
+      cycles(12);
+      foreach (word[i])
+        swept.push_back(word[i]);
+    end
+
     // the grant path decodes the words as it reaches them
     note("draining the free list");
     model.ecc_corrected     = 3;
-    model.ecc_uncorrectable = 2;
+    model.ecc_uncorrectable = 2 + 112;
+    // Words dropped one after another show no grant for a long time, so the
+    // drain waits well beyond the time to decode every swept word.
     grant_policy = READY_HIGH;
     begin
       longint quiet_since;
       quiet_since = cycle;
-      while (cycle - quiet_since < 200) begin
+      while (cycle - quiet_since < 2000) begin
         @(negedge clk);
         if (grant_valid != 2'b00)
           quiet_since = cycle;
@@ -715,6 +750,11 @@
         model.ptr_state[word_e[i]] = PTR_LOST;
       else
         miss($sformatf("pointer %0d of a word with two flipped bits was granted", word_e[i]));
+    foreach (swept[i])
+      if (model.ptr_state[swept[i]] == PTR_FREE)
+        model.ptr_state[swept[i]] = PTR_LOST;
+      else
+        miss($sformatf("pointer %0d of word %0d of the position sweep was granted", swept[i], i / 8));
     foreach (word_a[i])
       if (model.ptr_state[word_a[i]] != PTR_POOL)
         miss($sformatf("pointer %0d of a corrected word was not granted", word_a[i]));
@@ -761,7 +801,7 @@
     rst_n = 1'b0;
     cycles(12);
     stale = void_pointers;
-    if (stale.size() < 20)
+    if (stale.size() < 177)
       miss($sformatf("only %0d pointers were out at the reset", stale.size()));
     rst_n = 1'b1;
 
@@ -773,6 +813,16 @@
     for (int i = 1; i < 17; i++)
       ret_queue.push_back('{ptr: stale[i], stale: 1});
     wait_quiet(64);
+    check_registers(READ_EXACT);
+
+    // pairs every cycle while the manager holds 8,192: one pointer moves a
+    // cycle, and each dropped pointer counts once
+    note("stale pairs at full rate");
+    ret_pairs = 1;
+    for (int i = 17; i < stale.size() && i < 17 + 160; i++)
+      ret_queue.push_back('{ptr: stale[i], stale: 1});
+    wait_quiet(64);
+    ret_pairs = 0;
     check_registers(READ_EXACT);
 
     note("traffic after the reset");
@@ -1110,7 +1160,8 @@
   // segment with offset 0 from a fresh cell; returns the cell
   task automatic model_segment(int slot, bit [31:0] seq, int count, int gap, output int p);
     take_cell(p);
-    push(make_desc(KIND_SEGMENT, 0, 0, slot, seq, count, 0, p, int'(rng.next() % 256), '0), gap);
+    push(make_desc(KIND_SEGMENT, 0, 0, slot, seq, count, 0, p, int'(rng.next() % 256),
+                   39'({rng.next(), rng.next()})), gap);
   endtask
 
   task automatic scenario_start(int limit);
@@ -1241,6 +1292,11 @@
     model_segment(a_slot, 32'h0000_0002, 1, 80, q);
     wait_quiet(80);
     model_segment(a_slot, 32'hFFFF_FFFF, 5, 80, r);
+    wait_quiet(80);
+
+    // both limits apply: no entry free and the slot at ENTRY_LIMIT
+    cfg_write(REG_ENTRY_LIMIT, 4, 0, 4);
+    model_segment(a_slot, 32'h0000_0004, 1, 80, p);
     wait_quiet(80);
     cfg_read(REG_LANE_BASE + LANE_PASSED, READ_EXACT);
     close_slot(a_slot, 80);
