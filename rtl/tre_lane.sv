@@ -1,7 +1,7 @@
 // Reassembly lane
 
 module tre_lane #(
-  parameter int WALK_CONTEXTS = 2
+  parameter int WALK_CONTEXTS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -45,6 +45,41 @@ module tre_lane #(
   assign test_enable = scan_en | test_mode;
   assign scan_out = '0;
 
+  // Register the reset, the settings and the coarse time at the pins. Each
+  // arrives late from the top, and a cycle of delay changes nothing that the
+  // top can see. The reset register feeds every synchronous reset in the lane.
+  logic        rst_local_n;
+  logic        enable_local;
+  logic [15:0] timeout_local;
+  logic [15:0] scan_interval_local;
+  logic [10:0] entry_limit_local;
+  logic [15:0] time_local;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+    enable_local <= cfg_enable;
+    timeout_local <= cfg_timeout;
+    scan_interval_local <= cfg_scan_interval;
+    entry_limit_local <= cfg_entry_limit;
+    time_local <= time_now;
+  end
+
+  // Keep the lane's time one cycle behind the pin register, together with the
+  // newest timer value that has expired by then and whether that value lies
+  // below zero, so that the timeout scan only compares a timer with registers.
+  // Every timer is loaded from the same time register.
+  logic [15:0] time_lane;
+  logic [15:0] expiry_limit;
+  logic        expiry_wraps;
+  logic        timeout_set;
+
+  always_ff @(posedge clk) begin
+    time_lane <= time_local;
+    expiry_limit <= time_local - timeout_local;
+    expiry_wraps <= time_local < timeout_local;
+    timeout_set <= timeout_local != 16'd0;
+  end
+
   // link all entries and close all slots after reset
   logic [8:0] init_count;
   logic       init_active;
@@ -54,7 +89,7 @@ module tre_lane #(
   assign init_index = init_count[7:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       init_count <= 9'd0;
       init_done <= 1'b0;
     end else begin
@@ -63,14 +98,6 @@ module tre_lane #(
       end
       init_done <= !init_active;
     end
-  end
-
-  // Register the coarse time at the boundary. It steps every 419 us, so the
-  // extra cycle is harmless and the timer logic starts from a local flop.
-  logic [15:0] time_local;
-
-  always_ff @(posedge clk) begin
-    time_local <= time_now;
   end
 
   // memories
@@ -131,7 +158,7 @@ module tre_lane #(
 
   tre_lane_intake u_intake (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_local_n),
     .test_enable  (test_enable),
     .init_done    (init_done),
     .in_valid     (in_valid),
@@ -181,18 +208,18 @@ module tre_lane #(
   logic [31:0]        op_seq;
   logic [59:0]        op_data;
   logic [121:0]       op_context;
-  logic [31:0]        op_start;
+  logic [9:0]         op_start;
   logic [8:0]         op_offset;
   logic [31:0]        op_end;
   logic               op_at_expected;
 
   tre_lane_context u_context_stage (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_local_n),
     .test_enable     (test_enable),
-    .time_now        (time_local),
-    .cfg_enable      (cfg_enable),
-    .cfg_entry_limit (cfg_entry_limit),
+    .time_now        (time_lane),
+    .cfg_enable      (enable_local),
+    .cfg_entry_limit (entry_limit_local),
     .launch          (launch),
     .launch_desc     (launch_desc),
     .idle            (ctx_idle),
@@ -287,7 +314,7 @@ module tre_lane #(
   for (genvar c = 0; c < W; c++) begin : gen_walker
     tre_lane_walker u_walker (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n             (rst_local_n),
       .test_enable       (test_enable),
       .start             (walk_start[c]),
       .start_slot        (op_slot),
@@ -295,7 +322,7 @@ module tre_lane #(
       .start_flags       (op_data[46:39]),
       .start_carried     (op_data[38:0]),
       .start_context     (op_context),
-      .start_seq         (op_start),
+      .start_seq_low     (op_start),
       .start_offset      (op_offset),
       .start_end         (op_end),
       .start_at_expected (op_at_expected),
@@ -351,12 +378,14 @@ module tre_lane #(
 
   tre_lane_scan u_scan (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_local_n),
     .test_enable       (test_enable),
     .init_done         (init_done),
-    .time_now          (time_local),
-    .cfg_timeout       (cfg_timeout),
-    .cfg_scan_interval (cfg_scan_interval),
+    .time_now          (time_lane),
+    .expiry_limit      (expiry_limit),
+    .expiry_wraps      (expiry_wraps),
+    .timeout_set       (timeout_set),
+    .cfg_scan_interval (scan_interval_local),
     .visit_slot        (scan_visit_slot),
     .visit_locked      (scan_visit_locked),
     .read_req          (scan_read_req),
@@ -381,6 +410,7 @@ module tre_lane #(
   logic [9:0]   release_read_entry;
   logic         release_read_grant;
   logic         unit_release_req;
+  logic         unit_release_valid;
   logic [127:0] unit_release_data;
   logic         unit_release_grant;
   logic         push_valid;
@@ -428,9 +458,9 @@ module tre_lane #(
 
   tre_lane_release u_release (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_local_n),
     .test_enable    (test_enable),
-    .time_now       (time_local),
+    .time_now       (time_lane),
     .start          (release_start),
     .start_mode     (release_start_mode),
     .start_slot     (release_start_slot),
@@ -445,6 +475,7 @@ module tre_lane #(
     .link_rdata     (link_rdata),
     .handle_rdata   (handle_rdata),
     .release_req    (unit_release_req),
+    .release_valid  (unit_release_valid),
     .release_data   (unit_release_data),
     .release_grant  (unit_release_grant),
     .push_valid     (push_valid),
@@ -501,7 +532,7 @@ module tre_lane #(
     .WALKERS (W)
   ) u_freelist (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_local_n),
     .init_done          (init_done),
     .ctx_hold           (classify),
     .ctx_take           (ctx_take),
@@ -607,6 +638,7 @@ module tre_lane #(
 
   // release output: intake, release unit, then walkers
   logic [W+1:0]        rel_req;
+  logic [W+1:0]        rel_valid_source;
   logic [W+1:0][127:0] rel_source;
   logic [W+1:0]        rel_grant;
   logic                rel_push;
@@ -622,6 +654,8 @@ module tre_lane #(
       rel_req[2 + c] = walk_release_req[c];
       rel_source[2 + c] = walk_release_data[c];
     end
+    rel_valid_source = rel_req;
+    rel_valid_source[1] = unit_release_valid;
   end
 
   assign intake_release_grant = rel_grant[0];
@@ -633,6 +667,7 @@ module tre_lane #(
     .WIDTH   (128)
   ) u_relarb (
     .req       (rel_req),
+    .valid     (rel_valid_source),
     .data      (rel_source),
     .can_push  (rel_can_push),
     .grant     (rel_grant),
@@ -644,7 +679,7 @@ module tre_lane #(
     .WIDTH (128)
   ) u_rel_skid (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_local_n),
     .test_enable (test_enable),
     .push        (rel_push),
     .push_data   (rel_push_data),
@@ -679,6 +714,7 @@ module tre_lane #(
     .WIDTH   (13)
   ) u_retarb (
     .req       (ret_req),
+    .valid     (ret_req),
     .data      (ret_source),
     .can_push  (ret_can_push),
     .grant     (ret_grant),
@@ -690,7 +726,7 @@ module tre_lane #(
     .WIDTH (13)
   ) u_ret_skid (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_local_n),
     .test_enable (test_enable),
     .push        (ret_push),
     .push_data   (ret_push_data),
@@ -702,7 +738,7 @@ module tre_lane #(
 
   // event pulses
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       evt_held <= 1'b0;
       evt_duplicate <= 1'b0;
       evt_passed <= 1'b0;

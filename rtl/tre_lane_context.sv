@@ -54,7 +54,7 @@ module tre_lane_context (
   output logic [31:0]        op_seq,
   output logic [59:0]        op_data,
   output logic [121:0]       op_context,
-  output logic [31:0]        op_start,
+  output logic [9:0]         op_start,
   output logic [8:0]         op_offset,
   output logic [31:0]        op_end,
   output logic               op_at_expected
@@ -80,16 +80,14 @@ module tre_lane_context (
   logic        trimmed;
   logic [2:0]  rel_reason;
   logic        rel_keep;
-  logic [9:0]  rel_count;
-  logic [8:0]  rel_offset;
+  logic [9:0]  trim_count;
+  logic [8:0]  trim_offset;
+  logic [9:0]  start_q;
   logic [31:0] seg_end_q;
-  logic [31:0] start_q;
-  logic [8:0]  start_offset_q;
   logic        at_expected_q;
   logic [9:0]  entry_q;
   logic [10:0] count_q;
   logic [15:0] timer_q;
-  logic [31:0] tail_seq_q;
   logic        reopen_q;
 
   // commit work still to do
@@ -109,7 +107,7 @@ module tre_lane_context (
   logic        slot_open;
   logic [10:0] entries;
   logic [31:0] expected;
-  logic [31:0] tail_end;
+  logic [31:0] tail_seq;
   logic [9:0]  head;
   logic [9:0]  tail;
   logic [15:0] timer;
@@ -123,7 +121,7 @@ module tre_lane_context (
   assign head = ctx[9:0];
   assign tail = ctx[19:10];
   assign expected = ctx[51:20];
-  assign tail_end = ctx[83:52];
+  assign tail_seq = ctx[83:52];
   assign timer = ctx[99:84];
   assign tail_count = ctx[109:100];
   assign tail_keep = ctx[110];
@@ -135,7 +133,16 @@ module tre_lane_context (
   logic        is_close;
   logic        is_segment;
   logic [31:0] seg_end;
-  logic [31:0] ahead;
+  logic [15:0] end_low;
+  logic        end_carry;
+  logic        at_expected_seq;
+  logic        ahead_borrow;
+  logic [1:0]  ahead_negative;
+  logic        duplicate_borrow;
+  logic [2:0]  duplicate_negative;
+  logic [1:0]  tail_borrow;
+  logic [2:0]  tail_negative;
+  logic        list_empty;
   logic        duplicate;
   logic        after;
   logic        beyond_tail;
@@ -155,13 +162,10 @@ module tre_lane_context (
   assign is_open = kind == 3'd1;
   assign is_close = kind == 3'd2;
   assign is_segment = !is_open && !is_close;
-  assign seg_end = seq + {22'd0, count};
-  assign ahead = seq - expected;
-  assign duplicate = (expected - seg_end) < 32'h8000_0000;
-  assign after = !ahead[31] && ahead != 32'd0;
-  assign beyond_tail = (seq - tail_end) < 32'h8000_0000;
-  assign needs_list = entries != 11'd0 || after;
-  assign limit_hit = entries >= cfg_entry_limit;
+  assign after = !ahead_negative[ahead_borrow] && !at_expected_seq;
+  assign duplicate = !duplicate_negative[{1'b0, end_carry} + {1'b0, duplicate_borrow}];
+  assign beyond_tail = !tail_negative[tail_borrow];
+  assign needs_list = !list_empty || after;
 
   always_comb begin
     act_pass = 1'b0;
@@ -183,7 +187,7 @@ module tre_lane_context (
         end else if (!avail_two) begin
           act_pass = 1'b1;
           pass_reason = 3'd4;
-        end else if (entries == 11'd0) begin
+        end else if (list_empty) begin
           act_first = 1'b1;
         end else if (beyond_tail) begin
           act_append = 1'b1;
@@ -199,11 +203,11 @@ module tre_lane_context (
       end
     end else if (cfg_enable) begin
       if (is_open) begin
-        act_flush = slot_open && entries != 11'd0;
-        act_context = !(slot_open && entries != 11'd0);
+        act_flush = slot_open && !list_empty;
+        act_context = !(slot_open && !list_empty);
       end else if (slot_open) begin
-        act_flush = entries != 11'd0;
-        act_context = entries == 11'd0;
+        act_flush = !list_empty;
+        act_context = list_empty;
       end
     end
   end
@@ -292,7 +296,10 @@ module tre_lane_context (
     end
   end
 
-  // hold the descriptor and the context behind clock gates
+  // Hold the descriptor and the context behind clock gates. While the context
+  // is read, compare the sequence numbers in two halves: the low half gives a
+  // borrow, and the high half is compared for each borrow it may take, so
+  // that the classify cycle only picks.
   logic op_clk;
   logic ctx_clk;
 
@@ -314,15 +321,46 @@ module tre_lane_context (
     op <= launch_desc;
   end
 
+  logic [31:0] read_expected;
+  logic [31:0] read_tail_seq;
+  logic [16:0] end_sum;
+  logic [1:0]  tail_low_sign;
+
+  assign read_expected = ctx_rdata[51:20];
+  assign read_tail_seq = ctx_rdata[83:52];
+  assign end_sum = {1'b0, seq[15:0]} + {7'd0, count};
+
+  // The tail's end is its seq plus its count, so the low half of seq less
+  // that end may borrow twice. Keep the two bits above the low half.
+  assign tail_low_sign = 2'(({2'b00, seq[15:0]} - {2'b00, read_tail_seq[15:0]} - {8'd0, ctx_rdata[109:100]}) >> 16);
+
+  function automatic logic negative(logic [15:0] a, logic [15:0] b, logic [1:0] less);
+    return (a - b - {14'd0, less}) >= 16'h8000;
+  endfunction
+
   always_ff @(posedge ctx_clk) begin
     ctx <= ctx_rdata;
+    end_low <= end_sum[15:0];
+    end_carry <= end_sum[16];
+    at_expected_seq <= seq == read_expected;
+    ahead_borrow <= seq[15:0] < read_expected[15:0];
+    duplicate_borrow <= read_expected[15:0] < end_sum[15:0];
+    tail_borrow <= tail_low_sign[1] ? (tail_low_sign[0] ? 2'd1 : 2'd2) : 2'd0;
+    for (int k = 0; k < 2; k++) begin
+      ahead_negative[k] <= negative(seq[31:16], read_expected[31:16], 2'(k));
+    end
+    for (int k = 0; k < 3; k++) begin
+      duplicate_negative[k] <= negative(read_expected[31:16], seq[31:16], 2'(k));
+      tail_negative[k] <= negative(seq[31:16], read_tail_seq[31:16], 2'(k));
+    end
+    list_empty <= ctx_rdata[121:111] == 11'd0;
+    limit_hit <= ctx_rdata[121:111] >= cfg_entry_limit;
   end
 
-  // register what the commit needs
-  logic [31:0] start;
-  logic        classify_clk;
+  assign seg_end = {seq[31:16] + {15'd0, end_carry}, end_low};
 
-  assign start = after ? seq : expected;
+  // register what the commit needs
+  logic        classify_clk;
 
   tre_clkgate u_classify_gate (
     .clk         (clk),
@@ -340,16 +378,14 @@ module tre_lane_context (
     trimmed <= act_in_order;
     rel_reason <= act_in_order ? 3'd0 : pass_reason;
     rel_keep <= act_in_order ? 1'b0 : op[121];
-    rel_count <= act_in_order ? 10'(seg_end - expected) : count;
-    rel_offset <= act_in_order ? offset + 9'(expected - seq) : offset;
+    trim_count <= 10'(seg_end - expected);
+    trim_offset <= offset + 9'(expected - seq);
+    start_q <= after ? seq[9:0] : expected[9:0];
     seg_end_q <= seg_end;
-    start_q <= start;
-    start_offset_q <= offset + 9'(start - seq);
     at_expected_q <= !after;
     entry_q <= ready_entry;
     count_q <= act_first ? 11'd1 : entries + 11'd1;
     timer_q <= act_first ? time_now : timer;
-    tail_seq_q <= tail_end - {22'd0, tail_count};
     reopen_q <= is_open;
   end
 
@@ -358,7 +394,7 @@ module tre_lane_context (
   logic [9:0]  new_head;
   logic [9:0]  new_tail;
   logic [31:0] new_expected;
-  logic [31:0] new_tail_end;
+  logic [31:0] new_tail_seq;
   logic [15:0] new_timer;
   logic [9:0]  new_tail_count;
   logic        new_tail_keep;
@@ -369,7 +405,7 @@ module tre_lane_context (
   assign new_head = do_first ? entry_q : head;
   assign new_tail = grows ? entry_q : tail;
   assign new_expected = do_in_order ? seg_end_q : (do_open ? seq : expected);
-  assign new_tail_end = grows ? seg_end_q : tail_end;
+  assign new_tail_seq = grows ? seq : tail_seq;
   assign new_timer = timer_q;
   assign new_tail_count = grows ? count : tail_count;
   assign new_tail_keep = grows ? 1'b0 : tail_keep;
@@ -379,21 +415,22 @@ module tre_lane_context (
   assign commit_req = state == ST_COMMIT && need_ctx;
   assign commit_slot = op[120:113];
   assign commit_data = {5'd0, new_open, new_entries, new_tail_keep, new_tail_count, new_timer,
-                        new_tail_end, new_expected, new_tail, new_head};
+                        new_tail_seq, new_expected, new_tail, new_head};
 
   assign link_req = (state == ST_COMMIT) ? need_link : 2'b00;
   assign link_entry[0] = entry_q;
   assign link_data[0] = {10'd0, 1'b1, 1'b0, 10'd0, count, seq};
   assign link_entry[1] = tail;
-  assign link_data[1] = {10'd0, 1'b0, tail_keep, entry_q, tail_count, tail_seq_q};
+  assign link_data[1] = {10'd0, 1'b0, tail_keep, entry_q, tail_count, tail_seq};
 
   assign handle_req = state == ST_COMMIT && need_handle;
   assign handle_entry = entry_q;
   assign handle_data = {2'b00, op[46:39], offset, op[59:47]};
 
   assign release_req = state == ST_COMMIT && need_rel;
-  assign release_data = {kind, rel_reason, rel_keep, op[120:113], 2'b00,
-                         trimmed ? expected : seq, rel_count, rel_offset, op[59:0]};
+  // Pick the trimmed count and offset here, since the classify step settles too late to pick them.
+  assign release_data = {kind, rel_reason, rel_keep, op[120:113], 2'b00, trimmed ? expected : seq,
+                         trimmed ? trim_count : count, trimmed ? trim_offset : offset, op[59:0]};
 
   assign return_req = state == ST_COMMIT && need_ret;
   assign return_cell = op[59:47];
@@ -411,7 +448,7 @@ module tre_lane_context (
   assign op_data = op[59:0];
   assign op_context = ctx[121:0];
   assign op_start = start_q;
-  assign op_offset = start_offset_q;
+  assign op_offset = at_expected_q ? trim_offset : offset;
   assign op_end = seg_end_q;
   assign op_at_expected = at_expected_q;
 

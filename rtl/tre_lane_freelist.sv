@@ -42,7 +42,8 @@ module tre_lane_freelist #(
   logic [1:0]  queue_count;
   logic        popping;
   logic [10:0] avail;
-  logic [2:0]  reserved;
+  logic        avail_took;
+  logic [2:0]  avail_above;
   logic        late_take;
   logic        late_reserve;
 
@@ -53,17 +54,19 @@ module tre_lane_freelist #(
   logic        queue_pop;
   logic        push_accept;
   logic [9:0]  pop_next;
-  logic [9:0]  ready_after_take;
-  logic [1:0]  count_after_take;
-  logic [9:0]  ready_place [2];
-  logic [1:0]  ready_fill;
+  logic [1:0][1:0][9:0] place_by_take;
+  logic [1:0][1:0]      fill_by_take;
+  logic [1:0][9:0]      ready_place;
+  logic [1:0]           ready_fill;
   logic [3:0]  unreserved_sum;
-  logic [2:0]  reserved_takes;
-  logic [2:0]  unreserved_takes;
+  logic        unreserved_take;
+  logic [10:0] avail_base;
+  logic [10:0] avail_next;
 
-  // Count the context stage's take or reservation one cycle late, to keep its
-  // classify logic off the count's adder. The stage keeps the token for that
-  // cycle, so no walker acts on the stale count.
+  // Count the context stage's take or reservation one cycle late, and move its
+  // entry out of the ready pair then, to keep its classify logic off the count's
+  // adder and the pair. The stage keeps the token for that cycle, so no walker
+  // acts on the stale count or takes the same entry.
   always_comb begin
     for (int c = 0; c < WALKERS; c++) begin
       walk_token[c] = !ctx_hold && !late_take && !late_reserve;
@@ -77,10 +80,13 @@ module tre_lane_freelist #(
 
   assign ready_valid = ready_count != 2'd0;
   assign ready_entry = ready_first;
-  assign avail_one = avail != 11'd0;
-  assign avail_two = avail > 11'd1;
+  // The free count is avail less a walker's take of the last cycle, which is
+  // kept apart so that the take, which settles late, only loads a flop.
+  // avail_above holds whether avail exceeds 0, 1 and 2.
+  assign avail_one = avail_took ? avail_above[1] : avail_above[0];
+  assign avail_two = avail_took ? avail_above[2] : avail_above[1];
   assign push_ready = queue_count != 2'd2;
-  assign take = ctx_take | (|walk_take);
+  assign take = late_take | (|walk_take);
   assign push_accept = push_valid & push_ready;
 
   // Decide the list access from registers only, so that no bank request waits
@@ -98,38 +104,40 @@ module tre_lane_freelist #(
   // take the next pointer of the popped entry
   assign pop_next = link_rdata[head[9:8]][51:42];
 
-  // rebuild the ready pair after a take, a pop return and a push
+  // Rebuild the ready pair after a pop return and a push, both without and
+  // with a take, so that the take, which settles late, only selects.
   always_comb begin
-    ready_after_take = take ? ready_second : ready_first;
-    count_after_take = ready_count - {1'b0, take};
-    ready_place[0] = ready_after_take;
-    ready_place[1] = ready_second;
-    ready_fill = count_after_take;
-    if (popping) begin
-      ready_place[ready_fill[0]] = head;
-      ready_fill = ready_fill + 2'd1;
-    end
-    if (push_to_ready) begin
-      ready_place[ready_fill[0]] = queue_first;
-      ready_fill = ready_fill + 2'd1;
+    for (int t = 0; t < 2; t++) begin
+      place_by_take[t][0] = (t == 1) ? ready_second : ready_first;
+      place_by_take[t][1] = ready_second;
+      fill_by_take[t] = ready_count - 2'(t);
+      if (popping) begin
+        place_by_take[t][fill_by_take[t][0]] = head;
+        fill_by_take[t] = fill_by_take[t] + 2'd1;
+      end
+      if (push_to_ready) begin
+        place_by_take[t][fill_by_take[t][0]] = queue_first;
+        fill_by_take[t] = fill_by_take[t] + 2'd1;
+      end
     end
   end
 
-  // sum the accounting changes of the walkers
+  assign ready_place = place_by_take[take];
+  assign ready_fill = fill_by_take[take];
+
+  // Sum the accounting changes. At most one walker takes in a cycle, the one
+  // that holds the token.
   always_comb begin
     unreserved_sum = 4'd0;
-    reserved_takes = 3'd0;
-    unreserved_takes = 3'd0;
     for (int c = 0; c < WALKERS; c++) begin
       unreserved_sum = unreserved_sum + {2'b00, walk_unreserve[c]};
-      if (walk_take[c] && walk_take_reserved[c]) begin
-        reserved_takes = reserved_takes + 3'd1;
-      end
-      if (walk_take[c] && !walk_take_reserved[c]) begin
-        unreserved_takes = unreserved_takes + 3'd1;
-      end
     end
   end
+
+  assign unreserved_take = |(walk_take & ~walk_take_reserved);
+  assign avail_base = avail - {10'd0, avail_took} + {7'd0, unreserved_sum} - {9'd0, late_reserve, 1'b0}
+                      - {10'd0, late_take};
+  assign avail_next = avail_base + {10'd0, push_accept};
 
   // update the list, the ready pair and the counts
   always_ff @(posedge clk) begin
@@ -140,7 +148,8 @@ module tre_lane_freelist #(
       queue_count <= 2'd0;
       popping <= 1'b0;
       avail <= 11'd1024;
-      reserved <= 3'd0;
+      avail_took <= 1'b0;
+      avail_above <= 3'b111;
       late_take <= 1'b0;
       late_reserve <= 1'b0;
     end else begin
@@ -166,9 +175,9 @@ module tre_lane_freelist #(
         queue_count <= queue_count - 2'd1;
       end
 
-      avail <= avail + {10'd0, push_accept} + {7'd0, unreserved_sum}
-               - {9'd0, late_reserve, 1'b0} - {10'd0, late_take} - {8'd0, unreserved_takes};
-      reserved <= reserved + {1'b0, late_reserve, 1'b0} - reserved_takes - unreserved_sum[2:0];
+      avail <= avail_next;
+      avail_took <= unreserved_take;
+      avail_above <= {avail_next > 11'd2, avail_next > 11'd1, avail_next != 11'd0};
     end
   end
 

@@ -194,9 +194,11 @@ module tre_lane_intake (
       .gclk        (held_clk)
     );
 
+    // Shift down while the place above is in use, else take the queue head.
+    // The select is registered, so the lock compare only opens the gate.
     if (h < 3) begin : gen_shift
       always_ff @(posedge held_clk) begin
-        entry <= held_from_head[h] ? head : held[h + 1];
+        entry <= (held_count > 3'(h + 1)) ? held[h + 1] : head;
       end
     end else begin : gen_last
       always_ff @(posedge held_clk) begin

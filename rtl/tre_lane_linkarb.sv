@@ -63,57 +63,78 @@ module tre_lane_linkarb #(
     end
   end
 
-  // serve the rest in order: release, intake writes, trimmer writes, free list
+  // Serve the rest in order: release, intake writes, trimmer writes, free
+  // list. The order among them leaves out the walker claims, so that address
+  // and data do not wait for the claims, and a claim only withholds the grant.
+  logic [3:0] other_release;
+  logic [3:0][1:0] other_intake;
+  logic [3:0][2*WALKERS-1:0] other_trim;
+  logic [3:0] other_free;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      other_ce[b] = 1'b0;
+      other_we[b] = 1'b0;
+      other_addr[b] = 8'd0;
+      other_wdata[b] = 64'd0;
+      other_release[b] = 1'b0;
+      other_intake[b] = '0;
+      other_trim[b] = '0;
+      other_free[b] = 1'b0;
+
+      if (release_req && release_entry[9:8] == b[1:0]) begin
+        other_ce[b] = 1'b1;
+        other_addr[b] = release_entry[7:0];
+        other_release[b] = 1'b1;
+      end
+
+      for (int p = 0; p < 2; p++) begin
+        if (!other_ce[b] && intake_req[p] && intake_entry[p][9:8] == b[1:0]) begin
+          other_ce[b] = 1'b1;
+          other_we[b] = 1'b1;
+          other_addr[b] = intake_entry[p][7:0];
+          other_wdata[b] = intake_data[p];
+          other_intake[b][p] = 1'b1;
+        end
+      end
+
+      for (int p = 0; p < 2 * WALKERS; p++) begin
+        if (!other_ce[b] && trim_req[p] && trim_entry[p][9:8] == b[1:0]) begin
+          other_ce[b] = 1'b1;
+          other_we[b] = 1'b1;
+          other_addr[b] = trim_entry[p][7:0];
+          other_wdata[b] = trim_data[p];
+          other_trim[b][p] = 1'b1;
+        end
+      end
+
+      if (!other_ce[b] && free_req && free_entry[9:8] == b[1:0]) begin
+        other_ce[b] = 1'b1;
+        other_we[b] = free_we;
+        other_addr[b] = free_entry[7:0];
+        other_wdata[b] = free_data;
+        other_free[b] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     release_grant = 1'b0;
     intake_grant = '0;
     trim_grant = '0;
     free_grant = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      other_ce[b] = 1'b0;
-      other_we[b] = 1'b0;
-      other_addr[b] = 8'd0;
-      other_wdata[b] = 64'd0;
-
-      if (!walk_owned[b] && release_req && release_entry[9:8] == b[1:0]) begin
-        other_ce[b] = 1'b1;
-        other_addr[b] = release_entry[7:0];
-        release_grant = !init_active;
-      end
-
-      for (int p = 0; p < 2; p++) begin
-        if (!walk_owned[b] && !other_ce[b] && intake_req[p] && intake_entry[p][9:8] == b[1:0]) begin
-          other_ce[b] = 1'b1;
-          other_we[b] = 1'b1;
-          other_addr[b] = intake_entry[p][7:0];
-          other_wdata[b] = intake_data[p];
-          intake_grant[p] = !init_active;
-        end
-      end
-
-      for (int p = 0; p < 2 * WALKERS; p++) begin
-        if (!walk_owned[b] && !other_ce[b] && trim_req[p] && trim_entry[p][9:8] == b[1:0]) begin
-          other_ce[b] = 1'b1;
-          other_we[b] = 1'b1;
-          other_addr[b] = trim_entry[p][7:0];
-          other_wdata[b] = trim_data[p];
-          trim_grant[p] = !init_active;
-        end
-      end
-
-      if (!walk_owned[b] && !other_ce[b] && free_req && free_entry[9:8] == b[1:0]) begin
-        other_ce[b] = 1'b1;
-        other_we[b] = free_we;
-        other_addr[b] = free_entry[7:0];
-        other_wdata[b] = free_data;
-        free_grant = !init_active;
+      if (!init_active && !walk_owned[b]) begin
+        release_grant = release_grant | other_release[b];
+        intake_grant = intake_grant | other_intake[b];
+        trim_grant = trim_grant | other_trim[b];
+        free_grant = free_grant | other_free[b];
       end
     end
   end
 
-  // drive the bank pins
-  // Only the chip enable waits for the walk compare. Address and write data follow
-  // registered selects, because the compare arrives late in the cycle.
+  // Drive the bank pins. Only the chip enable waits for a walker's entry token,
+  // which settles late in the cycle.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       if (init_active) begin

@@ -5,6 +5,7 @@ module tre_lane_outarb #(
   parameter int WIDTH = 128
 ) (
   input  logic [SOURCES-1:0]            req,
+  input  logic [SOURCES-1:0]            valid,
   input  logic [SOURCES-1:0][WIDTH-1:0] data,
   input  logic                          can_push,
   output logic [SOURCES-1:0]            grant,
@@ -12,10 +13,14 @@ module tre_lane_outarb #(
   output logic [WIDTH-1:0]              push_data
 );
 
-  // grant the lowest-numbered request
+  // A request claims the output and selects its data. It is pushed only when
+  // valid, which may settle later than the request.
+  logic claimed;
+
   always_comb begin
     grant = '0;
     push = 1'b0;
+    claimed = 1'b0;
     push_data = data[0];
     for (int s = SOURCES - 1; s >= 0; s--) begin
       if (req[s]) begin
@@ -23,9 +28,10 @@ module tre_lane_outarb #(
       end
     end
     for (int s = 0; s < SOURCES; s++) begin
-      if (req[s] && can_push && !push) begin
-        grant[s] = 1'b1;
-        push = 1'b1;
+      if (req[s] && !claimed) begin
+        claimed = 1'b1;
+        grant[s] = valid[s] && can_push;
+        push = valid[s] && can_push;
       end
     end
   end

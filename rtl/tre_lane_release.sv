@@ -22,6 +22,7 @@ module tre_lane_release (
   input  logic [3:0][31:0]   handle_rdata,
 
   output logic               release_req,
+  output logic               release_valid,
   output logic [127:0]       release_data,
   input  logic               release_grant,
   output logic               push_valid,
@@ -54,13 +55,15 @@ module tre_lane_release (
   logic [9:0]  head;
   logic [9:0]  tail;
   logic [31:0] expected;
-  logic [31:0] tail_end;
+  logic [31:0] tail_seq;
   logic [15:0] timer;
   logic [9:0]  tail_count;
   logic        tail_keep;
   logic [10:0] entries;
   logic [31:0] entry_seq;
   logic [9:0]  entry_count;
+  logic [10:0] entry_end_low;
+  logic        entry_contiguous;
   logic [9:0]  entry_next;
   logic        entry_keep;
   logic [29:0] entry_handle;
@@ -72,11 +75,12 @@ module tre_lane_release (
   logic        advance;
   logic [2:0]  reason;
 
-  assign contiguous = entry_seq == expected;
+  assign contiguous = entry_contiguous;
   assign release_head = state == ST_DATA && (mode != MODE_CONTIGUOUS || contiguous);
   assign stop_here = state == ST_DATA && mode == MODE_CONTIGUOUS && !contiguous;
-  assign release_req = release_head && push_ready;
-  assign advance = release_req && release_grant;
+  assign release_req = state == ST_DATA && push_ready;
+  assign release_valid = release_head;
+  assign advance = release_req && release_valid && release_grant;
   assign push_valid = advance;
   assign push_entry = head;
 
@@ -131,6 +135,19 @@ module tre_lane_release (
     end
   end
 
+  // Add the carry into the upper bits of the entry's end in two halves, each
+  // incremented ahead and then picked.
+  logic [10:0] middle_plus;
+  logic [10:0] high_plus;
+  logic        middle_wraps;
+  logic [31:0] end_of_entry;
+
+  assign middle_plus = entry_seq[20:10] + 11'd1;
+  assign high_plus = entry_seq[31:21] + 11'd1;
+  assign middle_wraps = entry_end_low[10] && (&entry_seq[20:10]);
+  assign end_of_entry = {middle_wraps ? high_plus : entry_seq[31:21],
+                         entry_end_low[10] ? middle_plus : entry_seq[20:10], entry_end_low[9:0]};
+
   // keep the slot's context
   logic ctx_clk;
 
@@ -149,21 +166,26 @@ module tre_lane_release (
       head <= start_context[9:0];
       tail <= start_context[19:10];
       expected <= start_context[51:20];
-      tail_end <= start_context[83:52];
+      tail_seq <= start_context[83:52];
       timer <= (start_mode == MODE_CONTIGUOUS) ? time_now : start_context[99:84];
       tail_count <= start_context[109:100];
       tail_keep <= start_context[110];
       entries <= start_context[121:111];
     end else begin
       head <= entry_next;
-      expected <= entry_seq + {22'd0, entry_count};
+      expected <= end_of_entry;
       entries <= entries - 11'd1;
       timer <= time_now;
     end
   end
 
-  // register the head entry's link and handle words
-  logic entry_clk;
+  // Register the head entry's link and handle words, the low bits of the
+  // entry's end and whether the entry follows the expected byte. The read data
+  // arrives late, so the upper bits of the end are added in the next cycle.
+  logic        entry_clk;
+  logic [52:0] link_word;
+
+  assign link_word = link_rdata[head[9:8]][52:0];
 
   tre_clkgate u_entry_gate (
     .clk         (clk),
@@ -173,10 +195,12 @@ module tre_lane_release (
   );
 
   always_ff @(posedge entry_clk) begin
-    entry_seq <= link_rdata[head[9:8]][31:0];
-    entry_count <= link_rdata[head[9:8]][41:32];
-    entry_next <= link_rdata[head[9:8]][51:42];
-    entry_keep <= link_rdata[head[9:8]][52];
+    entry_seq <= link_word[31:0];
+    entry_count <= link_word[41:32];
+    entry_end_low <= {1'b0, link_word[9:0]} + {1'b0, link_word[41:32]};
+    entry_contiguous <= link_word[31:0] == expected;
+    entry_next <= link_word[51:42];
+    entry_keep <= link_word[52];
     entry_handle <= handle_rdata[head[9:8]][29:0];
   end
 
@@ -196,7 +220,7 @@ module tre_lane_release (
 
   assign ctx_req = state == ST_END;
   assign ctx_slot = slot;
-  assign ctx_data = {5'd0, new_open, new_entries, tail_keep, tail_count, timer, tail_end, new_expected,
+  assign ctx_data = {5'd0, new_open, new_entries, tail_keep, tail_count, timer, tail_seq, new_expected,
                      tail, head};
 
   assign idle = state == ST_IDLE;

@@ -6,7 +6,9 @@ module tre_lane_scan (
   input  logic               test_enable,
   input  logic               init_done,
   input  logic [15:0]        time_now,
-  input  logic [15:0]        cfg_timeout,
+  input  logic [15:0]        expiry_limit,
+  input  logic               expiry_wraps,
+  input  logic               timeout_set,
   input  logic [15:0]        cfg_scan_interval,
 
   output logic [7:0]         visit_slot,
@@ -33,21 +35,26 @@ module tre_lane_scan (
   logic [7:0]  slot;
   logic [15:0] wait_count;
   logic [127:0] slot_context;
+  logic        held_entries;
+  logic        at_or_below_limit;
+  logic        above_now;
 
   // visit one slot every interval, skipping a held slot
   logic        due;
   logic        skip;
   logic        expired;
-  logic [15:0] age;
+  logic        timer_expired;
   logic        next_slot;
 
   assign due = init_done && state == ST_IDLE && wait_count >= cfg_scan_interval;
   assign visit_slot = slot;
   assign skip = due && visit_locked;
   assign read_req = due && !visit_locked;
-  assign age = time_now - slot_context[99:84];
-  assign expired = slot_context[122] && slot_context[121:111] != 11'd0 && cfg_timeout != 16'd0
-                   && age >= cfg_timeout;
+  // A timer has expired when time_now less the timer, taken modulo 2^16, is
+  // at least TIMEOUT. With the limit at time_now less TIMEOUT, that is a timer
+  // at or below the limit or above time_now, or both where the limit wraps.
+  assign timer_expired = expiry_wraps ? (above_now && at_or_below_limit) : (above_now || at_or_below_limit);
+  assign expired = held_entries && timeout_set && timer_expired;
   assign next_slot = skip || (state == ST_CHECK && !expired) || (state == ST_FLUSH && flush_grant);
 
   always_ff @(posedge clk) begin
@@ -94,7 +101,7 @@ module tre_lane_scan (
     end
   end
 
-  // register the slot's context
+  // register the slot's context and compare its timer as it is read
   logic ctx_clk;
 
   tre_clkgate u_ctx_gate (
@@ -106,6 +113,9 @@ module tre_lane_scan (
 
   always_ff @(posedge ctx_clk) begin
     slot_context <= ctx_rdata;
+    held_entries <= ctx_rdata[122] && ctx_rdata[121:111] != 11'd0;
+    at_or_below_limit <= ctx_rdata[99:84] <= expiry_limit;
+    above_now <= ctx_rdata[99:84] > time_now;
   end
 
   assign hold_valid = state != ST_IDLE;

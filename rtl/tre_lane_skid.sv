@@ -27,21 +27,21 @@ module tre_lane_skid #(
   assign can_push = fill != 2'd2;
   assign out_data = first;
 
-  // choose what each place loads
+  // Choose what each place loads. The first place takes the second's data
+  // whenever both are full, so its select does not wait for push or pop.
+  assign first_from_push = fill != 2'd2;
+
   always_comb begin
     load_first = 1'b0;
     load_second = 1'b0;
-    first_from_push = 1'b1;
     if (push & !pop) begin
       load_first = fill == 2'd0;
       load_second = fill == 2'd1;
     end else if (pop & !push) begin
       load_first = fill == 2'd2;
-      first_from_push = 1'b0;
     end else if (pop & push) begin
       load_first = 1'b1;
       load_second = fill == 2'd2;
-      first_from_push = fill == 2'd1;
     end
   end
 

@@ -11,7 +11,7 @@ module tre_lane_walker (
   input  logic [7:0]         start_flags,
   input  logic [38:0]        start_carried,
   input  logic [121:0]       start_context,
-  input  logic [31:0]        start_seq,
+  input  logic [9:0]         start_seq_low,
   input  logic [8:0]         start_offset,
   input  logic [31:0]        start_end,
   input  logic               start_at_expected,
@@ -76,15 +76,19 @@ module tre_lane_walker (
   logic [12:0] seg_cell;
   logic [7:0]  flags;
   logic [38:0] carried;
-  logic [31:0] seg_start;
   logic [31:0] seg_stop;
-  logic [8:0]  seg_offset;
+  logic [10:0] stop_top_less;
+  logic [9:0]  stop_middle_less;
+  logic        stop_middle_zero;
+  logic [8:0]  stop_offset;
+  logic [9:0]  remaining;
 
   // slot context copy
   logic [9:0]  head;
   logic [9:0]  tail;
   logic [31:0] expected;
-  logic [31:0] tail_end;
+  logic        expected_at_stop;
+  logic [31:0] tail_seq;
   logic [15:0] timer;
   logic [9:0]  tail_count;
   logic        tail_keep;
@@ -116,7 +120,9 @@ module tre_lane_walker (
   logic        pend_release;
   logic        pend_passed;
   logic [31:0] pend_seq;
-  logic [9:0]  pend_count;
+  logic [9:0]  pend_count_seq;
+  logic [9:0]  pend_count_stop;
+  logic        pend_to_stop;
   logic [8:0]  pend_offset;
   logic [9:0]  pend_entry;
   logic [9:0]  pend_next;
@@ -128,6 +134,9 @@ module tre_lane_walker (
   logic        fin_passed;
   logic        fin_keep;
   logic [31:0] fin_seq;
+  logic [9:0]  fin_count_seq;
+  logic [9:0]  fin_count_stop;
+  logic        fin_to_stop;
   logic [9:0]  fin_count;
   logic [8:0]  fin_offset;
   logic [9:0]  fin_entry;
@@ -142,33 +151,46 @@ module tre_lane_walker (
   logic [9:0]  handle_part;
   logic [8:0]  handle_offset;
 
-  // compare the segment with the current entry
-  logic [31:0] cur_end;
-  logic [31:0] end_sum;
-  logic [31:0] end_carry;
-  logic [31:0] start_sum;
-  logic [31:0] start_carry;
+  // Hold the segment's start as the stop less the bytes that remain. The
+  // upper bits of the stop less one are decremented in two parts at the start.
+  logic [20:0] stop_less;
+  logic [11:0] start_low;
+  logic [31:0] seg_start;
+  logic [8:0]  seg_offset;
+
+  assign stop_less = {stop_middle_zero ? stop_top_less : seg_stop[31:21], stop_middle_less};
+  assign start_low = {1'b0, seg_stop[10:0]} - {2'b00, remaining};
+  assign seg_start = {start_low[11] ? stop_less : seg_stop[31:11], start_low[10:0]};
+  assign seg_offset = stop_offset - remaining[8:0];
+
+  // Compare the segment with the current entry by the gap from the entry's
+  // start to the segment's stop. Its sign and whether it is below 2048 were
+  // found as the link word arrived. A gap below 2048 is then compared in
+  // eleven bits with the bytes that remain and the entry's count, both at
+  // most 512; a larger gap puts the entry wholly before the segment.
+  logic [10:0] gap_low;
+  logic        gap_borrow;
+  logic [1:0]  near_by_borrow;
+  logic        gap_near;
+  logic [1:0]  middle_borrow;
+  logic [1:0]  top_negative;
+  logic [10:0] count_plus;
+  logic        gap_negative;
   logic        stop_by_seq;
   logic        start_before_seq;
   logic        stop_by_end;
   logic        start_before_end;
+  logic [9:0]  count_to_seq;
+  logic [9:0]  count_to_stop;
 
-  assign cur_end = cur_seq + {22'd0, cur_count};
-
-  // end of entry minus stop, as a carry-save sum of seq, count and ~stop plus one
-  assign end_sum = cur_seq ^ {22'd0, cur_count} ^ ~seg_stop;
-  assign end_carry = {(cur_seq[30:0] & {21'd0, cur_count[9:0]}) | (cur_seq[30:0] & ~seg_stop[30:0])
-                      | ({21'd0, cur_count[9:0]} & ~seg_stop[30:0]), 1'b1};
-
-  // start minus end of entry, as a carry-save sum of start, ~seq and ~count plus two
-  assign start_sum = seg_start ^ ~cur_seq ^ ~{22'd0, cur_count};
-  assign start_carry = {(seg_start[30:0] & ~cur_seq[30:0]) | (seg_start[30:0] & ~{21'd0, cur_count})
-                        | (~cur_seq[30:0] & ~{21'd0, cur_count}), 1'b0};
-
-  assign stop_by_seq = (cur_seq - seg_stop) < 32'h8000_0000;
-  assign start_before_seq = (seg_start - cur_seq) >= 32'h8000_0000;
-  assign stop_by_end = (end_sum + end_carry) < 32'h8000_0000;
-  assign start_before_end = (start_sum + start_carry + 32'd2) >= 32'h8000_0000;
+  assign gap_near = near_by_borrow[gap_borrow];
+  assign gap_negative = top_negative[middle_borrow[gap_borrow]];
+  assign stop_by_seq = gap_negative || (gap_near && gap_low == 11'd0);
+  assign start_before_seq = stop_by_seq || (gap_near && gap_low < {1'b0, remaining});
+  assign stop_by_end = stop_by_seq || (gap_near && gap_low <= {1'b0, cur_count});
+  assign start_before_end = stop_by_seq || (gap_near && gap_low < count_plus);
+  assign count_to_seq = remaining - gap_low[9:0];
+  assign count_to_stop = remaining;
 
   // decide the step
   logic        stepping_state;
@@ -179,11 +201,12 @@ module tre_lane_walker (
   logic        step;
   logic        part;
   logic        done;
-  logic [31:0] part_end;
-  logic [9:0]  part_count;
+  logic        to_stop;
   logic        part_in_order;
   logic        part_passed;
   logic        part_held;
+  logic        pass_by;
+  logic        pass_pick;
   logic        finish_step;
 
   assign stepping_state = state == ST_DATA || state == ST_APPEND;
@@ -195,19 +218,27 @@ module tre_lane_walker (
   assign step = stepping_state && slots_empty && entry_ok;
   assign part = state == ST_APPEND || start_before_seq;
   assign done = state == ST_APPEND || stop_by_end;
-  assign part_end = (state == ST_APPEND || stop_by_seq) ? seg_stop : cur_seq;
-  assign part_count = 10'(part_end - seg_start);
+  assign to_stop = state == ST_APPEND || stop_by_seq;
   assign part_in_order = at_expected;
   assign part_passed = !at_expected && (starved || none_free);
   assign part_held = !part_in_order && !part_passed;
   assign take = step && part && part_held;
   assign take_reserved = reserved != 2'd0;
+
+  // A NO_ENTRY part leaves at once and never displaces a pending held part,
+  // because the highest held part must keep the cell.
+  assign pass_by = step && part && part_passed && pend_valid && !pend_release;
+
+  // make the same choice within a load of the settled part, without the compare
+  assign pass_pick = !finish_step && part_passed && pend_valid && !pend_release;
   assign finish_step = state == ST_FINISH && slots_empty;
 
   // Claim the next entry's bank from registered data, so that only read_go waits
-  // for the compare and the entry token. A claim that is not used is a lost bank
-  // cycle. The claim still waits for a ready entry, because a walker that waits
-  // for a pop must leave the free list's bank alone.
+  // for the entry token. A claim that is not used is a lost bank cycle. The claim
+  // still waits for a ready entry, because a walker that waits for a pop must
+  // leave the free list's bank alone. The read also goes out when the compare
+  // ends the walk, because the compare is too late for the chip enable; the
+  // bank is claimed in that cycle anyway and nobody uses the data.
   always_comb begin
     read_req = 1'b0;
     read_entry = cur;
@@ -218,7 +249,7 @@ module tre_lane_walker (
     end else if (state == ST_DATA && slots_empty && entry_near && !cur_last) begin
       read_req = 1'b1;
       read_entry = cur_next;
-      read_go = entry_ok && !stop_by_end;
+      read_go = entry_ok;
     end
   end
 
@@ -294,7 +325,7 @@ module tre_lane_walker (
       end
 
       // hold each new part until the next one shows whether it is the last
-      if (step && part) begin
+      if (step && part && !pass_by) begin
         pend_valid <= 1'b1;
       end else if (finish_step) begin
         pend_valid <= 1'b0;
@@ -336,20 +367,55 @@ module tre_lane_walker (
     flags <= start_flags;
     carried <= start_carried;
     seg_stop <= start_end;
+    stop_top_less <= start_end[31:21] - 11'd1;
+    stop_middle_less <= start_end[20:11] - 10'd1;
+    stop_middle_zero <= start_end[20:11] == 10'd0;
+    stop_offset <= start_offset + 9'(start_end[9:0] - start_seq_low);
     timer <= start_context[99:84];
   end
 
-  // keep the context copy and the walk position
+  // Keep the context copy and the walk position. Each group that waits for a
+  // compare has a clock gate of its own, so that the compare drives one enable
+  // rather than the select of every bit. The copy loads only for a part; an
+  // in-order part always is one, because it ends before the head entry.
   logic walk_clk;
-  logic walk_load;
+  logic move_clk;
+  logic advance_clk;
+  logic pend_clk;
+  logic move_load;
+  logic advance_load;
+  logic pend_load;
 
-  assign walk_load = start || step;
+  assign move_load = start || (step && !done);
+  assign advance_load = start || (step && !done && start_before_end);
+  assign pend_load = step && part && !pass_by;
 
   tre_clkgate u_walk_gate (
     .clk         (clk),
-    .enable      (walk_load),
+    .enable      (start || (step && part)),
     .test_enable (test_enable),
     .gclk        (walk_clk)
+  );
+
+  tre_clkgate u_move_gate (
+    .clk         (clk),
+    .enable      (move_load),
+    .test_enable (test_enable),
+    .gclk        (move_clk)
+  );
+
+  tre_clkgate u_advance_gate (
+    .clk         (clk),
+    .enable      (advance_load),
+    .test_enable (test_enable),
+    .gclk        (advance_clk)
+  );
+
+  tre_clkgate u_pend_gate (
+    .clk         (clk),
+    .enable      (pend_load),
+    .test_enable (test_enable),
+    .gclk        (pend_clk)
   );
 
   always_ff @(posedge walk_clk) begin
@@ -357,73 +423,89 @@ module tre_lane_walker (
       head <= start_context[9:0];
       tail <= start_context[19:10];
       expected <= start_context[51:20];
-      tail_end <= start_context[83:52];
+      tail_seq <= start_context[83:52];
       tail_count <= start_context[109:100];
       tail_keep <= start_context[110];
       entries <= start_context[121:111];
-      seg_start <= start_seq;
-      seg_offset <= start_offset;
-      cur <= start_context[9:0];
-      at_head <= 1'b1;
-      at_expected <= start_at_expected;
+      expected_at_stop <= 1'b0;
       any_part <= 1'b0;
       in_order_part <= 1'b0;
       starved <= 1'b0;
+    end else if (part_in_order) begin
+      any_part <= 1'b1;
+      in_order_part <= 1'b1;
+      expected <= cur_seq;
+      expected_at_stop <= to_stop;
     end else begin
-      // take the new part
-      if (part) begin
-        any_part <= 1'b1;
-        pend_seq <= seg_start;
-        pend_count <= part_count;
-        pend_offset <= seg_offset;
-        pend_release <= !part_held;
-        pend_passed <= !part_in_order;
-        pend_entry <= ready_entry;
-        pend_next <= cur;
-        pend_last <= state == ST_APPEND;
-        if (part_in_order) begin
-          in_order_part <= 1'b1;
-          expected <= part_end;
-        end
-        if (part_passed) begin
-          starved <= 1'b1;
-        end
-        if (part_held) begin
-          entries <= entries + 11'd1;
-          if (at_head) begin
-            head <= ready_entry;
-          end
-          if (state == ST_APPEND) begin
-            tail <= ready_entry;
-            tail_end <= seg_stop;
-            tail_count <= part_count;
-            tail_keep <= 1'b0;
-          end
-        end
+      any_part <= 1'b1;
+      if (part_passed) begin
+        starved <= 1'b1;
       end
-
-      // move past the current entry
-      if (!done) begin
-        if (start_before_end) begin
-          seg_start <= cur_end;
-          seg_offset <= seg_offset + 9'(cur_end - seg_start);
+      if (part_held) begin
+        entries <= entries + 11'd1;
+        if (at_head) begin
+          head <= ready_entry;
         end
-        prev <= cur;
-        prev_seq <= cur_seq;
-        prev_count <= cur_count;
-        prev_keep <= cur_keep;
-        at_head <= 1'b0;
-        at_expected <= 1'b0;
-        cur <= cur_next;
+        if (state == ST_APPEND) begin
+          tail <= ready_entry;
+          tail_seq <= seg_start;
+          tail_count <= count_to_stop;
+          tail_keep <= 1'b0;
+        end
       end
     end
   end
 
-  // register the link read data
+  // move past the current entry
+  always_ff @(posedge move_clk) begin
+    if (start) begin
+      cur <= start_context[9:0];
+      at_head <= 1'b1;
+      at_expected <= start_at_expected;
+    end else begin
+      cur <= cur_next;
+      at_head <= 1'b0;
+      at_expected <= 1'b0;
+    end
+    prev <= cur;
+    prev_seq <= cur_seq;
+    prev_count <= cur_count;
+    prev_keep <= cur_keep;
+  end
+
+  // trim the segment's start past the entry
+  always_ff @(posedge advance_clk) begin
+    if (start) begin
+      remaining <= 10'(start_end[9:0] - start_seq_low);
+    end else begin
+      remaining <= gap_low[9:0] - cur_count;
+    end
+  end
+
+  // hold the new part until the next one shows whether it is the last
+  always_ff @(posedge pend_clk) begin
+    pend_seq <= seg_start;
+    pend_count_seq <= count_to_seq;
+    pend_count_stop <= count_to_stop;
+    pend_to_stop <= to_stop;
+    pend_offset <= seg_offset;
+    pend_release <= !part_held;
+    pend_passed <= !part_in_order;
+    pend_entry <= ready_entry;
+    pend_next <= cur;
+    pend_last <= state == ST_APPEND;
+  end
+
+  // Register the link read data, and find the gap from the entry's start to
+  // the segment's stop: its low eleven bits, and for either borrow out of
+  // them whether it is below 2048 and its sign, the latter in two parts. Each
+  // part is at most eleven bits, since the read data arrives late in the cycle.
   logic        word_clk;
   logic [53:0] word;
+  logic [11:0] gap_sum;
 
   assign word = link_rdata[cur[9:8]][53:0];
+  assign gap_sum = {1'b0, seg_stop[10:0]} - {1'b0, word[10:0]};
 
   tre_clkgate u_word_gate (
     .clk         (clk),
@@ -438,6 +520,13 @@ module tre_lane_walker (
     cur_next <= word[51:42];
     cur_keep <= word[52];
     cur_last <= word[53];
+    gap_low <= gap_sum[10:0];
+    gap_borrow <= gap_sum[11];
+    near_by_borrow <= {word[31:11] == stop_less, word[31:11] == seg_stop[31:11]};
+    middle_borrow <= {seg_stop[20:11] <= word[20:11], seg_stop[20:11] < word[20:11]};
+    top_negative <= {(seg_stop[31:21] - word[31:21] - 11'd1) >= 11'h400,
+                     (seg_stop[31:21] - word[31:21]) >= 11'h400};
+    count_plus <= {1'b0, word[41:32]} + {1'b0, remaining};
   end
 
   // fill the write and release slots
@@ -454,12 +543,14 @@ module tre_lane_walker (
   );
 
   always_ff @(posedge slot_clk) begin
-    fin_release <= pend_release;
-    fin_passed <= pend_passed;
+    fin_release <= pass_pick || pend_release;
+    fin_passed <= pass_pick || pend_passed;
     fin_keep <= !finish_step;
-    fin_seq <= pend_seq;
-    fin_count <= pend_count;
-    fin_offset <= pend_offset;
+    fin_seq <= pass_pick ? seg_start : pend_seq;
+    fin_count_seq <= pass_pick ? count_to_seq : pend_count_seq;
+    fin_count_stop <= pass_pick ? count_to_stop : pend_count_stop;
+    fin_to_stop <= pass_pick ? to_stop : pend_to_stop;
+    fin_offset <= pass_pick ? seg_offset : pend_offset;
     fin_entry <= pend_entry;
     fin_next <= pend_next;
     fin_last <= pend_last;
@@ -470,6 +561,8 @@ module tre_lane_walker (
   end
 
   // drive the slots
+  assign fin_count = fin_to_stop ? fin_count_stop : fin_count_seq;
+
   assign link_req[0] = fin_valid && !fin_release;
   assign link_entry[0] = fin_entry;
   assign link_data[0] = {10'd0, fin_last, fin_keep, fin_last ? 10'd0 : fin_next, fin_count, fin_seq};
@@ -491,7 +584,8 @@ module tre_lane_walker (
   assign unreserve = finish_step ? reserved : 2'd0;
 
   // hand the slot back
-  assign ctx_data = {5'd0, 1'b1, entries, tail_keep, tail_count, timer, tail_end, expected, tail, head};
+  assign ctx_data = {5'd0, 1'b1, entries, tail_keep, tail_count, timer, tail_seq,
+                     expected_at_stop ? seg_stop : expected, tail, head};
   assign ctx_slot = slot;
   assign ctx_req = state == ST_END && !in_order_part;
   assign flush_req = state == ST_END && in_order_part;
