@@ -1,8 +1,8 @@
 # Engine top settings
 
 # Outline
-set die_width 565.2
-set die_height 177.12
+set die_width 577.8
+set die_height 181.71
 set core_inset_x 0.324
 set core_inset_y 1.08
 

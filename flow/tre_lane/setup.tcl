@@ -1,8 +1,8 @@
 # Lane settings
 
 # Outline
-set die_width 99.048
-set die_height 149.85
+set die_width 102.168
+set die_height 154.44
 set core_inset_x 0.324
 set core_inset_y 1.08
 
