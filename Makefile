@@ -134,7 +134,7 @@ test-check-floorplan: build/tre_lane/place/5_place.def
 
 # Testbench groups of the sign-off, each level in its own folder
 SIGNOFF_CORES ?= 8
-BENCH_GROUPS ?= lock,design,bench
+BENCH_GROUPS ?= lock,design,bench,mutants
 
 define bench_rules
 bench-$(1):

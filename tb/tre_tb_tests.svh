@@ -228,6 +228,8 @@
         worst = per_segment;
     end
     $display("FIGURE inorder_cycles_per_segment %.3f", worst);
+    if (worst > 4.0)
+      miss($sformatf("sustained in-order traffic took %.3f cycles a segment in one lane; each lane accepts one every four", worst));
 
     // ports at full rate with ready held high
     $display("rel_out: %0d releases in %0d cycles", rel_cycles - rel_before, window);
