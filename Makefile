@@ -149,6 +149,12 @@ $(foreach level,$(LEVELS),$(eval $(call bench_rules,$(level))))
 model:
 	$(MAKE) -C model
 
+# Cycle trace of port activity and link-bank accesses; with
+# TRACE_REFERENCE=FILE it is compared with that trace
+.PHONY: trace
+trace:
+	bash tests/trace/run.sh $(TRACE_REFERENCE)
+
 # Continuous integration: the testbench of every level, the lane through
 # placement, its checks, the placed netlist's equivalence, and the early
 # sign-off of every level
