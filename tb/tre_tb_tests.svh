@@ -173,6 +173,54 @@
       model.first_reason[i] = -1;
   endtask
 
+  // probe slots for single-segment latency, one in each lane
+  localparam int PROBE_K = 201;
+
+  task automatic open_probes(int lanes_mask);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes_mask[lane]) begin
+        next_seq[slot_of(lane, PROBE_K)] = rng.next();
+        open_slot(slot_of(lane, PROBE_K), next_seq[slot_of(lane, PROBE_K)]);
+      end
+  endtask
+
+  // One in-order segment on an otherwise idle engine must leave after exactly
+  // 8 cycles, whatever the lane did before. Stale walker, lock or intake
+  // state shows here as a longer latency.
+  task automatic measure_one(int slot, string after);
+    int     saved;
+    int     count;
+    longint seen;
+    saved      = rel_policy;
+    rel_policy = READY_HIGH;
+    wait_quiet(64);
+    seen       = latency_count;
+    latency_on = 1;
+    count      = rng.range(1, 512);
+    segment(slot, next_seq[slot], count);
+    next_seq[slot] += 32'(count);
+    wait_quiet(24);
+    latency_on = 0;
+    if (latency_count != seen + 1)
+      miss($sformatf("latency probe on slot %0d after %s: no in-order release seen", slot, after));
+    rel_policy = saved;
+  endtask
+
+  task automatic latency_probe(int lanes_mask, string after);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes_mask[lane])
+        measure_one(slot_of(lane, PROBE_K), after);
+    $display("latency probe after %s: %0d segments so far, longest %0d cycles", after, latency_count, latency_max);
+  endtask
+
+  // reopen a slot that has just been busy and probe it
+  task automatic reopen_probe(int slot, string after);
+    next_seq[slot] = rng.next();
+    open_slot(slot, next_seq[slot]);
+    measure_one(slot, after);
+    close_slot(slot);
+  endtask
+
   // wait until every lane has flushed what the model still holds
   task automatic wait_flushed(int limit);
     longint start;
@@ -492,10 +540,47 @@
         push(make_desc(KIND_SEGMENT, 0, 0, slot_of(lane, 250), next_seq[slot_of(lane, 250)] + 32'(rng.range(0, 60)),
                        count, rng.range(0, 512 - count), p, int'(rng.next() % 256), '0));
       end
+    // The neighbor returns pairs back to back while the lanes' queues are
+    // full, so that its buffer takes a pair in the cycle after a stall.
+    ret_pairs = 1;
+    while (pool.size() > 0)
+      ret_queue.push_back('{ptr: pool.pop_front(), stale: 0});
     close_range(250, 1, 4'hF);
     wait_quiet(64);
+    ret_pairs = 0;
     check_registers(READ_EXACT);
     sweep_pointers(0);
+    assembly_grants();
+  endtask
+
+  // With every pointer out, a returned pointer is granted from the words
+  // being assembled, a lone one as grant_valid 2'b01.
+  task automatic assembly_grants();
+    int saved;
+    saved        = grant_policy;
+    grant_policy = READY_HIGH;
+    note("grants from the assembly buffer");
+    for (int n = 1; n <= 9; n++) begin
+      int     want;
+      longint start;
+      longint singles;
+      want = pool.size();
+      for (int i = 0; i < n; i++)
+        ret_queue.push_back('{ptr: pool.pop_front(), stale: 0});
+      start   = cycle;
+      singles = 0;
+      while (pool.size() < want && cycle - start < 200) begin
+        @(negedge clk);
+        if (grant_valid == 2'b01 && grant_ready)
+          singles++;
+      end
+      if (pool.size() != want)
+        miss($sformatf("%0d of %0d returned pointers granted again from the assembly buffer within 200 cycles",
+                       n - (want - pool.size()), n));
+      else if (n == 1 && singles != 1)
+        miss("a lone returned pointer was not granted as grant_valid 2'b01");
+    end
+    grant_policy = saved;
   endtask
 
   // ---------------------------------------------------------------------
@@ -652,6 +737,7 @@
     int word_g[$];
     int word_h[$];
     int swept[$];
+    int single[$];
     int left;
     watchdog_cycles = 40000;
     grant_policy    = READY_HIGH;
@@ -706,6 +792,21 @@
     cfg_read(REG_ECC_UNCORRECTABLE, READ_LOOSE);
     wait_quiet(16);
 
+    // every position once, one flip a word: each word must come back corrected
+    note("every injection position, one flip a word");
+    for (int k = 0; k < 112; k++) begin
+      cfg_write(REG_ECC_INJECT, 32'h80 | 32'(k));
+      wait_sent();
+      cycles(8);
+      for (int i = 0; i < 8; i++) begin
+        single.push_back(pool.pop_front());
+        ret_queue.push_back('{ptr: single[$], stale: 0});
+      end
+      while (ret_queue.size() > 0 || ret_valid != 2'b00)
+        @(negedge clk);
+      cycles(12);
+    end
+
     // every position of both fields, two flips a word: a flip lost at any
     // position leaves a corrected word where an uncorrectable one is due
     note("every injection position, two flips a word");
@@ -728,7 +829,7 @@
 
     // the grant path decodes the words as it reaches them
     note("draining the free list");
-    model.ecc_corrected     = 3;
+    model.ecc_corrected     = 3 + 112;
     model.ecc_uncorrectable = 2 + 112;
     // Words dropped one after another show no grant for a long time, so the
     // drain waits well beyond the time to decode every swept word.
@@ -772,6 +873,9 @@
     foreach (word_h[i])
       if (model.ptr_state[word_h[i]] != PTR_POOL)
         miss($sformatf("pointer %0d of a word with cancelling flips was not granted", word_h[i]));
+    foreach (single[i])
+      if (model.ptr_state[single[i]] != PTR_POOL)
+        miss($sformatf("pointer %0d of the word with one flip at position %0d was not granted", single[i], i / 8));
     check_registers(READ_EXACT);
 
     // the count falls by eight for each word dropped
@@ -827,8 +931,15 @@
     ret_pairs = 0;
     check_registers(READ_EXACT);
 
-    note("traffic after the reset");
+    // every slot is closed after a core reset, those open before it included
+    note("a segment for every slot after the reset");
     grant_policy = READY_POOL;
+    for (int k = 0; k < 256; k++)
+      for (int lane = 0; lane < LANES; lane++)
+        segment(slot_of(lane, k), rng.next(), rng.range(1, 512));
+    wait_quiet(64);
+
+    note("traffic after the reset");
     traffic_stop = 0;
     random_traffic(4'hF, 60, 4, 1, 15, 0);
     wait_quiet(64);
@@ -913,6 +1024,7 @@
     start_engine();
 
     note("flushes on every lane, SCAN_INTERVAL 0");
+    open_probes(4'hF);
     cfg_write(REG_TIMEOUT, 2);
     cfg_write(REG_SCAN_INTERVAL, 0);
     hold_entries(0, 8, 3);
@@ -941,6 +1053,22 @@
     cfg_write(REG_TIMEOUT, 2);
     wait_flushed(1200);
 
+    // A TIMEOUT above time_now wraps the expiry limit below zero, and no
+    // slot may flush until the timer allows it.
+    note("TIMEOUT above time_now");
+    cfg_write(REG_TIMEOUT, 32'hFFF0);
+    hold_entries(16, 4, 2);
+    wait_quiet(64);
+    model.retire(cycle, 1);
+    step_time(3);
+    cycles(1300);
+    wait_quiet(64);
+    if (model.held_entries() == 0)
+      miss("entries flushed with TIMEOUT 0xFFF0 three steps after their timers were loaded");
+    cfg_write(REG_TIMEOUT, 2);
+    wait_flushed(1200);
+    latency_probe(4'hF, "timeout flushes");
+
     note("SCAN_INTERVAL 3");
     cfg_write(REG_SCAN_INTERVAL, 3);
     hold_entries(12, 4, 2);
@@ -948,7 +1076,8 @@
     model.retire(cycle, 1);
     step_time(2);
     wait_flushed(1200);
-    close_range(0, 16, 4'hF);
+    close_range(0, 20, 4'hF);
+    close_range(PROBE_K, 1, 4'hF);
     check_registers(READ_EXACT);
   endtask
 
@@ -1023,6 +1152,8 @@
     int        y;
     bit [31:0] e;
     bit [31:0] ey;
+    int        x3;
+    bit [31:0] e3;
     watchdog_cycles = 60000;
     start_engine();
 
@@ -1032,14 +1163,18 @@
     y  = slot_of(1, 11);
     e  = rng.next();
     ey = rng.next();
+    x3 = slot_of(3, 10);
+    e3 = rng.next();
     open_slot(x, e);
     open_slot(y, ey);
+    open_slot(x3, e3);
     open_in_order(40, 8, 4'b1101);
 
-    // entries of 10 bytes with holes of 10 between
-    note("filling lane 1");
+    // entries of 10 bytes with holes of 10 between, on lane 1 and lane 3
+    note("filling lanes 1 and 3");
     for (int i = 0; i < 1022; i++) begin
       segment(x, e + 32'(100 + 20 * i), 10, i < 980 ? 0 : 80);
+      segment(x3, e3 + 32'(100 + 20 * i), 10, i < 980 ? 0 : 80);
       if (i % 4 == 0)
         for (int lane = 0; lane < LANES; lane++)
           if (lane != 1) begin
@@ -1061,6 +1196,25 @@
     segment(x, e + 32'(100 + 20 * 500 + 5), 200, 80);
     wait_quiet(80);
     $display("lane 1 holds %0d entries", model.lane_held(1));
+
+    // LANE_PASSED counts NO_ENTRY parts on their own, then closed slots
+    // and SLOT_LIMIT segments
+    note("NO_ENTRY parts on lane 3");
+    segment(x3, e3 + 32'(100 + 20 * 600 + 5), 200, 80);
+    wait_quiet(80);
+    cfg_read(REG_LANE_BASE + 24 + LANE_PASSED, READ_EXACT);
+    wait_quiet(16);
+    segment(slot_of(3, 12), rng.next(), 100, 80);
+    wait_quiet(80);
+    cfg_read(REG_LANE_BASE + 24 + LANE_PASSED, READ_EXACT);
+    cfg_write(REG_ENTRY_LIMIT, 4, 0, 4);
+    wait_quiet(16);
+    segment(x3, e3 + 32'(100 + 20 * 700 + 5), 5, 80);
+    wait_quiet(80);
+    cfg_read(REG_LANE_BASE + 24 + LANE_PASSED, READ_EXACT);
+    wait_quiet(16);
+    cfg_write(REG_ENTRY_LIMIT, 32'h7FF, 0, 4);
+    wait_quiet(80);
 
     note("no entry left");
     segment(y, ey + 100, 20, 80);
@@ -1090,6 +1244,7 @@
     segment(x, e, 100, 80);
     close_slot(x);
     close_slot(y);
+    close_slot(x3);
     close_range(40, 8, 4'b1101);
     check_registers(READ_EXACT);
   endtask
@@ -1110,6 +1265,7 @@
 
     a = slot_of(0, 5);
     e = rng.next();
+    open_probes(4'hF);
     open_slot(a, e);
     note("building a list of 300 entries");
     for (int i = 0; i < 300; i++)
@@ -1152,7 +1308,68 @@
     segment(a, e, 100);
     wait_quiet(64);
     close_slot(a);
+    latency_probe(4'hF, "a long walk");
+
+    // Three slots of each lane walk at once. Two segments split into three
+    // held parts each and the third is a duplicate, so that every walker
+    // ends a walk while the others run.
+    note("three walks at once on every lane with in-order traffic on other slots");
+    begin
+      int        walk_slot[12];
+      bit [31:0] walk_base[12];
+      for (int w = 0; w < 12; w++) begin
+        walk_slot[w] = slot_of(w % LANES, 6 + w / LANES);
+        walk_base[w] = rng.next();
+        open_slot(walk_slot[w], walk_base[w]);
+      end
+      for (int i = 0; i < 160; i++)
+        for (int w = 0; w < 12; w++)
+          segment(walk_slot[w], walk_base[w] + 32'(100 + 20 * i), 10);
+      wait_quiet(64);
+
+      producing = 1;
+      fork
+        produce_in_order(64, 32, 4'hF);
+      join_none
+      cycles(60);
+      for (int w = 0; w < 8; w++)
+        segment(walk_slot[w], walk_base[w] + 32'(100 + 20 * (150 - 20 * (w / LANES)) + 5), 60);
+
+      // the third walk of each lane ends on a duplicate, whose cell it returns
+      for (int w = 8; w < 12; w++)
+        segment(walk_slot[w], walk_base[w] + 32'(100 + 20 * 110), 10);
+
+      // measure once the walking segments are in, while the walks run
+      cycles(60);
+      foreach (lanes_before[l])
+        lanes_before[l] = lane_measured[l];
+      cycles(200);
+      foreach (lanes_before[l]) begin
+        longint taken;
+        taken = lane_measured[l] - lanes_before[l];
+        $display("lane %0d during three walks: %0d in-order segments in 200 cycles", l, taken);
+        if (taken < 50)
+          miss($sformatf("lane %0d took %0d in-order segments in 200 cycles during three walks; each lane accepts one every four",
+                         l, taken));
+      end
+      producing = 0;
+      wait_quiet(64);
+      latency_probe(4'hF, "three walks");
+
+      // fill each head gap, then flush the lists with a close
+      note("filling the head gaps of the walked slots");
+      for (int w = 0; w < 12; w++)
+        segment(walk_slot[w], walk_base[w], 100);
+      wait_quiet(64);
+      latency_probe(4'hF, "head gap fills");
+      for (int w = 0; w < 12; w++)
+        close_slot(walk_slot[w]);
+      wait_quiet(64);
+      for (int w = 0; w < 12; w++)
+        reopen_probe(walk_slot[w], "its list was walked and closed");
+    end
     close_range(64, 32, 4'hF);
+    close_range(PROBE_K, 1, 4'hF);
     check_registers(READ_EXACT);
   endtask
 
@@ -1334,7 +1551,10 @@
 
     // a commit whose link writes wait behind a long walk on the same lane
     note("lane case: commit while a walk holds the link banks");
+    open_probes(4'hF);
     lane_cases();
+    latency_probe(4'h1, "the lane cases");
+    reopen_probe(slot_of(0, 34), "its descriptors waited behind its walk");
 
     // descriptors of one slot back to back, against the slot lock
     note("back-to-back descriptors of one slot");
@@ -1354,6 +1574,10 @@
       segment(slot, base, 10);
       close_slot(slot);
     end
+    latency_probe(4'hF, "back-to-back descriptors of one slot");
+    for (int lane = 0; lane < LANES; lane++)
+      reopen_probe(slot_of(lane, 7), "its own descriptors waited for the slot lock");
+    close_range(PROBE_K, 1, 4'hF);
     wait_quiet(64);
     check_registers(READ_EXACT);
   endtask
