@@ -7,8 +7,8 @@ reported only faults that it could show with a failing case. Each finding is
 listed below with its severity, the fix now in the plan or the reason for none,
 and the test or run that covers it. Testbench runs are named by their ``test=``
 argument. The status of a testbench run is that of the last sign-off testbench
-run on the full RTL, in which ``timeout_race`` was the only failing run. The
-floorplan and scan results are those of the first placement. A run that has
+run on the full RTL (commit 255c010), in which all twelve runs passed. The
+floorplan and scan results are those of the placement at commit 17fe702. A run that has
 produced no result so far is marked not yet run. When you rename a run, rename
 it here too. Later changes to the architecture are reviewed the same way and
 added to this table.
@@ -35,8 +35,9 @@ added to this table.
        held slot and returns to it on its next pass.
      - Pipeline model (Protocol models document, section Pipeline model), and
        ``test=timeout_race`` with a timeout landing on a gap fill and on a walk
-     - Model passes. ``timeout_race`` fails, because the scan stops while list
-       operations run on other slots.
+     - Model and ``timeout_race`` pass. The scan's pace is bounded only while
+       the lane is otherwise idle (Interface document, section Slots), so a
+       scan held back by heavy list traffic is not covered.
    * - 2
      - An empty entry pool stopped the engine. A lost segment followed by 1,024
        appends takes every entry of a lane. The next descriptor waits for an

@@ -90,9 +90,10 @@ installed (`$FLOW_HOME/platforms/asap7`).
     make model                 # both model checks (installs rumur where missing)
     make bench-tre             # the testbench groups of the sign-off for one level
 
-The test command, which CI runs on every change:
+The test command, which CI runs on every change (about 15 minutes on 15
+cores):
 
-    make ci
+    make -j3 ci SIGNOFF_CORES=4
 
 It runs the sign-off's lock, design, bench and mutants groups at every level,
 synthesis and placement of the lane with its floorplan and scan check, the
