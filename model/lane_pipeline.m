@@ -159,6 +159,7 @@ type
     free_count: Number;
     reserved: 0..2*WALKERS;
     late_take: boolean;
+    late_walk_take: boolean;
     late_reserve: boolean;
   end;
 
@@ -242,11 +243,20 @@ end;
 
 function WalkerToken(o: Lane; w: Walker): boolean;
 begin
-  if o.intake.stage = I_CLASSIFY | o.free.late_take | o.free.late_reserve then return false; endif;
+  if o.intake.stage = I_CLASSIFY | o.free.late_take | o.free.late_reserve | o.free.late_walk_take then
+    return false;
+  endif;
   for v: Walker do
     if v < w & WalkerWants(o, v) then return false; endif;
   endfor;
   return true;
+end;
+
+-- The ready pair shows no entry in the cycle after a walker's take, since
+-- that entry leaves the pair only then.
+function ReadyValid(o: Lane): boolean;
+begin
+  return o.free.ready_count > 0 & !o.free.late_walk_take;
 end;
 
 -- A walker steps when its slots are empty and it can settle a part: the
@@ -258,7 +268,7 @@ begin
     & ((o.walker[w].prev = ENTRIES & o.walker[w].start = o.walker[w].c.expected)
        | o.walker[w].starved
        | (o.walker[w].reserved = 0 & Available(o) = 0)
-       | (WalkerToken(o, w) & o.free.ready_count > 0));
+       | (WalkerToken(o, w) & ReadyValid(o)));
 end;
 
 -- The bank claim waits for a ready entry but not for the token.
@@ -268,7 +278,7 @@ begin
     & ((o.walker[w].prev = ENTRIES & o.walker[w].start = o.walker[w].c.expected)
        | o.walker[w].starved
        | (o.walker[w].reserved = 0 & Available(o) = 0)
-       | o.free.ready_count > 0);
+       | ReadyValid(o));
 end;
 
 -- Release checker
@@ -310,7 +320,7 @@ var
   cend: Seq;
   step: boolean;
   ok: boolean;
-  take_ready: boolean;
+  passed: boolean;
   claim: array [Walker] of boolean;
   head_d: Descriptor;
   push_new: boolean;
@@ -331,13 +341,13 @@ begin
   ret_taken := l.ret_fill >= SKID_DEPTH;
   entry_taken := o.intake.stage != I_CLASSIFY;
   release_taken := o.release.state != R_IDLE;
-  take_ready := false;
   push_new := false;
   for w: Walker do claim[w] := false; endfor;
 
   -- count the intake's take or reservation of the last cycle
   l.free.late_take := false;
   l.free.late_reserve := false;
+  l.free.late_walk_take := false;
   if o.free.late_take then
     l.free.free_count := l.free.free_count - 1;
   endif;
@@ -571,9 +581,8 @@ begin
           l.intake.rel.reason := NO_ENTRY;
         elsif o.intake.c.n = 0 | o.intake.d.seq >= o.intake.c.tail_end then
           -- take one entry from the ready pair
-          if o.free.ready_count > 0 & !entry_taken then
+          if ReadyValid(o) & !entry_taken then
             entry_taken := true;
-            take_ready := true;
             x := o.free.ready[0];
             l.free.late_take := true;
             l.owner[x] := SlotOwner(o.intake.d.slot);
@@ -694,7 +703,23 @@ begin
       endif;
 
       l.walker[w] := o.walker[w];
-      if o.walker[w].state = W_APPEND | o.walker[w].start < cs then
+      passed := (o.walker[w].prev != ENTRIES | o.walker[w].start != o.walker[w].c.expected)
+                & (o.walker[w].starved | (o.walker[w].reserved = 0 & Available(o) = 0));
+      if (o.walker[w].state = W_APPEND | o.walker[w].start < cs)
+         & passed & o.walker[w].pending.valid & !o.walker[w].pending.release then
+        -- A NO_ENTRY part leaves at once, and the pending held part stays,
+        -- since the highest held part keeps the cell.
+        l.walker[w].rel.valid := true;
+        l.walker[w].rel.seq := o.walker[w].start;
+        if o.walker[w].state = W_APPEND | o.walker[w].stop <= cs then
+          l.walker[w].rel.count := o.walker[w].stop - o.walker[w].start;
+        else
+          l.walker[w].rel.count := cs - o.walker[w].start;
+        endif;
+        l.walker[w].rel.reason := NO_ENTRY;
+        l.walker[w].any_part := true;
+        l.walker[w].starved := true;
+      elsif o.walker[w].state = W_APPEND | o.walker[w].start < cs then
         -- finalize the pending part, which is not the last
         if o.walker[w].pending.valid then
           if o.walker[w].pending.release then
@@ -734,8 +759,8 @@ begin
           l.walker[w].starved := true;
         else
           entry_taken := true;
-          take_ready := true;
           x := o.free.ready[0];
+          l.free.late_walk_take := true;
           l.free.free_count := l.free.free_count - 1;
           if o.walker[w].reserved > 0 then
             l.walker[w].reserved := o.walker[w].reserved - 1;
@@ -843,10 +868,15 @@ begin
 
   -- Release arbiter: release unit, then walkers
 
+  -- The release unit claims the output in every data cycle with room in the
+  -- push queue, before its compare settles, so a stop costs the walkers a cycle.
   if o.release.state = R_DATA then
     if o.release.mode = M_CONTIGUOUS & o.release.word.seq != o.release.c.expected then
       l.release.state := R_END;
       undefine l.release.word;
+      if o.free.push_count < PUSH_DEPTH then
+        rel_taken := true;
+      endif;
     elsif !rel_taken & o.free.push_count < PUSH_DEPTH then
       rel_taken := true;
       switch o.release.mode
@@ -989,9 +1019,10 @@ begin
 
   -- Free list: takes, pop data, pushes and pops, one list access a cycle
 
+  -- A take leaves the ready pair one cycle late, while nobody holds the token.
   ready := o.free.ready;
   ready_count := o.free.ready_count;
-  if take_ready then
+  if o.free.late_take | o.free.late_walk_take then
     if ready_count > 1 then ready[0] := ready[1]; endif;
     undefine ready[ready_count - 1];
     ready_count := ready_count - 1;
@@ -1183,6 +1214,7 @@ begin
   L.free.free_count := ENTRIES;
   L.free.reserved := 0;
   L.free.late_take := false;
+  L.free.late_walk_take := false;
   L.free.late_reserve := false;
   L.rel_fill := 0;
   L.ret_fill := 0;
@@ -1204,8 +1236,11 @@ begin
       if i < l.free.length then p := l.link[p].next; endif;
     endif;
   endfor;
+  -- The first ready entry already has its owner while its take is late.
   for r := 0 to READY_DEPTH - 1 do
-    if r < l.free.ready_count & l.free.ready[r] = e then n := n + 1; endif;
+    if r < l.free.ready_count & l.free.ready[r] = e & !(r = 0 & (l.free.late_take | l.free.late_walk_take)) then
+      n := n + 1;
+    endif;
   endfor;
   for q := 0 to PUSH_DEPTH - 1 do
     if q < l.free.push_count & l.free.push[q] = e then n := n + 1; endif;
@@ -1286,7 +1321,7 @@ begin
     & forall w: Walker do l.walker[w].state = W_IDLE endforall
     & l.release.state = R_IDLE & l.scan.state = S_IDLE
     & l.rel_fill = 0 & l.ret_fill = 0 & l.free.reserved = 0
-    & !l.free.late_take & !l.free.late_reserve;
+    & !l.free.late_take & !l.free.late_reserve & !l.free.late_walk_take;
 end;
 
 -- Run the lane with both outputs ready, no input and no expiry. A state that

@@ -64,20 +64,36 @@ module tre_lane #(
     time_local <= time_now;
   end
 
-  // Keep the lane's time one cycle behind the pin register, together with the
-  // newest timer value that has expired by then and whether that value lies
-  // below zero, so that the timeout scan only compares a timer with registers.
-  // Every timer is loaded from the same time register.
+  // Keep the lane's time two cycles behind the pin register, together with
+  // the newest timer value that has expired by then and whether that value
+  // lies below zero, so that the timeout scan only compares a timer with
+  // registers. The limit is subtracted in two byte halves over the two
+  // cycles. Every timer is loaded from the same time register.
+  logic [15:0] time_stage;
+  logic [8:0]  limit_low;
+  logic [7:0]  limit_high;
+  logic [7:0]  limit_high_less;
+  logic        high_below;
+  logic        high_equal;
+  logic        timeout_set_stage;
   logic [15:0] time_lane;
   logic [15:0] expiry_limit;
   logic        expiry_wraps;
   logic        timeout_set;
 
   always_ff @(posedge clk) begin
-    time_lane <= time_local;
-    expiry_limit <= time_local - timeout_local;
-    expiry_wraps <= time_local < timeout_local;
-    timeout_set <= timeout_local != 16'd0;
+    time_stage <= time_local;
+    limit_low <= {1'b0, time_local[7:0]} - {1'b0, timeout_local[7:0]};
+    limit_high <= time_local[15:8] - timeout_local[15:8];
+    limit_high_less <= time_local[15:8] - timeout_local[15:8] - 8'd1;
+    high_below <= time_local[15:8] < timeout_local[15:8];
+    high_equal <= time_local[15:8] == timeout_local[15:8];
+    timeout_set_stage <= timeout_local != 16'd0;
+
+    time_lane <= time_stage;
+    expiry_limit <= {limit_low[8] ? limit_high_less : limit_high, limit_low[7:0]};
+    expiry_wraps <= high_below || (high_equal && limit_low[8]);
+    timeout_set <= timeout_set_stage;
   end
 
   // link all entries and close all slots after reset

@@ -133,15 +133,14 @@ module tre_lane_context (
   logic        is_close;
   logic        is_segment;
   logic [31:0] seg_end;
-  logic [15:0] end_low;
-  logic        end_carry;
+  logic [8:0]      end_first;
+  logic [1:0][8:0] end_second;
+  logic [15:0]     end_low;
+  logic            end_carry;
   logic        at_expected_seq;
-  logic        ahead_borrow;
-  logic [1:0]  ahead_negative;
-  logic        duplicate_borrow;
-  logic [2:0]  duplicate_negative;
-  logic [1:0]  tail_borrow;
-  logic [2:0]  tail_negative;
+  logic [6:0]  ahead_carries;
+  logic [6:0]  duplicate_carries;
+  logic [6:0]  tail_carries;
   logic        list_empty;
   logic        duplicate;
   logic        after;
@@ -162,9 +161,9 @@ module tre_lane_context (
   assign is_open = kind == 3'd1;
   assign is_close = kind == 3'd2;
   assign is_segment = !is_open && !is_close;
-  assign after = !ahead_negative[ahead_borrow] && !at_expected_seq;
-  assign duplicate = !duplicate_negative[{1'b0, end_carry} + {1'b0, duplicate_borrow}];
-  assign beyond_tail = !tail_negative[tail_borrow];
+  assign after = !sum_negative(ahead_carries) && !at_expected_seq;
+  assign duplicate = !sum_negative(duplicate_carries);
+  assign beyond_tail = !sum_negative(tail_carries);
   assign needs_list = !list_empty || after;
 
   always_comb begin
@@ -297,9 +296,8 @@ module tre_lane_context (
   end
 
   // Hold the descriptor and the context behind clock gates. While the context
-  // is read, compare the sequence numbers in two halves: the low half gives a
-  // borrow, and the high half is compared for each borrow it may take, so
-  // that the classify cycle only picks.
+  // is read, add up each sequence difference in bytes, each upper byte for a
+  // carry in of 0 and of 1, so that the classify cycle only chains the carries.
   logic op_clk;
   logic ctx_clk;
 
@@ -323,40 +321,62 @@ module tre_lane_context (
 
   logic [31:0] read_expected;
   logic [31:0] read_tail_seq;
-  logic [16:0] end_sum;
-  logic [1:0]  tail_low_sign;
+  logic [31:0] duplicate_sum;
+  logic [30:0] duplicate_carry;
+  logic [31:0] tail_sum;
+  logic [30:0] tail_carry;
 
   assign read_expected = ctx_rdata[51:20];
   assign read_tail_seq = ctx_rdata[83:52];
-  assign end_sum = {1'b0, seq[15:0]} + {7'd0, count};
 
-  // The tail's end is its seq plus its count, so the low half of seq less
-  // that end may borrow twice. Keep the two bits above the low half.
-  assign tail_low_sign = 2'(({2'b00, seq[15:0]} - {2'b00, read_tail_seq[15:0]} - {8'd0, ctx_rdata[109:100]}) >> 16);
+  // Take expected less the segment's end, and seq less the tail's end, as a
+  // carry-save sum of the first, the two others inverted, and two.
+  assign duplicate_sum = read_expected ^ ~seq ^ ~{22'd0, count};
+  assign duplicate_carry = (read_expected[30:0] & ~seq[30:0]) | (read_expected[30:0] & ~{21'd0, count})
+                           | (~seq[30:0] & ~{21'd0, count});
+  assign tail_sum = seq ^ ~read_tail_seq ^ ~{22'd0, ctx_rdata[109:100]};
+  assign tail_carry = (seq[30:0] & ~read_tail_seq[30:0]) | (seq[30:0] & ~{21'd0, ctx_rdata[109:100]})
+                      | (~read_tail_seq[30:0] & ~{21'd0, ctx_rdata[109:100]});
 
-  function automatic logic negative(logic [15:0] a, logic [15:0] b, logic [1:0] less);
-    return (a - b - {14'd0, less}) >= 16'h8000;
+  // Carries of a sum with a carry in of one, in bytes: the low byte's carry
+  // out, each middle byte's for a carry in of 0 and of 1, and the top bit for each.
+  function automatic logic [6:0] byte_carries(logic [31:0] p, logic [31:0] q);
+    logic [6:0] carries;
+    carries[0] = 1'(({1'b0, p[7:0]} + {1'b0, q[7:0]} + 9'd1) >> 8);
+    for (int c = 0; c < 2; c++) begin
+      carries[1 + c] = 1'(({1'b0, p[15:8]} + {1'b0, q[15:8]} + 9'(c)) >> 8);
+      carries[3 + c] = 1'(({1'b0, p[23:16]} + {1'b0, q[23:16]} + 9'(c)) >> 8);
+      carries[5 + c] = 1'((p[31:24] + q[31:24] + 8'(c)) >> 7);
+    end
+    return carries;
+  endfunction
+
+  // chain the byte carries to the top bit of the sum
+  function automatic logic sum_negative(logic [6:0] carries);
+    logic carry_16;
+    logic carry_24;
+    carry_16 = carries[0] ? carries[2] : carries[1];
+    carry_24 = carry_16 ? carries[4] : carries[3];
+    return carry_24 ? carries[6] : carries[5];
   endfunction
 
   always_ff @(posedge ctx_clk) begin
     ctx <= ctx_rdata;
-    end_low <= end_sum[15:0];
-    end_carry <= end_sum[16];
+    end_first <= {1'b0, seq[7:0]} + {1'b0, count[7:0]};
+    for (int c = 0; c < 2; c++) begin
+      end_second[c] <= {1'b0, seq[15:8]} + {7'd0, count[9:8]} + 9'(c);
+    end
     at_expected_seq <= seq == read_expected;
-    ahead_borrow <= seq[15:0] < read_expected[15:0];
-    duplicate_borrow <= read_expected[15:0] < end_sum[15:0];
-    tail_borrow <= tail_low_sign[1] ? (tail_low_sign[0] ? 2'd1 : 2'd2) : 2'd0;
-    for (int k = 0; k < 2; k++) begin
-      ahead_negative[k] <= negative(seq[31:16], read_expected[31:16], 2'(k));
-    end
-    for (int k = 0; k < 3; k++) begin
-      duplicate_negative[k] <= negative(read_expected[31:16], seq[31:16], 2'(k));
-      tail_negative[k] <= negative(seq[31:16], read_tail_seq[31:16], 2'(k));
-    end
+    ahead_carries <= byte_carries(seq, ~read_expected);
+    duplicate_carries <= byte_carries(duplicate_sum, {duplicate_carry, 1'b1});
+    tail_carries <= byte_carries(tail_sum, {tail_carry, 1'b1});
     list_empty <= ctx_rdata[121:111] == 11'd0;
     limit_hit <= ctx_rdata[121:111] >= cfg_entry_limit;
   end
 
+  // join the bytes of the segment's end and carry into its upper half
+  assign end_low = {end_second[end_first[8]][7:0], end_first[7:0]};
+  assign end_carry = end_second[end_first[8]][8];
   assign seg_end = {seq[31:16] + {15'd0, end_carry}, end_low};
 
   // register what the commit needs

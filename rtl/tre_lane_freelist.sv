@@ -45,6 +45,7 @@ module tre_lane_freelist #(
   logic        avail_took;
   logic [2:0]  avail_above;
   logic        late_take;
+  logic        late_walk_take;
   logic        late_reserve;
 
   logic        take;
@@ -54,22 +55,25 @@ module tre_lane_freelist #(
   logic        queue_pop;
   logic        push_accept;
   logic [9:0]  pop_next;
-  logic [1:0][1:0][9:0] place_by_take;
-  logic [1:0][1:0]      fill_by_take;
-  logic [1:0][9:0]      ready_place;
-  logic [1:0]           ready_fill;
+  logic [1:0][9:0] ready_place;
+  logic [1:0]      ready_fill;
   logic [3:0]  unreserved_sum;
   logic        unreserved_take;
-  logic [10:0] avail_base;
+  logic [10:0] avail_early;
+  logic [3:0]  avail_gain;
   logic [10:0] avail_next;
+  logic [2:0]  early_above;
+  logic [2:0]  above_next;
 
   // Count the context stage's take or reservation one cycle late, and move its
   // entry out of the ready pair then, to keep its classify logic off the count's
   // adder and the pair. The stage keeps the token for that cycle, so no walker
-  // acts on the stale count or takes the same entry.
+  // acts on the stale count or takes the same entry. A walker's take also
+  // leaves the pair one cycle late: nobody holds the token in that cycle, and
+  // the pair shows no ready entry, so that the context stage waits as well.
   always_comb begin
     for (int c = 0; c < WALKERS; c++) begin
-      walk_token[c] = !ctx_hold && !late_take && !late_reserve;
+      walk_token[c] = !ctx_hold && !late_take && !late_reserve && !late_walk_take;
       for (int d = 0; d < c; d++) begin
         if (walk_want[d]) begin
           walk_token[c] = 1'b0;
@@ -78,7 +82,7 @@ module tre_lane_freelist #(
     end
   end
 
-  assign ready_valid = ready_count != 2'd0;
+  assign ready_valid = ready_count != 2'd0 && !late_walk_take;
   assign ready_entry = ready_first;
   // The free count is avail less a walker's take of the last cycle, which is
   // kept apart so that the take, which settles late, only loads a flop.
@@ -86,7 +90,7 @@ module tre_lane_freelist #(
   assign avail_one = avail_took ? avail_above[1] : avail_above[0];
   assign avail_two = avail_took ? avail_above[2] : avail_above[1];
   assign push_ready = queue_count != 2'd2;
-  assign take = late_take | (|walk_take);
+  assign take = late_take | late_walk_take;
   assign push_accept = push_valid & push_ready;
 
   // Decide the list access from registers only, so that no bank request waits
@@ -104,26 +108,20 @@ module tre_lane_freelist #(
   // take the next pointer of the popped entry
   assign pop_next = link_rdata[head[9:8]][51:42];
 
-  // Rebuild the ready pair after a pop return and a push, both without and
-  // with a take, so that the take, which settles late, only selects.
+  // rebuild the ready pair after a take, a pop return and a push
   always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      place_by_take[t][0] = (t == 1) ? ready_second : ready_first;
-      place_by_take[t][1] = ready_second;
-      fill_by_take[t] = ready_count - 2'(t);
-      if (popping) begin
-        place_by_take[t][fill_by_take[t][0]] = head;
-        fill_by_take[t] = fill_by_take[t] + 2'd1;
-      end
-      if (push_to_ready) begin
-        place_by_take[t][fill_by_take[t][0]] = queue_first;
-        fill_by_take[t] = fill_by_take[t] + 2'd1;
-      end
+    ready_place[0] = take ? ready_second : ready_first;
+    ready_place[1] = ready_second;
+    ready_fill = ready_count - {1'b0, take};
+    if (popping) begin
+      ready_place[ready_fill[0]] = head;
+      ready_fill = ready_fill + 2'd1;
+    end
+    if (push_to_ready) begin
+      ready_place[ready_fill[0]] = queue_first;
+      ready_fill = ready_fill + 2'd1;
     end
   end
-
-  assign ready_place = place_by_take[take];
-  assign ready_fill = fill_by_take[take];
 
   // Sum the accounting changes. At most one walker takes in a cycle, the one
   // that holds the token.
@@ -135,9 +133,24 @@ module tre_lane_freelist #(
   end
 
   assign unreserved_take = |(walk_take & ~walk_take_reserved);
-  assign avail_base = avail - {10'd0, avail_took} + {7'd0, unreserved_sum} - {9'd0, late_reserve, 1'b0}
-                      - {10'd0, late_take};
-  assign avail_next = avail_base + {10'd0, push_accept};
+  // Form the count without the returns of the cycle, which settle late, and
+  // compare it with 0, 1 and 2 before adding them. It is never below zero,
+  // since each late take or reservation was checked against the free count.
+  assign avail_early = avail - {10'd0, avail_took} - {9'd0, late_reserve, 1'b0} - {10'd0, late_take};
+  assign avail_gain = unreserved_sum + {3'd0, push_accept};
+  assign avail_next = avail_early + {7'd0, avail_gain};
+  assign early_above = {avail_early > 11'd2, avail_early > 11'd1, avail_early != 11'd0};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      above_next[k] = 1'b1;
+      for (int g = 0; g <= k; g++) begin
+        if (avail_gain == 4'(g)) begin
+          above_next[k] = early_above[k - g];
+        end
+      end
+    end
+  end
 
   // update the list, the ready pair and the counts
   always_ff @(posedge clk) begin
@@ -151,9 +164,11 @@ module tre_lane_freelist #(
       avail_took <= 1'b0;
       avail_above <= 3'b111;
       late_take <= 1'b0;
+      late_walk_take <= 1'b0;
       late_reserve <= 1'b0;
     end else begin
       late_take <= ctx_take;
+      late_walk_take <= |walk_take;
       late_reserve <= ctx_reserve;
 
       ready_count <= ready_fill;
@@ -177,7 +192,7 @@ module tre_lane_freelist #(
 
       avail <= avail_next;
       avail_took <= unreserved_take;
-      avail_above <= {avail_next > 11'd2, avail_next > 11'd1, avail_next != 11'd0};
+      avail_above <= above_next;
     end
   end
 

@@ -62,7 +62,9 @@ module tre_lane_release (
   logic [10:0] entries;
   logic [31:0] entry_seq;
   logic [9:0]  entry_count;
-  logic [10:0] entry_end_low;
+  logic [5:0]      end_first;
+  logic [1:0][5:0] end_second;
+  logic [10:0]     entry_end_low;
   logic        entry_contiguous;
   logic [9:0]  entry_next;
   logic        entry_keep;
@@ -135,13 +137,14 @@ module tre_lane_release (
     end
   end
 
-  // Add the carry into the upper bits of the entry's end in two halves, each
-  // incremented ahead and then picked.
+  // Join the end's low pieces, and add the carry into its upper bits in two
+  // halves, each incremented ahead and then picked.
   logic [10:0] middle_plus;
   logic [10:0] high_plus;
   logic        middle_wraps;
   logic [31:0] end_of_entry;
 
+  assign entry_end_low = {end_second[end_first[5]], end_first[4:0]};
   assign middle_plus = entry_seq[20:10] + 11'd1;
   assign high_plus = entry_seq[31:21] + 11'd1;
   assign middle_wraps = entry_end_low[10] && (&entry_seq[20:10]);
@@ -179,9 +182,10 @@ module tre_lane_release (
     end
   end
 
-  // Register the head entry's link and handle words, the low bits of the
-  // entry's end and whether the entry follows the expected byte. The read data
-  // arrives late, so the upper bits of the end are added in the next cycle.
+  // Register the head entry's link and handle words, the low ten bits of the
+  // entry's end in two five-bit pieces, the upper one for either carry, and
+  // whether the entry follows the expected byte. The read data arrives late,
+  // so the pieces are joined and the upper bits of the end added in the next cycle.
   logic        entry_clk;
   logic [52:0] link_word;
 
@@ -197,7 +201,10 @@ module tre_lane_release (
   always_ff @(posedge entry_clk) begin
     entry_seq <= link_word[31:0];
     entry_count <= link_word[41:32];
-    entry_end_low <= {1'b0, link_word[9:0]} + {1'b0, link_word[41:32]};
+    end_first <= {1'b0, link_word[4:0]} + {1'b0, link_word[36:32]};
+    for (int c = 0; c < 2; c++) begin
+      end_second[c] <= {1'b0, link_word[9:5]} + {1'b0, link_word[41:37]} + 6'(c);
+    end
     entry_contiguous <= link_word[31:0] == expected;
     entry_next <= link_word[51:42];
     entry_keep <= link_word[52];

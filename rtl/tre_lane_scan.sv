@@ -33,7 +33,9 @@ module tre_lane_scan (
 
   state_t      state;
   logic [7:0]  slot;
-  logic [15:0] wait_count;
+  logic [15:0] wait_left;
+  logic [15:0] reload_visit;
+  logic [15:0] reload_skip;
   logic [127:0] slot_context;
   logic        held_entries;
   logic        at_or_below_limit;
@@ -46,7 +48,7 @@ module tre_lane_scan (
   logic        timer_expired;
   logic        next_slot;
 
-  assign due = init_done && state == ST_IDLE && wait_count >= cfg_scan_interval;
+  assign due = init_done && state == ST_IDLE && wait_left == 16'd0;
   assign visit_slot = slot;
   assign skip = due && visit_locked;
   assign read_req = due && !visit_locked;
@@ -61,7 +63,7 @@ module tre_lane_scan (
     if (!rst_n) begin
       state <= ST_IDLE;
       slot <= 8'd0;
-      wait_count <= 16'd1;
+      wait_left <= 16'd0;
     end else begin
       case (state)
         ST_IDLE: begin
@@ -89,16 +91,23 @@ module tre_lane_scan (
         slot <= slot + 8'd1;
       end
 
-      // Restart the count from the read state rather than the grant, which
-      // settles late. The visit began one edge earlier, so the count restarts at 2.
+      // Restart the count down from the read state rather than the grant,
+      // which settles late. The visit began one edge earlier, so the count
+      // restarts two cycles short of the interval, and one short after a skip.
       if (skip) begin
-        wait_count <= 16'd1;
+        wait_left <= reload_skip;
       end else if (state == ST_READ) begin
-        wait_count <= 16'd2;
-      end else if (wait_count != 16'hffff) begin
-        wait_count <= wait_count + 16'd1;
+        wait_left <= reload_visit;
+      end else if (wait_left != 16'd0) begin
+        wait_left <= wait_left - 16'd1;
       end
     end
+  end
+
+  // keep the interval less the cycles a visit has run when its count restarts
+  always_ff @(posedge clk) begin
+    reload_visit <= (cfg_scan_interval > 16'd2) ? cfg_scan_interval - 16'd2 : 16'd0;
+    reload_skip <= (cfg_scan_interval > 16'd1) ? cfg_scan_interval - 16'd1 : 16'd0;
   end
 
   // register the slot's context and compare its timer as it is read

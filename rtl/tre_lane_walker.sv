@@ -78,10 +78,12 @@ module tre_lane_walker (
   logic [38:0] carried;
   logic [31:0] seg_stop;
   logic [10:0] stop_top_less;
-  logic [9:0]  stop_middle_less;
+  logic [10:0] stop_middle_less;
   logic        stop_middle_zero;
   logic [8:0]  stop_offset;
   logic [9:0]  remaining;
+  logic [9:0]  start_low;
+  logic        start_below;
 
   // slot context copy
   logic [9:0]  head;
@@ -151,31 +153,40 @@ module tre_lane_walker (
   logic [9:0]  handle_part;
   logic [8:0]  handle_offset;
 
-  // Hold the segment's start as the stop less the bytes that remain. The
-  // upper bits of the stop less one are decremented in two parts at the start.
-  logic [20:0] stop_less;
-  logic [11:0] start_low;
+  // Hold the segment's start as its low ten bits and whether its upper bits
+  // are the stop's less one, which are decremented in two parts at the start.
+  // The bytes that remain to the stop are kept as well.
+  logic [21:0] stop_less;
   logic [31:0] seg_start;
   logic [8:0]  seg_offset;
 
   assign stop_less = {stop_middle_zero ? stop_top_less : seg_stop[31:21], stop_middle_less};
-  assign start_low = {1'b0, seg_stop[10:0]} - {2'b00, remaining};
-  assign seg_start = {start_low[11] ? stop_less : seg_stop[31:11], start_low[10:0]};
+  assign seg_start = {start_below ? stop_less : seg_stop[31:10], start_low};
   assign seg_offset = stop_offset - remaining[8:0];
 
   // Compare the segment with the current entry by the gap from the entry's
-  // start to the segment's stop. Its sign and whether it is below 2048 were
-  // found as the link word arrived. A gap below 2048 is then compared in
-  // eleven bits with the bytes that remain and the entry's count, both at
-  // most 512; a larger gap puts the entry wholly before the segment.
-  logic [10:0] gap_low;
-  logic        gap_borrow;
-  logic [1:0]  near_by_borrow;
-  logic        gap_near;
-  logic [1:0]  middle_borrow;
-  logic [1:0]  top_negative;
-  logic [10:0] count_plus;
-  logic        gap_negative;
+  // start to the segment's stop, the stop plus the inverted start plus one.
+  // It was added in five-bit pieces as the link word arrived, each piece for
+  // a carry in of 0 and of 1, and the pieces are chained here. A gap below
+  // 1024 is compared in ten bits with the bytes that remain and the entry's
+  // count, both at most 512; a larger gap puts the entry wholly before the
+  // segment.
+  logic [5:0]      gap_first;
+  logic [1:0][5:0] gap_second;
+  logic [3:0][1:0] gap_carries;
+  logic [1:0]      gap_top;
+  logic [1:0]      near_by_borrow;
+  logic [5:0]      count_first;
+  logic [1:0][5:0] count_second;
+  logic            carry_10;
+  logic            carry_15;
+  logic            carry_20;
+  logic            carry_25;
+  logic            carry_30;
+  logic [9:0]      gap_low;
+  logic            gap_near;
+  logic            gap_negative;
+  logic [10:0]     count_plus;
   logic        stop_by_seq;
   logic        start_before_seq;
   logic        stop_by_end;
@@ -183,13 +194,20 @@ module tre_lane_walker (
   logic [9:0]  count_to_seq;
   logic [9:0]  count_to_stop;
 
-  assign gap_near = near_by_borrow[gap_borrow];
-  assign gap_negative = top_negative[middle_borrow[gap_borrow]];
-  assign stop_by_seq = gap_negative || (gap_near && gap_low == 11'd0);
-  assign start_before_seq = stop_by_seq || (gap_near && gap_low < {1'b0, remaining});
-  assign stop_by_end = stop_by_seq || (gap_near && gap_low <= {1'b0, cur_count});
-  assign start_before_end = stop_by_seq || (gap_near && gap_low < count_plus);
-  assign count_to_seq = remaining - gap_low[9:0];
+  assign carry_10 = gap_second[gap_first[5]][5];
+  assign carry_15 = gap_carries[0][carry_10];
+  assign carry_20 = gap_carries[1][carry_15];
+  assign carry_25 = gap_carries[2][carry_20];
+  assign carry_30 = gap_carries[3][carry_25];
+  assign gap_low = {gap_second[gap_first[5]][4:0], gap_first[4:0]};
+  assign gap_near = near_by_borrow[!carry_10];
+  assign gap_negative = gap_top[carry_30];
+  assign count_plus = {count_second[count_first[5]], count_first[4:0]};
+  assign stop_by_seq = gap_negative || (gap_near && gap_low == 10'd0);
+  assign start_before_seq = stop_by_seq || (gap_near && gap_low < remaining);
+  assign stop_by_end = stop_by_seq || (gap_near && gap_low <= cur_count);
+  assign start_before_end = stop_by_seq || (gap_near && {1'b0, gap_low} < count_plus);
+  assign count_to_seq = remaining - gap_low;
   assign count_to_stop = remaining;
 
   // decide the step
@@ -368,8 +386,8 @@ module tre_lane_walker (
     carried <= start_carried;
     seg_stop <= start_end;
     stop_top_less <= start_end[31:21] - 11'd1;
-    stop_middle_less <= start_end[20:11] - 10'd1;
-    stop_middle_zero <= start_end[20:11] == 10'd0;
+    stop_middle_less <= start_end[20:10] - 11'd1;
+    stop_middle_zero <= start_end[20:10] == 11'd0;
     stop_offset <= start_offset + 9'(start_end[9:0] - start_seq_low);
     timer <= start_context[99:84];
   end
@@ -473,12 +491,22 @@ module tre_lane_walker (
     prev_keep <= cur_keep;
   end
 
-  // trim the segment's start past the entry
+  // Trim the segment's start past the entry. The entry's end lies below the
+  // stop, so its upper bits are the stop's less one only if the entry's were
+  // and no carry came out of its low ten bits.
+  logic [10:0] entry_end_low;
+
+  assign entry_end_low = {1'b0, cur_seq[9:0]} + {1'b0, cur_count};
+
   always_ff @(posedge advance_clk) begin
     if (start) begin
       remaining <= 10'(start_end[9:0] - start_seq_low);
+      start_low <= start_seq_low;
+      start_below <= start_seq_low > start_end[9:0];
     end else begin
-      remaining <= gap_low[9:0] - cur_count;
+      remaining <= gap_low - cur_count;
+      start_low <= entry_end_low[9:0];
+      start_below <= !carry_10 && !entry_end_low[10];
     end
   end
 
@@ -496,16 +524,15 @@ module tre_lane_walker (
     pend_last <= state == ST_APPEND;
   end
 
-  // Register the link read data, and find the gap from the entry's start to
-  // the segment's stop: its low eleven bits, and for either borrow out of
-  // them whether it is below 2048 and its sign, the latter in two parts. Each
-  // part is at most eleven bits, since the read data arrives late in the cycle.
+  // Register the link read data, and add up the gap from the entry's start
+  // to the segment's stop in pieces of at most five bits, since the read data
+  // arrives late in the cycle. Find whether the gap is below 1024 for either
+  // borrow out of its low ten bits, and add the entry's count to the bytes
+  // that remain in the same way.
   logic        word_clk;
   logic [53:0] word;
-  logic [11:0] gap_sum;
 
   assign word = link_rdata[cur[9:8]][53:0];
-  assign gap_sum = {1'b0, seg_stop[10:0]} - {1'b0, word[10:0]};
 
   tre_clkgate u_word_gate (
     .clk         (clk),
@@ -520,13 +547,17 @@ module tre_lane_walker (
     cur_next <= word[51:42];
     cur_keep <= word[52];
     cur_last <= word[53];
-    gap_low <= gap_sum[10:0];
-    gap_borrow <= gap_sum[11];
-    near_by_borrow <= {word[31:11] == stop_less, word[31:11] == seg_stop[31:11]};
-    middle_borrow <= {seg_stop[20:11] <= word[20:11], seg_stop[20:11] < word[20:11]};
-    top_negative <= {(seg_stop[31:21] - word[31:21] - 11'd1) >= 11'h400,
-                     (seg_stop[31:21] - word[31:21]) >= 11'h400};
-    count_plus <= {1'b0, word[41:32]} + {1'b0, remaining};
+    gap_first <= {1'b0, seg_stop[4:0]} + {1'b0, ~word[4:0]} + 6'd1;
+    count_first <= {1'b0, word[36:32]} + {1'b0, remaining[4:0]};
+    for (int c = 0; c < 2; c++) begin
+      gap_second[c] <= {1'b0, seg_stop[9:5]} + {1'b0, ~word[9:5]} + 6'(c);
+      count_second[c] <= {1'b0, word[41:37]} + {1'b0, remaining[9:5]} + 6'(c);
+      for (int k = 0; k < 4; k++) begin
+        gap_carries[k][c] <= 1'(({1'b0, seg_stop[10 + 5 * k +: 5]} + {1'b0, ~word[10 + 5 * k +: 5]} + 6'(c)) >> 5);
+      end
+      gap_top[c] <= 1'((seg_stop[31:30] + ~word[31:30] + 2'(c)) >> 1);
+    end
+    near_by_borrow <= {word[31:10] == stop_less, word[31:10] == seg_stop[31:10]};
   end
 
   // fill the write and release slots
