@@ -529,23 +529,22 @@ Placed timing
 Each level is timed after global placement in ``func`` and ``shift`` mode with
 ideal clocks, placement parasitics and the SS corner with 5% OCV. The lane runs
 at ``WALK_CONTEXTS`` 3, and the top uses the partitions' placed timing views.
-The figures below come from the run table's runs "Lane timing closure",
-"Grant count at the pins" and "Top with both placed partitions".
+The figures below come from the run table's runs "Lane closure in its final
+outline", "Grant count at the pins" and "Top with the final partitions".
 
 ==========  ====================  ======================  =====================
 Level       Worst slack, func     Failing endpoints       Worst slack, shift
 ==========  ====================  ======================  =====================
-Lane        -35.3 ps              2                       +4,703 ps
+Lane        +20.6 ps              0                       +4,673 ps
 Manager     +18.2 ps              0                       +4,651 ps
-Top         +112.5 ps             0                       +534 ps
+Top         +82.3 ps              0                       +590 ps
 ==========  ====================  ======================  =====================
 
 The first placement missed by 212 ps in the lane, 130 ps in the manager and
 91 ps at the top, because partition ports were used deep inside without a
 register at the pin and the time base converted Gray to binary in one cycle.
-Every partition port is now captured or driven by a flop next to its pin. The
-lane's last two endpoints sit in the context stage's classify cycle, inside
-the 53 ps that placement is held to. Global routing finds free tracks at
+Every partition port is now captured or driven by a flop next to its pin, and
+the lane's long compares are split into short carry chains. Global routing finds free tracks at
 every over-full edge on all three levels.
 
 Floorplan

@@ -34,7 +34,30 @@ on two endpoints::
   Startpoint: u_context_stage.op[74]$_DFF_P_
   Endpoint: u_context_stage.duplicate_borrow$_DFF_P_
 
-That is inside the 53 ps (5% of the period) that placement is held to before
-the clock tree, and is left to the timing repair after the tree. Hold is not
-judged yet, because the clocks are ideal. All twelve testbench runs pass on
-this RTL.
+The misses were long carry chains: synthesis builds every adder and
+comparator as a ripple chain, which costs about 50 ps a bit after placement,
+so a 32-bit compare cannot fit in one cycle. Compares on SRAM read data are
+now split into 5- and 8-bit pieces, each computed for both carry-ins and
+chained from registers in the next cycle, the walker compares by a 10-bit gap
+to the segment's stop, and the timeout scan checks expiry against registered
+limits. The context word keeps the tail's sequence number instead of its end.
+
+::
+
+  mode func worst_setup_slack_ps 20.6 total_negative_slack_ps 0.0 failing_endpoints 0
+  mode shift worst_setup_slack_ps 4672.9 total_negative_slack_ps 0.0 failing_endpoints 0
+
+=============================  ===========  ==========  =========  ============
+RTL in the final outline       WNS          TNS         Failing    Utilization
+=============================  ===========  ==========  =========  ============
+Before the carry split         -35.3 ps     -45.9 ps    2          54.0%
+After                          +20.6 ps     0           0          54.7%
+=============================  ===========  ==========  =========  ============
+
+Cycle behaviour at the lane's ports is unchanged where the Interface document
+fixes it (in-order latency 4 edges in the lane, 3.87 cycles per in-order
+segment sustained). Settings and reset act one cycle later, and timers see
+``time_now`` three cycles late, which the document allows. All twelve
+testbench runs pass, and the pipeline model passes with the later entry take
+and release claim. The top, placed again with this lane's view, has +82.3 ps.
+Hold is not judged yet, because the clocks are ideal.

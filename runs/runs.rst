@@ -100,6 +100,26 @@ No run has reached detailed routing, so no DRC count exists yet.
      - none
      - not run
      - 78,968 (with partitions)
+   * - Lane closure in its final outline
+     - 72c5bb7
+     - tre_lane
+     - global placement
+     - +20.6
+     - 0
+     - -6.2
+     - none
+     - not run
+     - 8,642 (with SRAMs)
+   * - Top with the final partitions
+     - 72c5bb7
+     - tre
+     - global placement
+     - +82.3
+     - 0
+     - -5.2
+     - none
+     - not run
+     - 78,968 (with partitions)
 
 The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst`` and
 ``place_lane_closure.rst``.

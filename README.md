@@ -21,21 +21,21 @@ The RTL, testbench, models, constraints and the flow through global placement
 are in place for every level. Nothing has been routed, so nothing is signed
 off: `signoff run` has not been run in full on any level. The figures below
 come from placement (ideal clocks, placement parasitics) and from the
-testbench, at commit `17fe702`.
+testbench, at commit `72c5bb7`.
 
 | Target (specification) | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | 1.0667 ns | placed WNS: lane -35.3 ps, manager +18.2 ps, top +112.5 ps (estimates: ideal clocks, placement parasitics) | `make place-LEVEL`, runs "Lane timing closure", "Grant count at the pins", "Top with both placed partitions" |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | 1.0667 ns | placed WNS: lane +20.6 ps, manager +18.2 ps, top +82.3 ps (estimates: ideal clocks, placement parasitics) | `make place-LEVEL`, runs "Lane closure in its final outline", "Grant count at the pins", "Top with the final partitions" |
 | In-order release latency | 11 cycles | 8 cycles | testbench run `full_rate` |
 | In-order throughput per lane | 4 cycles per segment | 4.000 | testbench run `workload` |
-| SLVT share of cells, each level | 32% | lane 2.2%, manager 2.1%, top 0.1% (synthesis) | `build/LEVEL/synth/counts.txt` |
-| Starting utilization, lane / manager | 54% / 52% | 54.0% / 52.1% | `make check-floorplan-LEVEL` |
+| SLVT share of cells, each level | 32% | lane 2.1%, manager 2.1%, top 0.1% (synthesis) | `build/LEVEL/synth/counts.txt` |
+| Starting utilization, lane / manager | 54% / 52% | 54.7% / 52.1% | `make check-floorplan-LEVEL` |
 | Channels between partitions | 12 um | 11.02 um | `make check-floorplan-tre` |
 | Static IR drop | 2% (0.4% partition, 1.6% top) | not run | no routed layout yet |
 | Hold at SS and FF, 8 ps uncertainty | 0 ps | not judged | clocks are ideal until the clock tree is built |
 | Sign-off | SIGNOFF PASS at every level | not run in full | no routed layout yet |
 
-Cell counts at synthesis: lane 15,737 (4,225 flops) at `WALK_CONTEXTS` = 3,
+Cell counts at synthesis: lane 16,331 (4,421 flops) at `WALK_CONTEXTS` = 3,
 manager 5,470 (1,304 flops), top's own logic 12,985 (4,463 flops).
 
 The run table in `runs/runs.rst` gives WNS, TNS, hold, overflow, DRC and area
@@ -47,14 +47,11 @@ for each run that decided something, and `runs/` keeps a record of each.
   level are not built yet. The ECO revision of the manager is not started.
 - Every miss of the project's own checks and of the sign-off command stands
   in `signoff/pending` with its figure and reason.
-- The lane misses the clock by 35.3 ps on two endpoints after placement, which
-  is inside the 53 ps that placement is held to and is left to repair after
-  the clock tree.
-- The mutation bars are not met at the lane (25 of 30 caught, at least 26)
-  and at the top (20 of 30); both stand in `signoff/pending` while better
-  tests are written.
+- The mutation bar of the draw over all modules is not met at the top (24 of
+  30 caught, at least 26); it stands in `signoff/pending` while better tests
+  are written. The lane and the manager meet both bars.
 - The cell counts come out below the specification's estimates for the lane
-  and the manager (15,737 and 5,470 against 22,000 and 20,000) and above it
+  and the manager (16,331 and 5,470 against 22,000 and 20,000) and above it
   for the top's own logic (12,985 against 10,000). The counts are estimates,
   and no logic is added or removed to reach them.
 - The RTL is not frozen.
