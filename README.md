@@ -54,6 +54,10 @@ for each run that decided something, and `runs/` keeps a record of each.
   and the manager (16,331 and 5,470 against 22,000 and 20,000) and above it
   for the top's own logic (12,985 against 10,000). The counts are estimates,
   and no logic is added or removed to reach them.
+- The timeout scan has no guaranteed context cycle while heavy list traffic
+  runs in its lane. The Interface document bounds its pace only on an
+  otherwise idle lane, so a slot could wait longer than the timeout under
+  that load.
 - The RTL is not frozen.
 
 ## Layout of the repository
