@@ -47,8 +47,8 @@ for each run that decided something, and `runs/` keeps a record of each.
   level are not built yet. The ECO revision of the manager is not started.
 - Every miss of the project's own checks and of the sign-off command stands
   in `signoff/pending` with its figure and reason.
-- The mutation bar of the draw over all modules is not met at the top (24 of
-  30 caught, at least 26); it stands in `signoff/pending` while better tests
+- The mutation bar of the draw over all modules is not met at the top (23 of
+  30 caught, at least 26); it stands in `signoff/pending` until better tests
   are written. The lane and the manager meet both bars.
 - The cell counts come out below the specification's estimates for the lane
   and the manager (16,331 and 5,470 against 22,000 and 20,000) and above it
