@@ -201,8 +201,8 @@ the input held.
      - ``CFG_REPLY``
      - Reply to a configuration read
    * - 7
-     - reserved
-     - Never released
+     - ``LATE``
+     - The bytes lie before the slot's expected sequence number in a slot that a timeout has flushed
 
 A configuration reply keeps the request's ``kind``, ``slot`` (the tag, with
 ``slot[1:0]`` unchanged) and ``cfg_addr``, has ``reason`` 6, and carries the
@@ -274,7 +274,7 @@ empty, or that lies after ``expected``), the lane reserves two entries. When
 fewer than two are free, or when the slot already holds ``ENTRY_LIMIT`` or
 more entries, the segment is released at once, unchanged but for ``reason``
 (``NO_ENTRY`` or ``SLOT_LIMIT``) and ``slot[1:0]``, and the slot is left as it
-was. A segment that needs more than two held parts takes a further entry for
+was. No ``LATE`` part is cut from such a segment. A segment that needs more than two held parts takes a further entry for
 each from the free list as the lane reaches that part. If none is free then,
 that part and every later part of the segment are released at once with
 reason ``NO_ENTRY``, and the rule above still sets ``keep_cell``: the highest
@@ -298,6 +298,20 @@ empty list. A slot is therefore flushed no sooner than its timer allows and,
 with the lane otherwise idle, at most ``256 x max(SCAN_INTERVAL, 4)`` cycles
 plus the flush itself later.
 
+**Late bytes after a timeout.** A timeout flush also sets the slot's flushed
+mark, which a close or an open clears. The bytes of the hole that the flush
+skipped can still arrive, and they must reach the consumer. In a slot with the
+mark, a segment's bytes before ``expected`` are therefore not dropped. They
+form one part, from ``seq`` up to the earlier of the segment's end and
+``expected``, which is released at once with reason ``LATE``. The rest of the
+segment is cut into parts as above, and the ``keep_cell`` rule counts the
+``LATE`` part as a part released at once. The part needs no entry, so a
+segment that lies wholly before ``expected`` is released whole with reason
+``LATE`` and its cell is not returned. The slot does not record which bytes
+before ``expected`` it released before the flush, so a ``LATE`` part can
+repeat such bytes, and the consumer must allow for that. A slot without the
+mark drops bytes before ``expected`` as before.
+
 Order
 -----
 
@@ -305,8 +319,8 @@ Within a slot, ``IN_ORDER``, ``TIMEOUT`` and ``CLOSE`` releases leave in
 sequence order, and in the order in which the rules above create them.
 Pass-through releases (reasons 3, 4 and 5) leave when they are decided, so
 they can come before lower parts that the slot still holds. Within one
-segment, a part released in order leaves first and its ``NO_ENTRY`` parts
-follow in sequence order. Across slots, and across lanes, the order of
+segment, a ``LATE`` part leaves first, then a part released in order, and
+then its ``NO_ENTRY`` parts in sequence order. Across slots, and across lanes, the order of
 releases is free. Configuration replies leave in the order of their reads, and their
 order against descriptors is free. Cell returns from the lanes and the buffer
 neighbor join the free list in an order that the return arbiter sets, and
@@ -481,7 +495,7 @@ free.
      - ``LANE_PASSED``
      - read
      - 0
-     - Segments and parts released with reason 3, 4 or 5 by lane ``L``
+     - Segments and parts released with reason 3, 4, 5 or 7 by lane ``L``
    * - 0x14 + 8L
      - ``LANE_TIMEOUTS``
      - read

@@ -48,14 +48,14 @@ machine.
      - Time
      - Result
    * - ``make -C model slot``
-     - 434,326
-     - 5,739,514
-     - 101 to 116 s
+     - 929,234
+     - 12,255,838
+     - 192 to 214 s
      - pass
    * - ``make -C model pipeline``
-     - 728,514
-     - 2,904,208
-     - 147 s
+     - 744,450
+     - 2,964,907
+     - 134 s
      - pass
    * - Finding ``parts``
      - 147,775
@@ -81,8 +81,8 @@ machine.
 The whole ``findings`` target takes about 30 s. The state count of a failing
 run changes by a few percent from run to run, because the four threads stop
 at the first error that any of them finds. The full ``make -C model``
-took 387 s, of which about 140 s went to generating and compiling the two
-verifiers.
+took 491 s with the findings, of which about 140 s went to generating and
+compiling the verifiers.
 
 Slot model
 ----------
@@ -104,7 +104,7 @@ the lane, the consumer of the release stream and the cell manager.
    * - List entries of the lane
      - 5, shared with the other slots
    * - ``ENTRY_LIMIT``
-     - 2 to 5, chosen at reset
+     - 2, 3 or 5, chosen at reset
    * - Cells
      - 3
    * - Release stream
@@ -119,7 +119,8 @@ the hold of every part that does not start at ``expected`` before the
 in-order release, ``NO_ENTRY`` for the parts beyond the free entries, and
 ``keep_cell`` clear on the highest held part. The timeout scan can flush the
 slot whenever it holds entries, which stands for every timer value and scan
-interval. The other slots take and give back free entries at any time. The
+interval, and the flush sets the slot's flushed mark. In a marked slot the
+bytes of a segment before ``expected`` leave first as one ``LATE`` part. The other slots take and give back free entries at any time. The
 consumer takes releases in order and returns a cell on the release with
 ``keep_cell`` clear. The manager takes duplicate cells from the lane's return
 queue.
@@ -173,6 +174,9 @@ Checks
    * - flushed bytes already released
      - assertion
      - A ``TIMEOUT`` or ``CLOSE`` release never starts before that point
+   * - late part reaches past expected
+     - assertion
+     - A ``LATE`` part holds only bytes before ``expected``
    * - every cell and entry can come home
      - liveness
      - From every state, a state with every cell and entry free can be
@@ -183,8 +187,8 @@ Checks
 
 Sequenced releases (``IN_ORDER``, ``TIMEOUT``, ``CLOSE``) are checked for
 order and for bytes released twice. Releases made at once with
-``CLOSED_SLOT``, ``NO_ENTRY`` or ``SLOT_LIMIT`` are not, because they can
-carry bytes ahead of held ones or bytes already released.
+``CLOSED_SLOT``, ``NO_ENTRY``, ``SLOT_LIMIT`` or ``LATE`` are not, because
+they can carry bytes ahead of held ones or bytes already released.
 
 A state takes 21 bytes. About two thirds of the passing run is the liveness
 proof. Note that a liveness violation in the full model does not end
@@ -216,6 +220,8 @@ last two into the present model.
      - every cell and entry can come home (time limit in the full model)
    * - ``NO_ENTRY`` part released with ``keep_cell`` clear
      - every cell owned once (135,128 states, 5 s)
+   * - ``LATE`` part released with ``keep_cell`` clear beside later parts
+     - every cell owned once (5,505 states, below 1 s)
    * - Bound tightened to ``ENTRY_LIMIT`` + 1
      - slot within one segment of its entry limit (72,526 states, 2 s), with
        ``ENTRY_LIMIT`` 3 and 5 entries held
@@ -233,6 +239,12 @@ What the slot model leaves out
   intake's buffer for descriptors whose slot is held.
 - Timer values, ``TIMEOUT`` and ``SCAN_INTERVAL`` are not modeled. A flush
   may come at any time while entries are held.
+- An ``ENTRY_LIMIT`` of 4 is not checked. It was left out when the flushed
+  mark doubled the state count, to keep the run within its time limit, and
+  the limits of 2, 3 and 5 remain.
+- Whether the bytes of a flushed slot's hole reach the consumer is not a
+  property of the model. The model checks that the ``LATE`` part keeps the
+  cell and order rules.
 - Other slots exist only as users of the entry pool. Lane enable,
   configuration writes in flight, resets in flight and the TCP flags are not
   modeled. Offsets are not modeled, because they move with the sequence
