@@ -1,13 +1,28 @@
 # Floorplan and scan check
 
 # Exit 0 when every rule passes, 1 when one fails, and 2 when the check
-# cannot run, which counts as a failure too
+# cannot run, which counts as a failure too. With -rules only the named
+# rules are judged, and PLACED_DEF may be a routed DEF.
+set all_rules {utilization outline keepout_size macro_legal keepout orientation channels pin_sides
+  routing_layers scan_chains scan_enable}
+set rules $all_rules
+if {[lindex $argv 0] eq "-rules"} {
+  set rules [split [lindex $argv 1] ,]
+  set argv [lrange $argv 2 end]
+}
 if {[llength $argv] < 4} {
-  puts "usage: check_floorplan.tcl LEVEL SETTINGS FLOORPLAN_DEF PLACED_DEF ?LEF ...?"
+  puts "usage: check_floorplan.tcl ?-rules RULE,...? LEVEL SETTINGS FLOORPLAN_DEF PLACED_DEF ?LEF ...?"
   exit 2
 }
 lassign $argv level settings_file floorplan_def placed_def
 set extra_lefs [lrange $argv 4 end]
+foreach rule $rules {
+  if {$rule ni $all_rules} {
+    puts "ERROR check cannot run: no rule $rule (rules: [join $all_rules {, }])"
+    exit 2
+  }
+}
+proc wanted {rule} { return [expr {$rule in $::rules}] }
 
 # Targets of the specification
 set targets {
@@ -70,10 +85,12 @@ proc note {text} {
 
 proc verdict {rule ok detail} {
   global failures
+  if {![wanted $rule]} { return }
   if {$ok} {
     puts [format "PASS %-14s %s" $rule $detail]
   } else {
     puts [format "FAIL %-14s %s" $rule $detail]
+    if {[llength $::rules] < [llength $::all_rules]} { puts "pending line: $rule  $::level $detail" }
     incr failures
   }
   flush stdout
@@ -127,8 +144,8 @@ foreach lef $lefs {
 }
 note "read [array size master_size] masters from [llength $lefs] LEF files"
 
-# Read a DEF into the array named by result
-proc read_def {path result} {
+# Read a DEF into the array named by result, with its nets if asked for
+proc read_def {path result {with_nets 1}} {
   upvar 1 $result def
   array unset def
   set def(components) {}
@@ -163,6 +180,7 @@ proc read_def {path result} {
       set section ""
       continue
     }
+    if {!$with_nets && $section in {NETS SPECIALNETS}} { continue }
     append statement " " $trimmed
     if {![string match *\; $trimmed]} { continue }
     set complete $statement
@@ -192,9 +210,12 @@ proc read_def {path result} {
         }
       }
       NETS {
+        # Take the connections ahead of the first option, since a routed
+        # net's wiring points have the same form
         set name [lindex $words 1]
         set connections {}
-        foreach {- inst pin} [regexp -all -inline {\( (\S+) (\S+) \)} $complete] {
+        set head [lindex [split $complete +] 0]
+        foreach {- inst pin} [regexp -all -inline {\( (\S+) (\S+) \)} $head] {
           lappend connections $inst $pin
         }
         lappend def(nets) [list $name $connections]
@@ -211,6 +232,7 @@ proc read_def {path result} {
   foreach key {units die} {
     if {![info exists def($key)]} { cannot_run "$path has no [string toupper $key]" }
   }
+  if {$section ne ""} { cannot_run "$path ends inside its $section section" }
   if {![llength $def(rows)]} { cannot_run "$path has no rows" }
 }
 
@@ -257,9 +279,9 @@ proc bank_number {name} {
 }
 
 note "reading $floorplan_def"
-read_def $floorplan_def floorplan
+read_def $floorplan_def floorplan 0
 note "reading $placed_def"
-read_def $placed_def placed
+read_def $placed_def placed [expr {[wanted routing_layers] || [wanted scan_chains] || [wanted scan_enable]}]
 set units $placed(units)
 lassign [core_of $placed(rows) $units] core_x0 core_y0 core_x1 core_y1
 lassign $placed(die) die_x0 die_y0 die_x1 die_y1
@@ -280,7 +302,12 @@ foreach component $floorplan(components) {
 }
 set utilization [expr {$area / (($fx1 - $fx0) * ($fy1 - $fy0))}]
 set goal [dict get $target utilization]
-if {$goal eq ""} {
+set core_moved [expr {abs($fx0 - $core_x0) > 1e-3 || abs($fy0 - $core_y0) > 1e-3 ||
+  abs($fx1 - $core_x1) > 1e-3 || abs($fy1 - $core_y1) > 1e-3}]
+if {$core_moved} {
+  verdict utilization 0 [format "the core of %s (%.2f %.2f %.2f %.2f) is not the floorplan's (%.2f %.2f %.2f %.2f)" \
+    [file tail $placed_def] $core_x0 $core_y0 $core_x1 $core_y1 $fx0 $fy0 $fx1 $fy1]
+} elseif {$goal eq ""} {
   note [format "utilization %.1f%% (no target at this level)" [expr {100 * $utilization}]]
 } else {
   verdict utilization [expr {abs($utilization - $goal) <= $utilization_tolerance}] \
@@ -412,16 +439,28 @@ if {[llength $macros] != [llength [dict get $target macros]]} {
 verdict orientation [expr {![llength $orientation_faults]}] \
   [expr {[llength $orientation_faults] ? [join [lrange $orientation_faults 0 4] "; "] : "every macro in its orientation and place, pins facing a channel"}]
 
-# Plain channels between partitions at the top
+# Plain channels between partitions at the top: the gap from each
+# partition to the next one east that faces it
 if {$level eq "tre"} {
-  set row [lsort -real -index 1 $boxes]
   set widest 0.0
-  for {set i 1} {$i < [llength $row]} {incr i} {
-    set gap [expr {[lindex $row $i 1] - [lindex $row [expr {$i - 1}] 3]}]
+  set channels {}
+  foreach box [lsort -real -index 1 $boxes] {
+    lassign $box name x0 y0 x1 y1
+    set nearest {}
+    foreach other $boxes {
+      lassign $other other_name ox0 oy0 ox1 oy1
+      if {$other_name eq $name || $ox0 < $x1 - 1e-6 || $oy0 >= $y1 || $y0 >= $oy1} { continue }
+      if {![llength $nearest] || $ox0 < [lindex $nearest 1]} { set nearest [list $other_name $ox0] }
+    }
+    if {![llength $nearest]} { continue }
+    set gap [expr {[lindex $nearest 1] - $x1}]
+    lappend channels [format "%s-%s %.3f" $name [lindex $nearest 0] $gap]
     set widest [expr {max($widest, $gap)}]
   }
-  verdict channels [expr {$widest <= $max_partition_channel}] \
-    [format "widest channel between partitions %.2f um, at most %.1f" $widest $max_partition_channel]
+  note "channels: [join $channels {, }]"
+  verdict channels [expr {[llength $channels] && $widest <= $max_partition_channel}] \
+    [format "widest channel between partitions %.2f um of %d, at most %.1f" $widest [llength $channels] \
+      $max_partition_channel]
 }
 
 # Pin sides
@@ -487,6 +526,17 @@ if {$level ne "tre"} {
 }
 verdict routing_layers [expr {![llength $layer_faults]}] \
   [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] "; "] : "signals to $max_layer, supply layers [lsort $placed(special_layers)]"}]
+
+proc finish {} {
+  global failures level
+  if {$failures} {
+    puts "check_floorplan: $level FAILED ($failures rules)"
+    exit 1
+  }
+  puts "check_floorplan: $level passed"
+  exit 0
+}
+if {![wanted scan_chains] && ![wanted scan_enable]} { finish }
 
 # Scan chains: follow each from its input port through SI and QN
 array set component_master {}
@@ -679,9 +729,4 @@ if {![info exists port_net(scan_en)]} {
 verdict scan_enable [expr {![llength $tree_faults]}] \
   [expr {[llength $tree_faults] ? [join $tree_faults "; "] : "buffer tree, largest fanout $widest"}]
 
-if {$failures} {
-  puts "check_floorplan: $level FAILED ($failures rules)"
-  exit 1
-}
-puts "check_floorplan: $level passed"
-exit 0
+finish

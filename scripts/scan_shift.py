@@ -676,12 +676,62 @@ def write_stubs(path, module, black_boxes):
         handle.write("\n".join(lines))
 
 
-def load(netlist, top, cell_models, own_models, macro_models, black_boxes):
+def module_bits(module, port):
+    direction, msb, lsb = module.ports[port]
+    if msb is None:
+        return [port]
+    step = -1 if msb >= lsb else 1
+    return [f"{port}[{i}]" for i in range(msb, lsb + step, step)]
+
+
+def flatten(modules, top):
+    """The top with each instance of a partition netlist replaced by its cells, named INSTANCE/CELL."""
+    flat = Module(top.name)
+    flat.port_order, flat.ports, flat.buses = top.port_order, top.ports, top.buses
+    flat.aliases = list(top.aliases)
+    copies = 0
+    for name, (cell, pins) in top.instances.items():
+        if cell not in modules:
+            flat.instances[name] = (cell, pins)
+            continue
+        inner = modules[cell]
+        copies += 1
+        binding = {}
+        for port in inner.ports:
+            bits = module_bits(inner, port)
+            outer = pins.get(port, [])
+            if outer and len(outer) != len(bits):
+                raise NetlistError(f"{name}: pin {port} has {len(outer)} bits, {cell} declares {len(bits)}")
+            binding.update(zip(bits, outer))
+        for pin in pins:
+            if pin not in inner.ports:
+                raise NetlistError(f"{name}: {cell} has no port {pin}")
+
+        def local(bit, prefix=name + "/", binding=binding):
+            return binding.get(bit, prefix + bit)
+
+        for inner_name, (inner_cell, inner_pins) in inner.instances.items():
+            if inner_cell in modules:
+                raise NetlistError(f"{name}/{inner_name}: partitions within partitions are not expected")
+            flat.instances[f"{name}/{inner_name}"] = (
+                inner_cell, {pin: [local(bit) for bit in bits] for pin, bits in inner_pins.items()})
+        flat.aliases.extend((local(left), local(right)) for left, right in inner.aliases)
+    return flat, copies
+
+
+def load(netlist, top, cell_models, own_models, macro_models, black_boxes, block_netlists=()):
     progress(f"reading {netlist}")
     modules = read_netlist(netlist)
     if top not in modules:
         raise NetlistError(f"{netlist}: no module {top}")
     module = modules[top]
+    blocks = {}
+    for path in block_netlists:
+        progress(f"reading {path}")
+        blocks.update(read_netlist(path))
+    if blocks:
+        module, copies = flatten(blocks, module)
+        progress(f"{copies} partition copies of {', '.join(sorted(blocks))} joined into {top}")
     cells = {cell for cell, _ in module.instances.values()}
     library = Library(cell_models, own_models, macro_models, black_boxes)
     directions, aliases = library.resolve(cells)
@@ -699,6 +749,7 @@ def main():
     parser.add_argument("--own-models", required=True, help="the project's scan flop and clock-gate models")
     parser.add_argument("--macro-models", nargs="*", default=[])
     parser.add_argument("--black-box", nargs="*", default=[])
+    parser.add_argument("--block-netlist", nargs="*", default=[], help="netlists of partitions to shift through")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--hold", nargs="*", default=["test_mode=1", "scan_en=1"])
@@ -709,7 +760,7 @@ def main():
 
     try:
         module, directions, aliases, library = load(args.netlist, args.module, args.cell_models, args.own_models,
-                                                    args.macro_models, args.black_box)
+                                                    args.macro_models, args.black_box, args.block_netlist)
         cells = {cell for cell, _ in module.instances.values()}
         design = Design(module, directions)
 
@@ -760,6 +811,7 @@ def main():
                    if set(model_ports(path)) & cells]
     files = library.kit_files + [os.path.abspath(args.own_models)] + [os.path.abspath(p) for p in used_macros]
     files += [os.path.join(os.path.abspath(args.out), name) for name in ("flavours.v", "blocks.v")]
+    files += [os.path.abspath(path) for path in args.block_netlist]
     files += [os.path.abspath(args.netlist), os.path.join(os.path.abspath(args.out), "scan_shift_tb.sv")]
     with open(os.path.join(args.out, "files.f"), "w") as handle:
         handle.write("\n".join(files) + "\n")
