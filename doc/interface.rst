@@ -240,6 +240,10 @@ their ``cell`` is ignored.
 list order with reason ``CLOSE`` and closes the slot. A close for a closed
 slot does nothing. Close descriptors are not released.
 
+**Disabled lane.** A lane whose ``LANE_ENABLE`` bit is clear releases every
+segment at once with reason ``CLOSED_SLOT`` and ignores open and close
+descriptors, so its slots keep their state until the lane is enabled again.
+
 **Segment for a closed slot.** The segment is released at once, unchanged but
 for ``reason`` ``CLOSED_SLOT`` and ``slot[1:0]``.
 
@@ -274,7 +278,8 @@ empty, or that lies after ``expected``), the lane reserves two entries. When
 fewer than two are free, or when the slot already holds ``ENTRY_LIMIT`` or
 more entries, the segment is released at once, unchanged but for ``reason``
 (``NO_ENTRY`` or ``SLOT_LIMIT``) and ``slot[1:0]``, and the slot is left as it
-was. No ``LATE`` part is cut from such a segment. A segment that needs more than two held parts takes a further entry for
+was. No ``LATE`` part is cut from such a segment, even one that lies wholly
+before ``expected`` in a flushed slot whose list is not empty. A segment that needs more than two held parts takes a further entry for
 each from the free list as the lane reaches that part. If none is free then,
 that part and every later part of the segment are released at once with
 reason ``NO_ENTRY``, and the rule above still sets ``keep_cell``: the highest
@@ -307,7 +312,7 @@ form one part, from ``seq`` up to the earlier of the segment's end and
 segment is cut into parts as above, and the ``keep_cell`` rule counts the
 ``LATE`` part as a part released at once. The part needs no entry, so a
 segment that lies wholly before ``expected`` is released whole with reason
-``LATE`` and its cell is not returned. The slot does not record which bytes
+``LATE`` and ``keep_cell`` clear, and its cell is not returned. The slot does not record which bytes
 before ``expected`` it released before the flush, so a ``LATE`` part can
 repeat such bytes, and the consumer must allow for that. A slot without the
 mark drops bytes before ``expected`` as before.
@@ -536,8 +541,9 @@ list.
 While ``tb_rst_n`` is low, and for four ``core_clk`` cycles after its
 synchronized state clears, ``time_now`` holds. Its bit-16 reference is then
 reloaded from the new count without a step, so ``time_now`` never moves
-backwards and never gains a step from a time-base reset. ``TIME_LO`` and
-``TIME_HI`` follow the count throughout.
+backwards and never gains a step from a time-base reset. While ``tb_rst_n``
+is low the capture register holds zero, so ``TIME_LO`` and ``TIME_HI`` soon
+read zero, and they follow the count again once the reset has ended.
 
 Latency and throughput
 ----------------------
