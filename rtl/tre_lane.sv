@@ -224,10 +224,14 @@ module tre_lane #(
   logic [31:0]        op_seq;
   logic [59:0]        op_data;
   logic [121:0]       op_context;
+  logic               op_flushed;
   logic [9:0]         op_start;
   logic [8:0]         op_offset;
   logic [31:0]        op_end;
   logic               op_at_expected;
+  logic               op_late;
+  logic [9:0]         op_late_count;
+  logic [8:0]         op_late_offset;
 
   tre_lane_context u_context_stage (
     .clk             (clk),
@@ -274,10 +278,14 @@ module tre_lane #(
     .op_seq          (op_seq),
     .op_data         (op_data),
     .op_context      (op_context),
+    .op_flushed      (op_flushed),
     .op_start        (op_start),
     .op_offset       (op_offset),
     .op_end          (op_end),
-    .op_at_expected  (op_at_expected)
+    .op_at_expected  (op_at_expected),
+    .op_late         (op_late),
+    .op_late_count   (op_late_count),
+    .op_late_offset  (op_late_offset)
   );
 
   // walk contexts
@@ -338,10 +346,15 @@ module tre_lane #(
       .start_flags       (op_data[46:39]),
       .start_carried     (op_data[38:0]),
       .start_context     (op_context),
+      .start_flushed     (op_flushed),
       .start_seq_low     (op_start),
       .start_offset      (op_offset),
       .start_end         (op_end),
       .start_at_expected (op_at_expected),
+      .start_late        (op_late),
+      .start_seq         (op_seq),
+      .start_late_count  (op_late_count),
+      .start_late_offset (op_late_offset),
       .idle              (walk_idle[c]),
       .hold_valid        (walk_hold_valid[c]),
       .hold_slot         (walk_hold_slot[c]),
@@ -420,6 +433,7 @@ module tre_lane #(
   logic [1:0]   release_start_mode;
   logic [7:0]   release_start_slot;
   logic [121:0] release_start_context;
+  logic         release_start_flushed;
   logic         release_hold_valid;
   logic [7:0]   release_hold_slot;
   logic         release_read_req;
@@ -444,6 +458,7 @@ module tre_lane #(
     release_start_mode = 2'd0;
     release_start_slot = scan_hold_slot;
     release_start_context = scan_flush_context;
+    release_start_flushed = 1'b0;
     if (intake_flush_req) begin
       release_start_mode = intake_flush_mode;
       release_start_slot = op_slot;
@@ -454,6 +469,7 @@ module tre_lane #(
         if (walk_flush_req[c]) begin
           release_start_slot = walk_ctx_slot[c];
           release_start_context = walk_ctx_data[c][121:0];
+          release_start_flushed = walk_ctx_data[c][123];
         end
       end
       for (int c = 0; c < W; c++) begin
@@ -481,6 +497,7 @@ module tre_lane #(
     .start_mode     (release_start_mode),
     .start_slot     (release_start_slot),
     .start_context  (release_start_context),
+    .start_flushed  (release_start_flushed),
     .start_open_seq (op_seq),
     .idle           (release_idle),
     .hold_valid     (release_hold_valid),
@@ -763,7 +780,7 @@ module tre_lane #(
       evt_held <= ctx_take || (|walk_take);
       evt_duplicate <= ret_push;
       evt_passed <= rel_push && (rel_push_data[124:122] == 3'd3 || rel_push_data[124:122] == 3'd4
-                                 || rel_push_data[124:122] == 3'd5);
+                                 || rel_push_data[124:122] == 3'd5 || rel_push_data[124:122] == 3'd7);
       evt_timeout <= scan_flush_grant;
     end
   end

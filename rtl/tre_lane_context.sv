@@ -54,10 +54,14 @@ module tre_lane_context (
   output logic [31:0]        op_seq,
   output logic [59:0]        op_data,
   output logic [121:0]       op_context,
+  output logic               op_flushed,
   output logic [9:0]         op_start,
   output logic [8:0]         op_offset,
   output logic [31:0]        op_end,
-  output logic               op_at_expected
+  output logic               op_at_expected,
+  output logic               op_late,
+  output logic [9:0]         op_late_count,
+  output logic [8:0]         op_late_offset
 );
 
   typedef enum logic [1:0] {
@@ -89,9 +93,12 @@ module tre_lane_context (
   logic [10:0] count_q;
   logic [15:0] timer_q;
   logic        reopen_q;
+  logic        late_q;
+  logic [9:0]  late_count_q;
 
   // commit work still to do
   logic        need_ctx;
+  logic        need_late;
   logic        need_rel;
   logic        need_ret;
   logic [1:0]  need_link;
@@ -113,6 +120,7 @@ module tre_lane_context (
   logic [15:0] timer;
   logic [9:0]  tail_count;
   logic        tail_keep;
+  logic        flushed;
 
   assign kind = op[127:125];
   assign seq = op[110:79];
@@ -127,6 +135,7 @@ module tre_lane_context (
   assign tail_keep = ctx[110];
   assign entries = ctx[121:111];
   assign slot_open = ctx[122];
+  assign flushed = ctx[123];
 
   // classify the descriptor against its slot
   logic        is_open;
@@ -143,6 +152,7 @@ module tre_lane_context (
   logic [6:0]  tail_carries;
   logic        list_empty;
   logic        duplicate;
+  logic        starts_before;
   logic        after;
   logic        beyond_tail;
   logic        needs_list;
@@ -153,6 +163,7 @@ module tre_lane_context (
   logic        act_drop;
   logic        act_walk;
   logic        act_in_order;
+  logic        act_late;
   logic        act_flush;
   logic        act_context;
   logic [2:0]  pass_reason;
@@ -161,7 +172,8 @@ module tre_lane_context (
   assign is_open = kind == 3'd1;
   assign is_close = kind == 3'd2;
   assign is_segment = !is_open && !is_close;
-  assign after = !sum_negative(ahead_carries) && !at_expected_seq;
+  assign starts_before = sum_negative(ahead_carries);
+  assign after = !starts_before && !at_expected_seq;
   assign duplicate = !sum_negative(duplicate_carries);
   assign beyond_tail = !sum_negative(tail_carries);
   assign needs_list = !list_empty || after;
@@ -190,11 +202,17 @@ module tre_lane_context (
           act_first = 1'b1;
         end else if (beyond_tail) begin
           act_append = 1'b1;
+        end else if (duplicate && flushed) begin
+          act_pass = 1'b1;
+          pass_reason = 3'd7;
         end else if (duplicate) begin
           act_drop = 1'b1;
         end else begin
           act_walk = 1'b1;
         end
+      end else if (duplicate && flushed) begin
+        act_pass = 1'b1;
+        pass_reason = 3'd7;
       end else if (duplicate) begin
         act_drop = 1'b1;
       end else begin
@@ -211,6 +229,9 @@ module tre_lane_context (
     end
   end
 
+  // cut a LATE part ahead of the in-order part in a flushed slot
+  assign act_late = act_in_order && flushed && starts_before;
+
   assign classify = state == ST_CLASSIFY;
   assign stall = (act_first || act_append) && !ready_valid;
   assign take = classify && (act_first || act_append) && ready_valid;
@@ -222,6 +243,7 @@ module tre_lane_context (
   logic commit_done;
 
   assign commit_done = !(need_rel && !release_grant)
+                       && !need_late
                        && !(need_ret && !return_grant)
                        && !(need_link[0] && !link_grant[0])
                        && !(need_link[1] && !link_grant[1])
@@ -233,6 +255,7 @@ module tre_lane_context (
     if (!rst_n) begin
       state <= ST_IDLE;
       need_ctx <= 1'b0;
+      need_late <= 1'b0;
       need_rel <= 1'b0;
       need_ret <= 1'b0;
       need_link <= 2'b00;
@@ -253,6 +276,7 @@ module tre_lane_context (
           if (!stall) begin
             state <= ST_COMMIT;
             need_ctx <= act_first || act_append || act_in_order || act_context;
+            need_late <= act_late;
             need_rel <= act_pass || act_in_order;
             need_ret <= act_drop;
             need_link <= {act_append, act_first || act_append};
@@ -263,8 +287,13 @@ module tre_lane_context (
         end
         ST_COMMIT: begin
           need_ctx <= 1'b0;
+          // The LATE part takes the first release grant.
           if (release_grant) begin
-            need_rel <= 1'b0;
+            if (need_late) begin
+              need_late <= 1'b0;
+            end else begin
+              need_rel <= 1'b0;
+            end
           end
           if (return_grant) begin
             need_ret <= 1'b0;
@@ -407,6 +436,8 @@ module tre_lane_context (
     count_q <= act_first ? 11'd1 : entries + 11'd1;
     timer_q <= act_first ? time_now : timer;
     reopen_q <= is_open;
+    late_q <= flushed && starts_before;
+    late_count_q <= 10'(expected - seq);
   end
 
   // build the commit's writes
@@ -420,6 +451,7 @@ module tre_lane_context (
   logic        new_tail_keep;
   logic [10:0] new_entries;
   logic        new_open;
+  logic        new_flushed;
 
   assign grows = do_first || do_append;
   assign new_head = do_first ? entry_q : head;
@@ -431,10 +463,11 @@ module tre_lane_context (
   assign new_tail_keep = grows ? 1'b0 : tail_keep;
   assign new_entries = grows ? count_q : ((do_open || do_close) ? 11'd0 : entries);
   assign new_open = do_open || (slot_open && !do_close);
+  assign new_flushed = flushed && !do_open && !do_close;
 
   assign commit_req = state == ST_COMMIT && need_ctx;
   assign commit_slot = op[120:113];
-  assign commit_data = {5'd0, new_open, new_entries, new_tail_keep, new_tail_count, new_timer,
+  assign commit_data = {4'd0, new_flushed, new_open, new_entries, new_tail_keep, new_tail_count, new_timer,
                         new_tail_seq, new_expected, new_tail, new_head};
 
   assign link_req = (state == ST_COMMIT) ? need_link : 2'b00;
@@ -447,10 +480,15 @@ module tre_lane_context (
   assign handle_entry = entry_q;
   assign handle_data = {2'b00, op[46:39], offset, op[59:47]};
 
-  assign release_req = state == ST_COMMIT && need_rel;
   // Pick the trimmed count and offset here, since the classify step settles too late to pick them.
-  assign release_data = {kind, rel_reason, rel_keep, op[120:113], 2'b00, trimmed ? expected : seq,
-                         trimmed ? trim_count : count, trimmed ? trim_offset : offset, op[59:0]};
+  // A LATE part goes first and keeps the cell for the in-order part behind it.
+  logic trim_now;
+
+  assign trim_now = trimmed && !need_late;
+  assign release_req = state == ST_COMMIT && (need_late || need_rel);
+  assign release_data = {kind, need_late ? 3'd7 : rel_reason, need_late || rel_keep, op[120:113], 2'b00,
+                         trim_now ? expected : seq, need_late ? late_count_q : (trim_now ? trim_count : count),
+                         trim_now ? trim_offset : offset, op[59:0]};
 
   assign return_req = state == ST_COMMIT && need_ret;
   assign return_cell = op[59:47];
@@ -467,9 +505,13 @@ module tre_lane_context (
   assign op_seq = seq;
   assign op_data = op[59:0];
   assign op_context = ctx[121:0];
+  assign op_flushed = flushed;
   assign op_start = start_q;
   assign op_offset = at_expected_q ? trim_offset : offset;
   assign op_end = seg_end_q;
   assign op_at_expected = at_expected_q;
+  assign op_late = late_q;
+  assign op_late_count = late_count_q;
+  assign op_late_offset = offset;
 
 endmodule

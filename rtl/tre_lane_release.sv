@@ -10,6 +10,7 @@ module tre_lane_release (
   input  logic [1:0]         start_mode,
   input  logic [7:0]         start_slot,
   input  logic [121:0]       start_context,
+  input  logic               start_flushed,
   input  logic [31:0]        start_open_seq,
   output logic               idle,
   output logic               hold_valid,
@@ -60,6 +61,7 @@ module tre_lane_release (
   logic [9:0]  tail_count;
   logic        tail_keep;
   logic [10:0] entries;
+  logic        flushed_mark;
   logic [31:0] entry_seq;
   logic [9:0]  entry_count;
   logic [5:0]      end_first;
@@ -174,6 +176,7 @@ module tre_lane_release (
       tail_count <= start_context[109:100];
       tail_keep <= start_context[110];
       entries <= start_context[121:111];
+      flushed_mark <= start_flushed;
     end else begin
       head <= entry_next;
       expected <= end_of_entry;
@@ -214,21 +217,24 @@ module tre_lane_release (
   assign release_data = {3'd0, reason, entry_keep, slot, 2'b00, entry_seq, entry_count,
                          entry_handle[21:13], entry_handle[12:0], entry_handle[29:22], 39'd0};
 
-  // write the context back
+  // Write the context back. A timeout flush sets the flushed mark, a close or
+  // an open clears it, and a release of contiguous heads keeps it.
   logic        flushed;
+  logic        new_flushed;
   logic        new_open;
   logic [31:0] new_expected;
   logic [10:0] new_entries;
 
   assign flushed = mode != MODE_CONTIGUOUS;
   assign new_open = mode != MODE_CLOSE;
+  assign new_flushed = mode == MODE_TIMEOUT || (mode == MODE_CONTIGUOUS && flushed_mark);
   assign new_expected = (mode == MODE_OPEN) ? open_seq : expected;
   assign new_entries = flushed ? 11'd0 : entries;
 
   assign ctx_req = state == ST_END;
   assign ctx_slot = slot;
-  assign ctx_data = {5'd0, new_open, new_entries, tail_keep, tail_count, timer, tail_seq, new_expected,
-                     tail, head};
+  assign ctx_data = {4'd0, new_flushed, new_open, new_entries, tail_keep, tail_count, timer, tail_seq,
+                     new_expected, tail, head};
 
   assign idle = state == ST_IDLE;
   assign hold_valid = state != ST_IDLE;

@@ -11,10 +11,15 @@ module tre_lane_walker (
   input  logic [7:0]         start_flags,
   input  logic [38:0]        start_carried,
   input  logic [121:0]       start_context,
+  input  logic               start_flushed,
   input  logic [9:0]         start_seq_low,
   input  logic [8:0]         start_offset,
   input  logic [31:0]        start_end,
   input  logic               start_at_expected,
+  input  logic               start_late,
+  input  logic [31:0]        start_seq,
+  input  logic [9:0]         start_late_count,
+  input  logic [8:0]         start_late_offset,
   output logic               idle,
   output logic               hold_valid,
   output logic [7:0]         hold_slot,
@@ -95,6 +100,7 @@ module tre_lane_walker (
   logic [9:0]  tail_count;
   logic        tail_keep;
   logic [10:0] entries;
+  logic        flushed;
 
   // position in the list
   logic [9:0]  cur;
@@ -121,6 +127,7 @@ module tre_lane_walker (
   logic        pend_valid;
   logic        pend_release;
   logic        pend_passed;
+  logic        pend_late;
   logic [31:0] pend_seq;
   logic [9:0]  pend_count_seq;
   logic [9:0]  pend_count_stop;
@@ -134,6 +141,7 @@ module tre_lane_walker (
   logic        fin_valid;
   logic        fin_release;
   logic        fin_passed;
+  logic        fin_late;
   logic        fin_keep;
   logic [31:0] fin_seq;
   logic [9:0]  fin_count_seq;
@@ -226,6 +234,7 @@ module tre_lane_walker (
   logic        pass_by;
   logic        pass_pick;
   logic        finish_step;
+  logic        late_load;
 
   assign stepping_state = state == ST_DATA || state == ST_APPEND;
   assign slots_empty = !fin_valid && !relink_valid && !handle_valid;
@@ -250,6 +259,7 @@ module tre_lane_walker (
   // make the same choice within a load of the settled part, without the compare
   assign pass_pick = !finish_step && part_passed && pend_valid && !pend_release;
   assign finish_step = state == ST_FINISH && slots_empty;
+  assign late_load = start && start_late;
 
   // Claim the next entry's bank from registered data, so that only read_go waits
   // for the entry token. A claim that is not used is a lost bank cycle. The claim
@@ -343,7 +353,7 @@ module tre_lane_walker (
       end
 
       // hold each new part until the next one shows whether it is the last
-      if (step && part && !pass_by) begin
+      if ((step && part && !pass_by) || late_load) begin
         pend_valid <= 1'b1;
       end else if (finish_step) begin
         pend_valid <= 1'b0;
@@ -390,6 +400,7 @@ module tre_lane_walker (
     stop_middle_zero <= start_end[20:10] == 11'd0;
     stop_offset <= start_offset + 9'(start_end[9:0] - start_seq_low);
     timer <= start_context[99:84];
+    flushed <= start_flushed;
   end
 
   // Keep the context copy and the walk position. Each group that waits for a
@@ -406,7 +417,7 @@ module tre_lane_walker (
 
   assign move_load = start || (step && !done);
   assign advance_load = start || (step && !done && start_before_end);
-  assign pend_load = step && part && !pass_by;
+  assign pend_load = (step && part && !pass_by) || late_load;
 
   tre_clkgate u_walk_gate (
     .clk         (clk),
@@ -446,7 +457,7 @@ module tre_lane_walker (
       tail_keep <= start_context[110];
       entries <= start_context[121:111];
       expected_at_stop <= 1'b0;
-      any_part <= 1'b0;
+      any_part <= start_late;
       in_order_part <= 1'b0;
       starved <= 1'b0;
     end else if (part_in_order) begin
@@ -510,15 +521,19 @@ module tre_lane_walker (
     end
   end
 
-  // hold the new part until the next one shows whether it is the last
+  // Hold the new part until the next one shows whether it is the last. A
+  // LATE part is loaded at the start, so that it leaves ahead of every other
+  // part and gives the cell away only when the walk finds none. The walk never
+  // steps while idle, so the idle state selects it.
   always_ff @(posedge pend_clk) begin
-    pend_seq <= seg_start;
+    pend_seq <= idle ? start_seq : seg_start;
     pend_count_seq <= count_to_seq;
-    pend_count_stop <= count_to_stop;
-    pend_to_stop <= to_stop;
-    pend_offset <= seg_offset;
-    pend_release <= !part_held;
-    pend_passed <= !part_in_order;
+    pend_count_stop <= idle ? start_late_count : count_to_stop;
+    pend_to_stop <= idle || to_stop;
+    pend_offset <= idle ? start_late_offset : seg_offset;
+    pend_release <= idle || !part_held;
+    pend_passed <= idle || !part_in_order;
+    pend_late <= idle;
     pend_entry <= ready_entry;
     pend_next <= cur;
     pend_last <= state == ST_APPEND;
@@ -576,6 +591,7 @@ module tre_lane_walker (
   always_ff @(posedge slot_clk) begin
     fin_release <= pass_pick || pend_release;
     fin_passed <= pass_pick || pend_passed;
+    fin_late <= !pass_pick && pend_late;
     fin_keep <= !finish_step;
     fin_seq <= pass_pick ? seg_start : pend_seq;
     fin_count_seq <= pass_pick ? count_to_seq : pend_count_seq;
@@ -606,7 +622,7 @@ module tre_lane_walker (
   assign handle_data = {2'b00, flags, handle_offset, seg_cell};
 
   assign release_req = fin_valid && fin_release;
-  assign release_data = {3'd0, fin_passed, 2'b00, fin_keep, slot, 2'b00, fin_seq, fin_count, fin_offset,
+  assign release_data = {3'd0, fin_passed, fin_late, fin_late, fin_keep, slot, 2'b00, fin_seq, fin_count, fin_offset,
                          seg_cell, flags, carried};
 
   assign return_req = ret_pending;
@@ -615,7 +631,7 @@ module tre_lane_walker (
   assign unreserve = finish_step ? reserved : 2'd0;
 
   // hand the slot back
-  assign ctx_data = {5'd0, 1'b1, entries, tail_keep, tail_count, timer, tail_seq,
+  assign ctx_data = {4'd0, flushed, 1'b1, entries, tail_keep, tail_count, timer, tail_seq,
                      expected_at_stop ? seg_stop : expected, tail, head};
   assign ctx_slot = slot;
   assign ctx_req = state == ST_END && !in_order_part;

@@ -81,12 +81,14 @@ module tre_tb;
   // Clocks
 
   initial begin
-    test_name = "workload";
-    seed      = 1;
-    period_ns = 1.0667;
+    test_name  = "workload";
+    miss_limit = 40;
+    seed       = 1;
+    period_ns  = 1.0667;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("miss_limit=%d", miss_limit));
     verbose = $test$plusargs("verbose");
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
@@ -182,6 +184,11 @@ module tre_tb;
   bit         tb_free_run;
   bit         tb_hold;
 
+  // bytes released for one watched slot, from ledger_base on
+  int         ledger_slot;
+  bit [31:0]  ledger_base;
+  byte        ledger_count[4096];
+
   // ECC injection: returned pointers and the word that took the flips
   longint     ret_word_count;
   int         ecc_armed;
@@ -193,7 +200,6 @@ module tre_tb;
     seed_value       = 64'(seed);
     rng              = new(seed_value);
     miss_count       = 0;
-    miss_limit       = 40;
     now_cycle        = 0;
     cycle            = 0;
     checking         = 0;
@@ -231,6 +237,8 @@ module tre_tb;
     ecc_armed        = 0;
     ecc_taken_cycle  = 0;
     ecc_armed_cycle  = 0;
+    ledger_slot      = -1;
+    ledger_base      = 0;
     rel_policy       = READY_HIGH;
     grant_policy     = READY_POOL;
     ret_policy       = READY_HIGH;
@@ -452,11 +460,6 @@ module tre_tb;
       check_reply(r);
       return;
     end
-    if (d_reason(r) == 7) begin
-      miss($sformatf("release with the reserved reason 7: %s", desc_text(r)));
-      return;
-    end
-
     // count to the edge that set rel_out_valid, one before this transfer
     if (latency_on && d_slot(r) == d_slot(last_segment) && d_seq(r) == d_seq(last_segment)) begin
       longint latency;
@@ -469,6 +472,13 @@ module tre_tb;
     end
 
     model.observe(r, cycle);
+    if (d_slot(r) == ledger_slot)
+      for (int i = 0; i < d_count(r); i++) begin
+        bit [31:0] at;
+        at = d_seq(r) + 32'(i) - ledger_base;
+        if (at < 4096 && ledger_count[at] < 100)
+          ledger_count[at]++;
+      end
     if (!d_keep(r))
       ret_queue.push_back('{ptr: d_cell(r), stale: 0});
   endtask
@@ -889,6 +899,27 @@ module tre_tb;
     wait (tb_moves.size() == 0);
   endtask
 
+  // count the bytes released for one slot from now on
+  task automatic ledger_start(int slot, bit [31:0] base);
+    ledger_slot = slot;
+    ledger_base = base;
+    foreach (ledger_count[i])
+      ledger_count[i] = 0;
+  endtask
+
+  // every byte from first up to last, the last excluded, released exactly times
+  task automatic ledger_expect(int first, int last, int times, string what);
+    int wrong;
+    wrong = 0;
+    for (int i = first; i < last; i++)
+      if (ledger_count[i] != times) begin
+        wrong++;
+        if (wrong <= 4)
+          miss($sformatf("%s: byte %0d of slot %0d released %0d times, expected %0d",
+                         what, i, ledger_slot, ledger_count[i], times));
+      end
+  endtask
+
   // read every register and compare with the model
   task automatic check_registers(int mode);
     int saved;
@@ -915,9 +946,9 @@ module tre_tb;
       model.account_pointers();
     $display("summary: %0d descriptors accepted, %0d released, %0d pointers granted, %0d returned",
              accepted_total, released_total, granted_total, returned_total);
-    $display("summary: releases by reason IN_ORDER %0d TIMEOUT %0d CLOSE %0d CLOSED_SLOT %0d NO_ENTRY %0d SLOT_LIMIT %0d CFG_REPLY %0d",
+    $display("summary: releases by reason IN_ORDER %0d TIMEOUT %0d CLOSE %0d CLOSED_SLOT %0d NO_ENTRY %0d SLOT_LIMIT %0d CFG_REPLY %0d LATE %0d",
              model.reason_tally[0], model.reason_tally[1], model.reason_tally[2], model.reason_tally[3],
-             model.reason_tally[4], model.reason_tally[5], model.reason_tally[6]);
+             model.reason_tally[4], model.reason_tally[5], model.reason_tally[6], model.reason_tally[7]);
     if (miss_count == 0)
       $display("BENCH PASS");
     else

@@ -17,6 +17,7 @@ package tre_tb_pkg;
   localparam int REASON_NO_ENTRY    = 4;
   localparam int REASON_SLOT_LIMIT  = 5;
   localparam int REASON_CFG_REPLY   = 6;
+  localparam int REASON_LATE        = 7;
 
   // register map
   localparam int REG_ID                = 8'h00;
@@ -133,7 +134,7 @@ package tre_tb_pkg;
       REASON_NO_ENTRY:    return "NO_ENTRY";
       REASON_SLOT_LIMIT:  return "SLOT_LIMIT";
       REASON_CFG_REPLY:   return "CFG_REPLY";
-      default:            return "reserved";
+      default:            return "LATE";
     endcase
   endfunction
 
@@ -195,6 +196,7 @@ package tre_tb_pkg;
 
   class SlotState;
     bit        open;
+    bit        flushed;
     bit [31:0] expected;
     entry_t    entries[$];
     longint    timer_cycle;
@@ -212,6 +214,7 @@ package tre_tb_pkg;
       SlotState c;
       c = new();
       c.open          = open;
+      c.flushed       = flushed;
       c.expected      = expected;
       c.entries       = entries;
       c.timer_cycle   = timer_cycle;
@@ -266,6 +269,7 @@ package tre_tb_pkg;
       c.pred.push_back(entry_release(s.entries[i], slot, reason));
     if (s.entries.size() > 0 && reason == REASON_TIMEOUT) begin
       s.expected = s.entries[$].seq + 32'(s.entries[$].count);
+      s.flushed  = 1;
       s.timeouts++;
     end
     s.entries.delete();
@@ -286,7 +290,7 @@ package tre_tb_pkg;
   function automatic bit apply_op(Candidate c, Op op);
     SlotState   s;
     bit [127:0] d;
-    bit [127:0] late[$];
+    bit [127:0] no_entry[$];
     int         kind;
     int         slot;
     longint     head;
@@ -302,16 +306,22 @@ package tre_tb_pkg;
     bit         in_order;
     int         n;
     int         n_hold;
+    longint     late_count;
 
     s    = c.cur;
     d    = op.data;
     kind = d_kind(d);
     slot = d_slot(d);
 
+    // a disabled lane ignores opens and closes
+    if ((kind == KIND_OPEN || kind == KIND_CLOSE) && !op.enabled)
+      return 0;
+
     if (kind == KIND_OPEN) begin
       if (s.open)
         flush_slot(c, slot, REASON_CLOSE);
       s.open     = 1;
+      s.flushed  = 0;
       s.expected = d_seq(d);
       return 0;
     end
@@ -319,7 +329,8 @@ package tre_tb_pkg;
     if (kind == KIND_CLOSE) begin
       if (s.open)
         flush_slot(c, slot, REASON_CLOSE);
-      s.open = 0;
+      s.open    = 0;
+      s.flushed = 0;
       return 0;
     end
 
@@ -399,7 +410,23 @@ package tre_tb_pkg;
       free_entries = free_entries - 2;
     end
 
+    // after a timeout flush, bytes before expected leave at once as one part
+    late_count = 0;
+    if (s.flushed && head < 0)
+      late_count = (stop < 0 ? stop : 0) - head;
+    if (late_count > 0) begin
+      bit [127:0] part;
+      part          = d;
+      part[124:122] = 3'(REASON_LATE);
+      part[121]     = n > 0;
+      part[78:69]   = 10'(late_count);
+      c.pred.push_back(part);
+      s.passed++;
+    end
+
     if (n == 0) begin
+      if (late_count > 0)
+        return 0;
       s.duplicates++;
       return 1;
     end
@@ -453,7 +480,7 @@ package tre_tb_pkg;
           in_order = 1;
         end else if (status[i] == 2) begin
           part[124:122] = 3'(REASON_NO_ENTRY);
-          late.push_back(part);
+          no_entry.push_back(part);
           s.passed++;
         end else begin
           entry_t e;
@@ -472,8 +499,8 @@ package tre_tb_pkg;
     end
 
     // parts released at once leave before any part released from the list
-    foreach (late[i])
-      c.pred.push_back(late[i]);
+    foreach (no_entry[i])
+      c.pred.push_back(no_entry[i]);
 
     // then every entry that has joined the in-order part
     if (in_order) begin
@@ -864,7 +891,7 @@ package tre_tb_pkg;
       op.id          = op_count++;
 
       // Near an empty entry pool the outcome rests on work still in flight,
-      // so the bench must leave the lane idle cands_before such a segment.
+      // so the bench must leave the lane idle before such a segment.
       free_entries    = LANE_ENTRIES - op.other_held - t.held();
       touches_entries = (kind == KIND_SEGMENT && s.open &&
                          (s.entries.size() > 0 || seq_diff(d_seq(d), s.expected) > 0)) ||
@@ -1013,7 +1040,7 @@ package tre_tb_pkg;
       return 0;
     endfunction
 
-    // try every place for a flush that the lane may have made cands_before the
+    // try every place for a flush that the lane may have made before the
     // descriptors that it had not processed yet
     function cand_q_t place_flush(SlotTrack t, bit [127:0] r, longint cycle);
       cand_q_t found;
@@ -1047,7 +1074,7 @@ package tre_tb_pkg;
         SlotState s;
         s = t.cands[0].cur;
         if (s.open && s.entries.size() > 0)
-          miss($sformatf("slot %0d: TIMEOUT release cands_before the timer allows (timer loaded at cycle %0d, %0d steps since, TIMEOUT %0d)",
+          miss($sformatf("slot %0d: TIMEOUT release before the timer allows (timer loaded at cycle %0d, %0d steps since, TIMEOUT %0d)",
                          t.slot, s.timer_cycle,
                          time_base.steps_at(cycle) - time_base.steps_at(s.timer_cycle - TIME_LAG),
                          cfg.settled(REG_TIMEOUT, cycle)));

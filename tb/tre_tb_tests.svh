@@ -302,8 +302,9 @@
 
   task automatic measure_latency();
     int slots[16];
+    // keep k below 256: slot 4k+3 above 1023 would wrap onto another slot
     for (int i = 0; i < 16; i++) begin
-      slots[i] = slot_of(i % LANES, 3 + 17 * i);
+      slots[i] = slot_of(i % LANES, 3 + 15 * i);
       next_seq[slots[i]] = rng.next();
       open_slot(slots[i], next_seq[slots[i]]);
     end
@@ -663,7 +664,14 @@
     cfg_read(REG_LANE_ENABLE, READ_EXACT);
     segment(lane2_slot, e + 10, 10, 0, KIND_SEGMENT, 0);
     segment(lane2_slot, e + 100, 10, 0, KIND_SEGMENT, 0);
+
+    // A close of a closed slot on the disabled lane. The Interface document
+    // does not say whether a disabled lane takes opens and closes, and here
+    // both readings leave the slot closed.
+    close_slot(slot_of(2, 210));
+    segment(slot_of(2, 210), rng.next(), 10, 0, KIND_SEGMENT, 0);
     lane_idle_then_write(REG_LANE_ENABLE, 32'hF);
+    segment(slot_of(2, 210), rng.next(), 10);
     segment(lane2_slot, e + 10, 10);
     lane_idle_then_write(REG_ENTRY_LIMIT, 32'hFFFF_F803);
     cfg_read(REG_ENTRY_LIMIT, READ_EXACT);
@@ -893,7 +901,7 @@
   task automatic run_core_reset();
     int stale[$];
     int tag;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 140000;
     start_engine();
     traffic_stop = 0;
     fork
@@ -905,7 +913,14 @@
     traffic_stop = 1;
     grant_policy = READY_LOW;
     rst_n = 1'b0;
-    cycles(12);
+    cycles(4);
+
+    // Raise test_mode inside the reset. The synchronizers are bypassed then,
+    // and the core must stay in reset with its ports low.
+    test_mode = 1'b1;
+    cycles(4);
+    test_mode = 1'b0;
+    cycles(8);
     stale = void_pointers;
     if (stale.size() < 177)
       miss($sformatf("only %0d pointers were out at the reset", stale.size()));
@@ -965,6 +980,69 @@
       end
   endtask
 
+  // Move the count forward, one Gray bit a move, to the next value with
+  // the given bit 16 and low bits. Each move takes the largest aligned block
+  // that stays short of the target.
+  task automatic move_time_to(bit bit16, bit [15:0] low);
+    bit [47:0] v;
+    bit [47:0] target;
+    v      = tb_value;
+    target = {v[47:17], bit16, low};
+    if (target <= v)
+      target += 48'h2_0000;
+    while (v != target) begin
+      bit [47:0] next;
+      next = v + 1;
+      for (int k = 17; k >= 2; k--)
+        if ((v & ((48'd1 << k) - 1)) == 0 && v + ((48'd1 << k) - 1) <= target) begin
+          next = v + ((48'd1 << k) - 1);
+          break;
+        end
+      v = next;
+      tb_moves.push_back(v);
+    end
+    wait (tb_moves.size() == 0);
+    cycles(2 * int'(TIME_LAG));
+  endtask
+
+  // Entries one step short of TIMEOUT across a time-base reset, with the
+  // given moves inside it. No flush is allowed until the next real step.
+  task automatic reset_one_step_short(int first_k, int moves, string what);
+    longint timeouts_before;
+    hold_entries(first_k, 8, 2);
+    wait_quiet(64);
+    model.retire(cycle, 1);
+    timeouts_before = model.reason_tally[REASON_TIMEOUT];
+    $display("time-base reset %s: count 0x%012h, bit 16 %0d", what, tb_value, tb_value[16]);
+    time_base_reset(20, moves);
+    cfg_read(REG_TIME_LO, READ_LOOSE);
+    repeat (4)
+      @(negedge tb_clk);
+    tb_hold = 0;
+    cycles(40);
+    cfg_read(REG_TIME_LO, READ_EXACT);
+    cfg_read(REG_TIME_HI, READ_EXACT);
+
+    // the low bits move on after the release and TIME_LO must follow
+    tb_moves.push_back(tb_value + 1);
+    cycles(40);
+    cfg_read(REG_TIME_LO, READ_EXACT);
+    cfg_read(REG_TIME_HI, READ_EXACT);
+
+    // one scan pass and more: the timers are still a step short
+    cycles(1000);
+    wait_quiet(64);
+    if (model.reason_tally[REASON_TIMEOUT] != timeouts_before)
+      miss($sformatf("time-base reset %s: %0d slots flushed on timeout with no step of time_now", what,
+                     model.reason_tally[REASON_TIMEOUT] - timeouts_before));
+
+    // the next step must flush them all
+    step_time(1);
+    wait_flushed(1200);
+    close_range(first_k, 8, 4'hF);
+    wait_quiet(64);
+  endtask
+
   task automatic run_tb_reset();
     watchdog_cycles = 40000;
     tb_value = 48'h0123_4560_0000;
@@ -1011,6 +1089,23 @@
     wait_flushed(1200);
     close_range(100, 8, 4'hF);
     close_range(150, 16, 4'hF);
+    check_registers(READ_EXACT);
+
+    // A reset of the capture register takes bit 16 to 0 for a while, which
+    // must not count as a step in either direction.
+    note("time-base reset with bit 16 of the count set");
+    cfg_write(REG_TIMEOUT, 1);
+    move_time_to(1, 16'h8000);
+    reset_one_step_short(170, 0, "with bit 16 set");
+
+    // count one move short of a bit-16 change, which it makes in the reset
+    note("time-base reset across a bit-16 change, 1 to 0");
+    move_time_to(1, 16'hFFFF);
+    reset_one_step_short(180, 1, "across bit 16 falling");
+
+    note("time-base reset across a bit-16 change, 0 to 1");
+    move_time_to(0, 16'hFFFF);
+    reset_one_step_short(190, 1, "across bit 16 rising");
     check_registers(READ_EXACT);
   endtask
 
@@ -1093,8 +1188,86 @@
     return total;
   endfunction
 
+  // Bytes of the hole that a timeout flush skipped, on two slots of each
+  // lane that expect 1000 and hold 1500 to 1999. A close and a second open
+  // clear the flushed mark, after which early bytes are duplicates again.
+  task automatic late_after_timeout();
+    longint late_before;
+    longint dup_before;
+    note("late bytes after a timeout flush");
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 20; k < 22; k++) begin
+        open_slot(slot_of(lane, k), 1000);
+        segment(slot_of(lane, k), 1500, 500);
+      end
+    wait_quiet(64);
+    model.retire(cycle, 1);
+    step_time(2);
+    wait_flushed(1200);
+    wait_quiet(64);
+
+    // a hole filled late, a segment across expected, late and duplicate
+    // bytes while an entry is held, then a segment across the held entry
+    late_before = model.reason_tally[REASON_LATE];
+    dup_before  = lane_duplicates();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int slot;
+      slot = slot_of(lane, 20);
+      segment(slot, 1000, 500);
+      segment(slot, 1900, 200);
+      segment(slot, 2200, 100);
+      segment(slot, 1200, 100);
+      segment(slot, 2220, 50);
+      segment(slot, 1950, 400);
+    end
+    wait_quiet(64);
+    if (model.reason_tally[REASON_LATE] - late_before != 4 * LANES)
+      miss($sformatf("late bytes after a timeout: %0d LATE releases seen, %0d expected",
+                     model.reason_tally[REASON_LATE] - late_before, 4 * LANES));
+    if (lane_duplicates() - dup_before != LANES)
+      miss($sformatf("held bytes sent again in a flushed slot: %0d duplicates counted, %0d expected",
+                     lane_duplicates() - dup_before, LANES));
+
+    // a segment that passes whole with SLOT_LIMIT gives no LATE part
+    for (int lane = 0; lane < LANES; lane++)
+      segment(slot_of(lane, 21), 2200, 100);
+    wait_quiet(80);
+    cfg_write(REG_ENTRY_LIMIT, 1, 0, 4);
+    for (int lane = 0; lane < LANES; lane++)
+      segment(slot_of(lane, 21), 1900, 200);
+    wait_quiet(80);
+    cfg_write(REG_ENTRY_LIMIT, 32'h400, 0, 4);
+    if (model.reason_tally[REASON_LATE] - late_before != 4 * LANES)
+      miss($sformatf("SLOT_LIMIT in a flushed slot: %0d LATE releases seen, %0d expected",
+                     model.reason_tally[REASON_LATE] - late_before, 4 * LANES));
+    check_registers(READ_EXACT);
+
+    // a close, or a second open, clears the mark
+    dup_before  = lane_duplicates();
+    late_before = model.reason_tally[REASON_LATE];
+    for (int lane = 0; lane < LANES; lane++) begin
+      int slot;
+      slot = slot_of(lane, 20);
+      close_slot(slot);
+      open_slot(slot, 3000);
+      segment(slot, 2500, 100);
+      segment(slot, 2950, 100);
+      slot = slot_of(lane, 21);
+      open_slot(slot, 2000);
+      segment(slot, 1000, 500);
+      segment(slot, 1900, 200);
+    end
+    wait_quiet(64);
+    if (model.reason_tally[REASON_LATE] != late_before)
+      miss($sformatf("%0d LATE releases after the flushed mark was cleared", model.reason_tally[REASON_LATE] - late_before));
+    if (lane_duplicates() - dup_before != 2 * LANES)
+      miss($sformatf("early bytes after a close or a second open: %0d duplicates counted, %0d expected",
+                     lane_duplicates() - dup_before, 2 * LANES));
+    check_registers(READ_EXACT);
+  endtask
+
   task automatic run_timeout_race();
-    longint dropped_before;
+    longint late_before;
     watchdog_cycles = 60000;
     tb_value = 48'h0123_4560_0000;
     tb_gray  = gray(tb_value);
@@ -1126,7 +1299,7 @@
     hold_entries(16, 2, 200);
     wait_quiet(64);
     model.retire(cycle, 1);
-    dropped_before = lane_duplicates();
+    late_before = model.reason_tally[REASON_LATE];
     for (int k = 16; k < 18; k++)
       for (int lane = 0; lane < LANES; lane++) begin
         int slot;
@@ -1139,8 +1312,11 @@
     wait_flushed(4000);
     wait_quiet(64);
     $display("walks: timeout flush first in %0d slots, walk first in %0d slots",
-             lane_duplicates() - dropped_before, 8 - (lane_duplicates() - dropped_before));
+             model.reason_tally[REASON_LATE] - late_before, 8 - (model.reason_tally[REASON_LATE] - late_before));
     close_range(0, 256, 4'hF);
+    wait_quiet(64);
+    late_after_timeout();
+    close_range(20, 2, 4'hF);
     check_registers(READ_EXACT);
   endtask
 
@@ -1154,6 +1330,9 @@
     bit [31:0] ey;
     int        x3;
     bit [31:0] e3;
+    int        z3;
+    int        h3;
+    bit [31:0] eh;
     watchdog_cycles = 60000;
     start_engine();
 
@@ -1165,16 +1344,30 @@
     ey = rng.next();
     x3 = slot_of(3, 10);
     e3 = rng.next();
+    z3 = slot_of(3, 13);
+    h3 = slot_of(3, 14);
+    eh = rng.next();
     open_slot(x, e);
     open_slot(y, ey);
     open_slot(x3, e3);
     open_in_order(40, 8, 4'b1101);
 
+    // lane 3 also holds four entries in z3, which expects 0, and two in h3
+    open_slot(z3, 0);
+    segment(z3, 100, 10);
+    segment(z3, 120, 10);
+    segment(z3, 140, 10);
+    segment(z3, 200, 10);
+    open_slot(h3, eh);
+    segment(h3, eh + 100, 10);
+    segment(h3, eh + 120, 10);
+
     // entries of 10 bytes with holes of 10 between, on lane 1 and lane 3
     note("filling lanes 1 and 3");
     for (int i = 0; i < 1022; i++) begin
       segment(x, e + 32'(100 + 20 * i), 10, i < 980 ? 0 : 80);
-      segment(x3, e3 + 32'(100 + 20 * i), 10, i < 980 ? 0 : 80);
+      if (i < 1016)
+        segment(x3, e3 + 32'(100 + 20 * i), 10, i < 980 ? 0 : 80);
       if (i % 4 == 0)
         for (int lane = 0; lane < LANES; lane++)
           if (lane != 1) begin
@@ -1188,7 +1381,7 @@
     end
     wait_quiet(80);
     model.retire(cycle, 1);
-    $display("lane 1 holds %0d entries", model.lane_held(1));
+    $display("lane 1 holds %0d entries, lane 3 %0d", model.lane_held(1), model.lane_held(3));
 
     // ten parts with two entries free: the first two take them and the other
     // eight pass with NO_ENTRY, the last with keep_cell clear
@@ -1215,6 +1408,38 @@
     wait_quiet(16);
     cfg_write(REG_ENTRY_LIMIT, 32'h7FF, 0, 4);
     wait_quiet(80);
+
+    // Four held parts with two entries free: 90-99 and 110-119 take the
+    // reserved pair, 130-139 and 150-159 pass with NO_ENTRY, and only
+    // 110-119 has keep_cell clear.
+    note("split reservation on lane 3");
+    close_slot(h3, 80);
+    wait_quiet(80);
+    $display("lane 3 holds %0d entries", model.lane_held(3));
+    ledger_start(z3, 0);
+    segment(z3, 90, 70, 80);
+    wait_quiet(80);
+    check_registers(READ_EXACT);
+
+    // the list must still be whole: the fill releases up to 130 and stops
+    close_slot(x3, 80);
+    wait_quiet(80);
+    segment(z3, 0, 90, 80);
+    wait_quiet(80);
+    ledger_expect(0, 140, 1, "split reservation");
+    ledger_expect(140, 150, 0, "split reservation");
+    ledger_expect(150, 160, 1, "split reservation");
+    ledger_expect(160, 210, 0, "split reservation");
+    segment(z3, 130, 10);
+    segment(z3, 150, 50);
+    wait_quiet(80);
+    ledger_expect(130, 140, 2, "split reservation, 130-139 sent again");
+    ledger_expect(140, 150, 1, "split reservation");
+    ledger_expect(150, 160, 2, "split reservation, 150-159 sent again");
+    ledger_expect(160, 210, 1, "split reservation");
+    ledger_slot = -1;
+    close_slot(z3);
+    check_registers(READ_EXACT);
 
     note("no entry left");
     segment(y, ey + 100, 20, 80);
