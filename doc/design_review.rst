@@ -7,11 +7,13 @@ reported only faults that it could show with a failing case. Each finding is
 listed below with its severity, the fix now in the plan or the reason for none,
 and the test or run that covers it. Testbench runs are named by their ``test=``
 argument. The status of a testbench run is that of the last sign-off testbench
-run on the full RTL (commit 255c010), in which all twelve runs passed. The
+run on the full RTL (commit 4f02696), in which all twelve runs passed. The
 floorplan and scan results are those of the placement at commit 72c5bb7. A run that has
 produced no result so far is marked not yet run. When you rename a run, rename
 it here too. Later changes to the architecture are reviewed the same way and
-added to this table.
+added to this table. Findings 13 to 15 come from a second reading of the plan
+against the requirements, which worked its cases on paper. Each was then
+tried on the design by the test named.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +171,51 @@ added to this table.
      - The utilization check of the floorplan (``make
        check-floorplan-LEVEL``)
      - passes
+   * - 13
+     - Late data after a timeout flush was dropped. A slot expects 1000 and
+       holds 1500 to 1999 when its timer expires. The flush releases the entry
+       and moves ``expected`` to 2000. The delayed segment 1000 to 1499 then
+       lies wholly before ``expected``, is dropped as a duplicate and its cell
+       returned, so those bytes never reach the consumer.
+     - high
+     - A timeout flush marks the slot until a close or open. In a marked slot
+       a segment's bytes before ``expected`` leave first as one part with
+       reason ``LATE`` instead of being dropped, and the rest of the segment
+       is cut into parts as before (Interface document, section Slots).
+     - ``test=timeout_race``, with the late segment, a segment that straddles
+       ``expected``, a late segment into a held list and the mark cleared by a
+       close, and the slot message model with the mark and the part
+     - passes. The run failed with 89 misses on the RTL before the change.
+   * - 14
+     - The intake could not reserve the entries of a split. A slot expects 0
+       and holds 100-109, 120-129, 140-149 and 200-209. Segment 90-159 needs
+       four entries, which the intake cannot count from the context, and a
+       trimmer that runs short while it holds the slot must wait or pass the
+       whole segment through, which releases bytes twice.
+     - high
+     - No change. The lane reserves two entries and takes one more for each
+       further part as it reaches it. When none is free, that part and every
+       later part are released at once with ``NO_ENTRY`` and their own
+       ``seq``, ``count`` and ``offset``, and ``keep_cell`` stays clear only on
+       the highest held part, so no byte goes out twice and the cell is
+       returned once.
+     - ``test=entry_exhaustion``, with exactly two entries free when 90-159
+       arrives, a byte count that fails any byte released twice, exact
+       ``FREE_COUNT`` reads, and the later fill that must stop at 130
+     - passes
+   * - 15
+     - The hold after a time-base reset was thought to end before the new
+       count arrives. If the reset flag cleared one ``tb_clk`` cycle ahead of
+       the capture register's first live count, a count with bit 16 set would
+       step ``time_now`` once the four-cycle hold had ended.
+     - medium
+     - No change. The reset state flop clears at the same ``tb_clk`` edge at
+       which the capture register first loads ``tb_gray``, and both cross
+       through equal synchronizers and an equal register stage, so the flag
+       never clears ahead of the count. The hold covers the synchronizers'
+       spread of one cycle.
+     - ``test=tb_reset``, with three time-base resets over entries one step
+       short of a ``TIMEOUT`` of 1: the count held with bit 16 set, and bit 16
+       falling and rising inside the reset
+     - passes. With the hold cut to the flag alone, the run failed with 522
+       misses.
