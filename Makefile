@@ -29,9 +29,18 @@ define write_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-# Partitions that the top places as blocks
+# Partitions that the top places as blocks. BLOCK_VIEWS=views takes the
+# routed partitions' hand-off views (the slow Liberty named, the others
+# found beside it), BLOCK_VIEWS=place the placed abstracts. By default the
+# top takes the routed views once every partition has them.
+BLOCK_VIEWS ?= $(if $(strip $(foreach p,$(PARTITIONS),$(if $(wildcard build/$(p)/views/$(p)_ss.lib),,$(p)))),place,views)
+ifeq ($(BLOCK_VIEWS),views)
+BLOCK_LEFS_tre := $(foreach p,$(PARTITIONS),build/$(p)/views/$(p).lef)
+BLOCK_LIBS_tre := $(foreach p,$(PARTITIONS),build/$(p)/views/$(p)_ss.lib)
+else
 BLOCK_LEFS_tre := $(foreach p,$(PARTITIONS),build/$(p)/place/$(p).lef)
 BLOCK_LIBS_tre := $(foreach p,$(PARTITIONS),build/$(p)/place/$(p).lib)
+endif
 
 # Environment of a layout stage of level $(1) in SDC mode $(2), with the
 # SDC files $(3) if given
@@ -42,7 +51,7 @@ stage_env = DESIGN=$(1) BUILD_DIR=build/$(1) NETLIST=$(SYNTH_NETLIST_$(1)) \
 # One stage of level $(1): $(2) output base under build/$(1), $(3) stage
 # script, $(4) further inputs, $(5) SDC mode
 define stage_rules
-build/$(1)/$(2).stamp: $(FLOW_LIB) $(STAGES)/$(3).tcl flow/$(1)/setup.tcl $(SYNTH_SDC_$(1)) \
+build/$(1)/$(2).stamp: $(FLOW_LIB) $(LAYOUT_HOOKS) $(STAGES)/$(3).tcl flow/$(1)/setup.tcl $(SYNTH_SDC_$(1)) \
     $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(4) FORCE
 	$$(call write_stamp,$$(filter-out FORCE,$$^))
 
@@ -67,11 +76,12 @@ build/$(1)/place/timing_$(2).rpt: build/$(1)/place/timing_$(2).stamp
 	@head -n 2 $$@ | sed 's/^/  /'
 endef
 
-# Picture of a DEF: $(1) level, $(2) picture base, $(3) DEF base
+# Picture of a DEF: $(1) level, $(2) picture base, $(3) DEF base, $(4)
+# non-empty to draw the signal wires
 define picture_rules
 build/$(1)/$(2).png: build/$(1)/$(3).def $(STAGES)/picture.tcl
 	@echo "picture: $$@"
-	@DEF_FILE=build/$(1)/$(3).def IMAGE_FILE=$$@ \
+	@DEF_FILE=build/$(1)/$(3).def IMAGE_FILE=$$@ $(if $(4),SHOW_WIRES=1) \
 	  $(if $(BLOCK_LEFS_$(1)),BLOCK_LEFS="$(BLOCK_LEFS_$(1))") \
 	  $$(call run_picture,$(STAGES)/picture.tcl,build/$(1)/$(2).log)
 endef
@@ -126,6 +136,101 @@ abstract-$(1): build/$(1)/place/$(1).lef
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+# Clock tree, routing and fill of level $(1)
+define route_rules
+$(call stage_rules,$(1),cts/6_cts,cts,build/$(1)/place/5_place.def flow/$(1)/clock.tcl,flow)
+$(call stage_rules,$(1),route/7_route,route,build/$(1)/cts/6_cts.def flow/$(1)/clock.tcl,flow)
+build/$(1)/route/7_route.spef: build/$(1)/route/7_route.odb
+$(call stage_rules,$(1),route/7_repair,route_repair,build/$(1)/route/7_route.def flow/$(1)/clock.tcl,flow)
+$(call stage_rules,$(1),final/final,fill,build/$(1)/route/7_repair.def flow/$(1)/clock.tcl,flow)
+build/$(1)/final/final.v build/$(1)/final/final.spef build/$(1)/final/vias.txt: build/$(1)/final/final.odb
+
+$(foreach mode,func shift,$(foreach corner,ss ff,
+$(call stage_timing_rules,$(1),cts,6_cts,$(mode),$(corner),)
+$(call stage_timing_rules,$(1),route,7_repair,$(mode),$(corner),)
+$(call stage_timing_rules,$(1),final,final,$(mode),$(corner),build/$(1)/final/final.spef)))
+
+$(call picture_rules,$(1),final/$(1)_routed,final/final,1)
+
+# Merge the cells' layout into the routed DEF
+build/$(1)/final/gds.stamp: build/$(1)/final/final.def build/$(1)/final/vias.txt $(STAGES)/gds.py FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^))
+
+build/$(1)/final/final.gds: build/$(1)/final/gds.stamp
+	@echo "gds: $$@"
+	@$$(call run_gds,$(1),build/$(1)/final/final.def,build/$(1)/final/vias.txt,$$@,build/$(1)/final/gds.log)
+
+cts-$(1): build/$(1)/cts/6_cts.odb $(foreach mode,func shift,$(foreach corner,ss ff,build/$(1)/cts/timing_$(mode)_$(corner).rpt))
+route-$(1): build/$(1)/route/7_repair.odb $(foreach mode,func shift,$(foreach corner,ss ff,build/$(1)/route/timing_$(mode)_$(corner).rpt))
+final-$(1): build/$(1)/final/final.gds build/$(1)/final/final.v build/$(1)/final/$(1)_routed.png \
+    $(foreach mode,func shift,$(foreach corner,ss ff,build/$(1)/final/timing_$(mode)_$(corner).rpt))
+endef
+
+# Timing report of a stage: $(1) level, $(2) folder, $(3) stage, $(4)
+# mode, $(5) corner, $(6) SPEF of the routed wires if any
+define stage_timing_rules
+build/$(1)/$(2)/timing_$(4)_$(5).stamp: build/$(1)/$(2)/$(3).def $(FLOW_LIB) $(LAYOUT_HOOKS) $(STAGES)/timing.tcl \
+    flow/$(1)/clock.tcl $(SYNTH_SDC_$(1)) $(BLOCK_LIBS_$(1)) $(6) FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^))
+
+build/$(1)/$(2)/timing_$(4)_$(5).rpt: build/$(1)/$(2)/timing_$(4)_$(5).stamp
+	@echo "layout: $(1) $(3) timing, $(4) mode, $(5) corner"
+	@$(call stage_env,$(1),$(4)) TIMING_STAGE=$(3) TIMING_CORNER=$(5) $(if $(6),SPEF_FILE=$(6)) REPORT_FILE=$$@.new \
+	  $$(call run_layout,$(STAGES)/timing.tcl,build/$(1)/$(2)/timing_$(4)_$(5).log)
+	@mv $$@.new $$@
+	@head -n 2 $$@ | sed 's/^/  /'
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# Hand-off views of a routed partition: the abstract, a Liberty view for
+# each corner, each written in a session of its own from the partition's
+# constraints without the port drivers, the parasitics, the netlist and
+# the constraints used
+define view_rules
+build/$(1)/views/abstract.stamp: build/$(1)/final/final.def $(FLOW_LIB) $(LAYOUT_HOOKS) $(STAGES)/abstract.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^))
+
+build/$(1)/views/$(1).lef: build/$(1)/views/abstract.stamp
+	@echo "layout: $(1) routed abstract"
+	@$(call stage_env,$(1),func,constraints/$(1).sdc) ABSTRACT_STAGE=final VIEW_DIR=build/$(1)/views \
+	  $$(call run_layout,$(STAGES)/abstract.tcl,build/$(1)/views/abstract.log)
+	@grep -h '^flow:' build/$(1)/views/abstract.log | sed 's/^/  /'
+
+$(foreach corner,ss tt ff,
+build/$(1)/views/$(1)_$(corner).stamp: build/$(1)/final/final.def build/$(1)/final/final.spef $(FLOW_LIB) $(LAYOUT_HOOKS) \
+    $(STAGES)/liberty.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^))
+
+build/$(1)/views/$(1)_$(corner).lib: build/$(1)/views/$(1)_$(corner).stamp
+	@echo "layout: $(1) $(corner) timing view"
+	@$(call stage_env,$(1),func,constraints/$(1).sdc) VIEW_CORNER=$(corner) SPEF_FILE=build/$(1)/final/final.spef \
+	  VIEW_FILE=$$@ $$(call run_layout,$(STAGES)/liberty.tcl,build/$(1)/views/$(1)_$(corner).log)
+	@grep -h '^flow:' build/$(1)/views/$(1)_$(corner).log | sed 's/^/  /'
+)
+
+build/$(1)/views/$(1).spef: build/$(1)/final/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/$(1).v: build/$(1)/final/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/$(1).sdc: constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+views-$(1): build/$(1)/views/$(1).lef $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib) \
+    build/$(1)/views/$(1).spef build/$(1)/views/$(1).v build/$(1)/views/$(1).sdc
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) \
+  $(addprefix views-,$(PARTITIONS))
 
 # Check script's own test
 test-check-floorplan: build/tre_lane/place/5_place.def

@@ -9,17 +9,27 @@ set build_dir $::env(BUILD_DIR)
 set vt_tags {R L SL}
 set macro_masters {fakeram_256x64 fakeram7_256x32 fakeram_256x128}
 
+# Plain fillers, without decap
+set filler_masters {}
+foreach tag $vt_tags {
+  lappend filler_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
 # Macro grid from the die's corner: the site across, and rows of the
 # M4 pitch (2.16 um) upward, so that every SRAM pin lands on an M4 track.
 set macro_grid_x 0.054
 set macro_grid_y 2.16
+
+# Gap between SRAMs placed side by side. Their M4 obstruction covers the
+# whole macro, and M4 that wide needs 72 nm of spacing.
+set macro_gap 0.072
 
 proc flow_note {text} {
   puts "flow: $text"
   flush stdout
 }
 
-proc read_libraries {} {
+proc read_libraries {{corners SS}} {
   global platform_dir vt_tags macro_masters
 
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -29,25 +39,42 @@ proc read_libraries {} {
   foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
   }
-
-  # Read the cells' views ahead of the SRAMs', since the first library
-  # read sets the time unit (ps).
-  foreach tag $vt_tags {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set pattern $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_SS_nldm_*.lib*
-      foreach lib [lsort [glob $pattern]] {
-        read_liberty $lib
-      }
-    }
-  }
-  foreach master $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$master.lib
-  }
-
-  # Read placed partitions as blocks
   if {[info exists ::env(BLOCK_LEFS)]} {
     foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
-    foreach lib $::env(BLOCK_LIBS) { read_liberty $lib }
+  }
+
+  # Name the corners when there are several, so that repair sees each
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+
+    # Read the cells' views ahead of the SRAMs', since the first library
+    # read sets the time unit (ps).
+    foreach tag $vt_tags {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set pattern $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*
+        foreach lib [lsort [glob $pattern]] {
+          read_liberty {*}$option $lib
+        }
+      }
+    }
+
+    # The SRAMs have a typical view alone, which serves every corner.
+    foreach master $macro_masters {
+      read_liberty {*}$option $platform_dir/lib/NLDM/$master.lib
+    }
+
+    # Read hardened partitions as blocks, each corner's view where the
+    # partition has one
+    if {[info exists ::env(BLOCK_LIBS)]} {
+      foreach lib $::env(BLOCK_LIBS) {
+        set own [regsub {_ss\.lib$} $lib "_[string tolower $corner].lib"]
+        if {[file exists $own]} { set lib $own }
+        read_liberty {*}$option $lib
+      }
+    }
   }
 }
 
@@ -57,6 +84,23 @@ proc read_constraints {} {
     read_sdc $sdc
   }
   source $platform_dir/setRC.tcl
+
+  # Take setup from scan enable and test mode off the flow mode, which
+  # leaves them free so that shift paths get hold repair. At the
+  # functional period these paths are false: both pins hold still in
+  # operation and toggle at the 100 MHz shift clock. Once the tree clocks
+  # the clock gates early, they would take every repair's effort.
+  if {[info exists ::env(SDC_MODE)] && $::env(SDC_MODE) eq "flow"} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+  }
+
+  # Price clock wires on the layer of the clock plan
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 
   # Give M8 and M9 the extraction rules' resistance, which the platform
   # leaves out, so that supply analysis of the top can run
@@ -74,9 +118,9 @@ proc load_netlist {} {
 }
 
 # Open the database of an earlier stage
-proc load_stage {name} {
+proc load_stage {name {corners SS}} {
   global build_dir
-  read_libraries
+  read_libraries $corners
   read_db [stage_path $name odb]
   read_constraints
   flow_note "loaded stage $name"
@@ -84,7 +128,7 @@ proc load_stage {name} {
 
 proc stage_path {name ext} {
   global build_dir
-  foreach folder {fp place} {
+  foreach folder {fp place cts route final} {
     set path $build_dir/$folder/$name.$ext
     if {[file exists $path]} { return $path }
   }
@@ -316,6 +360,36 @@ proc set_layout_rules {} {
     # A third of the M6 tracks is left to the level above.
     set_global_routing_layer_adjustment M6 0.5
   }
+}
+
+# Options of the tree builder that the layout tool adds to OpenROAD's;
+# the tool's hook file replaces this
+proc clock_tree_options {} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# Insertion delay and skew of the register clock pins at each corner, as
+# the port budgets measure them, in a report file and on the log
+proc report_clock_plan {file} {
+  set channel [open $file w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $name] {
+      set times [dict values $pins]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set line [format "clock %s corner %s registers %d insertion_mean_ps %.1f min_ps %.1f max_ps %.1f spread_ps %.1f" \
+        $name $corner [llength $times] $mean $low $high [expr {$high - $low}]]
+      puts $channel $line
+      flow_note $line
+    }
+  }
+  close $channel
+  report_clock_skew -digits 1 >> $file
 }
 
 # Root of a clock net: the port or net reached upstream through clock

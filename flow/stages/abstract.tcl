@@ -1,13 +1,23 @@
-# Placed partition abstract
+# Partition abstract
 
 source [file join [file dirname [info script]] .. lib.tcl]
 source $flow_dir/$design/setup.tcl
 
-load_stage 5_place
-estimate_parasitics -placement
+# Take the placed stage by default, or the routed one for the hand-off
+set stage 5_place
+set view_dir $build_dir/place
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+  set stage $::env(ABSTRACT_STAGE)
+  set view_dir $::env(VIEW_DIR)
+  source $flow_dir/$design/clock.tcl
+  set ::clock_tree_built 1
+}
+file mkdir $view_dir
+load_stage $stage
+if {$stage eq "5_place"} { estimate_parasitics -placement }
 
 # Write the pins as placed, then replace the obstructions
-set written $build_dir/place/$design.written.lef
+set written $view_dir/$design.written.lef
 write_abstract_lef $written
 
 set block [ord::get_db_block]
@@ -28,7 +38,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Block M1 to M3 whole, M4 and M5 short of the edges that hold pins, and
+# Block M1 to M3 whole, M4 and M5 but for the pins at the edges, and
 # on M6 the two tracks of three that the partition routes on. The top
 # routes on the third, at y = 0.144 um plus a multiple of 0.192 um.
 set edge 0.3
@@ -38,6 +48,64 @@ foreach layer {M1 M2 M3} {
 }
 lappend lines "    LAYER M4 ;" [format "      RECT %.3f 0 %.3f %.3f ;" $edge [expr {$width - $edge}] $height]
 lappend lines "    LAYER M5 ;" [format "      RECT 0 %.3f %.3f %.3f ;" $edge $width [expr {$height - $edge}]]
+
+# Block the edge strips too, but for a window at each pin. A routed
+# partition has wires of its own there, such as the manager's M5 stubs
+# below its core, which the top must not meet on its way to a pin. The
+# window keeps the wide-metal spacing of 72 nm from the pin.
+set clearance 0.08
+proc pin_spans {layer side} {
+  global width height edge clearance
+  set spans {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $layer} { continue }
+        set x0 [um [$box xMin]]
+        set y0 [um [$box yMin]]
+        set x1 [um [$box xMax]]
+        set y1 [um [$box yMax]]
+        switch $side {
+          west  { if {$x0 < $edge} { lappend spans [list [expr {$y0 - $clearance}] [expr {$y1 + $clearance}]] } }
+          east  { if {$x1 > $width - $edge} { lappend spans [list [expr {$y0 - $clearance}] [expr {$y1 + $clearance}]] } }
+          south { if {$y0 < $edge} { lappend spans [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]] } }
+          north { if {$y1 > $height - $edge} { lappend spans [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]] } }
+        }
+      }
+    }
+  }
+  return [lsort -real -index 0 $spans]
+}
+
+# Blocked stretches of 0 to length between the given spans
+proc blocked_between {spans length} {
+  set stretches {}
+  set from 0.0
+  foreach span $spans {
+    lassign $span low high
+    if {$low > $from} { lappend stretches [list $from $low] }
+    set from [expr {max($from, $high)}]
+  }
+  if {$from < $length} { lappend stretches [list $from $length] }
+  return $stretches
+}
+
+lappend lines "    LAYER M4 ;"
+foreach side {west east} {
+  set x0 [expr {$side eq "west" ? 0 : $width - $edge}]
+  foreach stretch [blocked_between [pin_spans M4 $side] $height] {
+    lassign $stretch low high
+    lappend lines [format "      RECT %.3f %.3f %.3f %.3f ;" $x0 $low [expr {$x0 + $edge}] $high]
+  }
+}
+lappend lines "    LAYER M5 ;"
+foreach side {south north} {
+  set y0 [expr {$side eq "south" ? 0 : $height - $edge}]
+  foreach stretch [blocked_between [pin_spans M5 $side] $width] {
+    lassign $stretch low high
+    lappend lines [format "      RECT %.3f %.3f %.3f %.3f ;" $low $y0 $high [expr {$y0 + $edge}]]
+  }
+}
 lappend lines "    LAYER M6 ;"
 set free_pitch 0.192
 for {set y 0.144} {$y < $height} {set y [expr {$y + $free_pitch}]} {
@@ -61,10 +129,14 @@ set start [string first "\n  OBS" $text]
 set finish [string first "\n  END\n" $text $start]
 if {$start < 0 || $finish < 0} { error "no obstructions in $written" }
 set text "[string range $text 0 $start][join $lines "\n"][string range $text [expr {$finish + 6}] end]"
-set channel [open $build_dir/place/$design.lef w]
+set channel [open $view_dir/$design.lef w]
 puts -nonewline $channel $text
 close $channel
+flow_note "wrote $view_dir/$design.lef"
 
-# Write the slow corner's timing view
-write_timing_model -library_name ${design}_slow $build_dir/place/$design.lib
-flow_note "wrote place/$design.lef and place/$design.lib"
+# Write the slow corner's timing view of the placement; the routed
+# partition's views come one corner a session
+if {$stage eq "5_place"} {
+  write_timing_model -library_name ${design}_slow $view_dir/$design.lib
+  flow_note "wrote $view_dir/$design.lib"
+}

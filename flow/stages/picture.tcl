@@ -17,6 +17,11 @@ read_def $::env(DEF_FILE)
 # M6 supply pins
 set hidden {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M7 Layers/M8 Layers/M9 Tracks/Pref {Tracks/Non Pref}}
 if {[info exists ::env(BLOCK_LEFS)]} { lappend hidden Layers/M6 }
+
+# Draw the signal wires of a routed level, above the rails of M1
+if {[info exists ::env(SHOW_WIRES)]} {
+  set hidden {Layers/M1 Layers/M7 Layers/M8 Layers/M9 Tracks/Pref {Tracks/Non Pref}}
+}
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]

@@ -51,7 +51,15 @@ while {[set added [buffer_clusters $scan_enable 24 $level]] > 0} {
   flow_note "scan enable tree level $level: $added buffers"
   incr level
 }
-$scan_enable setDoNotTouch 1
+
+# Leave the net from the pin to the top of the tree to repair, which
+# buffers its wires across the die. Held, it reached 347 ps of slew at SS
+# in the lane, over the 320 ps limit.
+$scan_enable setDoNotTouch 0
+
+# Put a buffer at every port, so that the level above drives and loads
+# one known cell; clock and constant ports are left out
+buffer_ports -inputs -outputs
 
 # Repair slew, load and fanout
 estimate_parasitics -placement

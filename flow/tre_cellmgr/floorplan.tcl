@@ -15,7 +15,7 @@ place_sram [lindex $banks 1] [expr {$core_width - $bank_width}] 0 R0
 
 # Place banks 2 and 3 back to back in the middle, pins outward
 place_sram [lindex $banks 2] $middle_x 0 R0
-place_sram [lindex $banks 3] [east_edge [lindex $banks 2]] 0 MY up
+place_sram [lindex $banks 3] [expr {[east_edge [lindex $banks 2]] + $macro_gap}] 0 MY up
 flow_note [format "two channels of %.2f um" $channel]
 
 # Pin the north edge: grants and neighbour returns in the middle,

@@ -20,6 +20,11 @@ set reserved_m6_tracks 1
 # Placement
 set place_density 0.60
 
+# Repair margins, in ps. Hold keeps 10 ps, since hold inside a block
+# reads 4 to 6 ps worse in flat timing than in the block alone.
+set setup_margin 10
+set hold_margin 10
+
 # Scan
 set scan_domains {clk {8 scan_in scan_out 0}}
 set scan_chain_limit 600

@@ -1,8 +1,7 @@
 # Lane clock plan
 
 # One tree from clk reaches the flops, the clock gates and the nine SRAMs.
-# The tree is built after placement, and its stage comes with the routing
-# flow; until then these settings stand alone.
+# The clock tree stage builds it after placement.
 
 # Price clock wires on M5, whose resistance is well under the platform's
 # clock estimate, and build with LVT buffers
@@ -10,6 +9,11 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_sink_cluster 16
+
+# Keep each cluster within 20 um, or a leaf can gather two groups of flops
+# far apart: one such leaf in the lane reached 62 ps of clock slew at TT,
+# over the 60 ps that sign-off allows
+set clock_sink_diameter 20
 
 # Bound skew, or the builder spends it on timing
 set clock_max_skew 30

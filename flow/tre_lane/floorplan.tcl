@@ -27,7 +27,7 @@ place_sram [lindex $links 3] $central_x $row1 R0
 
 # Place handle banks 1 and 2 back to back over the central column
 place_sram [lindex $handles 1] $central_x $row2 R0
-place_sram [lindex $handles 2] [east_edge [lindex $handles 1]] $row2 MY up
+place_sram [lindex $handles 2] [expr {[east_edge [lindex $handles 1]] + $macro_gap}] $row2 MY up
 
 # Place the east column, pins facing the intake, context and release logic
 set east_x [expr {$core_width - $context_width}]
