@@ -5,7 +5,10 @@ source $flow_dir/$design/setup.tcl
 source $flow_dir/$design/clock.tcl
 
 set ::clock_tree_built 1
-load_stage 7_repair
+# Start from the last routed stage, which the level's hold passes can follow
+set routed_stage 7_repair
+if {[info exists ::env(FILL_FROM)]} { set routed_stage $::env(FILL_FROM) }
+load_stage $routed_stage
 set block [ord::get_db_block]
 
 # Fill every row with plain fillers, since decap cells can break spacing

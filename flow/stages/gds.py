@@ -34,6 +34,8 @@ lefdef = options.lefdef_config
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % tag) for tag in vt_tags]
 lefs += [os.path.join(platform, "lef", master + ".lef") for master in macro_masters]
+lefs += [os.path.abspath(lef) for lef in os.environ.get("BLOCK_LEFS", "").split()]
+block_gds = [os.path.abspath(path) for path in os.environ.get("BLOCK_GDS", "").split()]
 for lef in lefs:
     if not os.path.isfile(lef):
         fail("no LEF " + lef)
@@ -62,8 +64,20 @@ for instance in top.each_inst():
     name = instance.cell.name
     count = instance.size() if instance.is_regular_array() else 1
     placed[name] = placed.get(name, 0) + count
+
+# Name the hardened blocks by the top cell of each block's GDS
+block_names = []
+for path in block_gds:
+    if not os.path.isfile(path):
+        fail("no block GDS " + path)
+    probe = pya.Layout()
+    probe.read(path)
+    tops = probe.top_cells()
+    if len(tops) != 1:
+        fail("%s has %d top cells" % (path, len(tops)))
+    block_names.append(tops[0].name)
 via_placements = sum(count for name, count in placed.items()
-                     if name not in cell_names and name not in macro_masters)
+                     if name not in cell_names and name not in macro_masters and name not in block_names)
 with open(via_count_file) as handle:
     expected_vias = int(handle.read().split()[0])
 note("%d via placements in the DEF's top cell, %d in the database" % (via_placements, expected_vias))
@@ -93,6 +107,44 @@ if replaced != len(standard):
 boxes = sorted(name for name in used if name in macro_masters)
 note("replaced %d cells from the kit's GDS; black boxes: %s" % (replaced, ", ".join(boxes) or "none"))
 
+# Put each block's own layout in place of its LEF view. Cells that the
+# block shares with the top by name (the kit's cells and vias) keep the
+# top's copy, which comes from the same kit.
+for path, name in zip(block_gds, block_names):
+    placeholder = layout.cell(name)
+    if placeholder is None:
+        fail("the DEF places no %s" % name)
+    placeholder.name = name + "__lef"
+
+    # Check that every shared cell other than the kit's is drawn alike
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    for cell in block_layout.each_cell():
+        own = layout.cell(cell.name)
+        if own is None or cell.name in cell_names or cell.name == name:
+            continue
+        if own.bbox() != cell.bbox() or own.hierarchy_levels() != cell.hierarchy_levels():
+            fail("cell %s differs between the top and %s" % (cell.name, path))
+        for index in block_layout.layer_indexes():
+            info = block_layout.get_info(index)
+            own_index = layout.find_layer(info)
+            own_count = own.shapes(own_index).size() if own_index is not None else 0
+            if own_count != cell.shapes(index).size():
+                fail("cell %s has other shapes on %s in %s" % (cell.name, info, path))
+    merge = pya.LoadLayoutOptions()
+    merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    layout.read(path, merge)
+    merged = layout.cell(name)
+    if merged is None or merged.is_empty():
+        fail("no layout of %s in %s" % (name, path))
+    count = 0
+    for instance in list(top.each_inst()):
+        if instance.cell_index == placeholder.cell_index():
+            instance.cell_index = merged.cell_index()
+            count += 1
+    layout.delete_cell(placeholder.cell_index())
+    note("merged %s from %s into %d instances" % (name, path, count))
+
 # Drop cells that nothing references any more
 layout.cleanup()
 
@@ -106,7 +158,7 @@ if check_top is None:
 written_vias = 0
 for instance in check_top.each_inst():
     name = instance.cell.name
-    if name in cell_names or name in macro_masters:
+    if name in cell_names or name in macro_masters or name in block_names:
         continue
     written_vias += instance.size() if instance.is_regular_array() else 1
 if written_vias != expected_vias:
