@@ -42,10 +42,21 @@ BLOCK_LEFS_tre := $(foreach p,$(PARTITIONS),build/$(p)/place/$(p).lef)
 BLOCK_LIBS_tre := $(foreach p,$(PARTITIONS),build/$(p)/place/$(p).lib)
 endif
 
+# The top's own steps after its tree, its hold passes in each sign-off
+# mode, and the partitions' layout that its GDS takes in
+CLOCK_STEPS_tre := flow/tre/clock_balance.tcl flow/tre/scan_enable.tcl
+HOLD_PASSES_tre := func:SS_FF func:FF shift:SS_FF shift:FF
+BLOCK_GDS_tre := $(foreach p,$(PARTITIONS),build/$(p)/final/final.gds)
+
+# Routed stages of level $(1): the hold passes that follow the repair,
+# and the last routed stage, which fill reads
+hold_stages = $(addprefix 7_hold_,$(subst :,_,$(HOLD_PASSES_$(1))))
+routed_stage = $(lastword 7_repair $(call hold_stages,$(1)))
+
 # Environment of a layout stage of level $(1) in SDC mode $(2), with the
 # SDC files $(3) if given
 stage_env = DESIGN=$(1) BUILD_DIR=build/$(1) NETLIST=$(SYNTH_NETLIST_$(1)) \
-  SDC_FILES="$(if $(3),$(3),$(SYNTH_SDC_$(1)))" SDC_MODE=$(2) \
+  SDC_FILES="$(if $(3),$(3),$(SYNTH_SDC_$(1)))" SDC_MODE=$(2) FILL_FROM=$(call routed_stage,$(1)) \
   $(if $(BLOCK_LEFS_$(1)),BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))")
 
 # One stage of level $(1): $(2) output base under build/$(1), $(3) stage
@@ -137,13 +148,35 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
+# Hold passes of level $(1) on the repaired route, one a mode and corner
+# set (MODE:CORNERS, corners joined by _), each from the one before
+
+define hold_pass_rules
+$(foreach index,$(shell seq 1 $(words $(HOLD_PASSES_$(1)))),$(call hold_pass_rule,$(1),$(word $(index),$(HOLD_PASSES_$(1))),$(word $(index),7_repair $(call hold_stages,$(1))),$(word $(index),$(call hold_stages,$(1)))))
+endef
+
+# One hold pass: $(1) level, $(2) MODE:CORNERS, $(3) stage read, $(4) stage written
+define hold_pass_rule
+build/$(1)/route/$(4).stamp: build/$(1)/route/$(3).def $(FLOW_LIB) $(LAYOUT_HOOKS) $(STAGES)/mode_hold.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(SYNTH_SDC_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^))
+
+build/$(1)/route/$(4).odb build/$(1)/route/$(4).def &: build/$(1)/route/$(4).stamp
+	@echo "layout: $(1) hold pass $(2)"
+	@$(call stage_env,$(1),$(word 1,$(subst :, ,$(2)))) HOLD_CORNERS="$(subst _, ,$(word 2,$(subst :, ,$(2))))" \
+	  HOLD_FROM=$(3) HOLD_TO=$(4) $$(call run_layout,$(STAGES)/mode_hold.tcl,build/$(1)/route/$(4).log)
+	@grep -h '^flow:' build/$(1)/route/$(4).log | sed 's/^/  /'
+
+endef
+
 # Clock tree, routing and fill of level $(1)
 define route_rules
-$(call stage_rules,$(1),cts/6_cts,cts,build/$(1)/place/5_place.def flow/$(1)/clock.tcl,flow)
+$(call stage_rules,$(1),cts/6_cts,cts,build/$(1)/place/5_place.def flow/$(1)/clock.tcl $(CLOCK_STEPS_$(1)),flow)
 $(call stage_rules,$(1),route/7_route,route,build/$(1)/cts/6_cts.def flow/$(1)/clock.tcl,flow)
 build/$(1)/route/7_route.spef: build/$(1)/route/7_route.odb
 $(call stage_rules,$(1),route/7_repair,route_repair,build/$(1)/route/7_route.def flow/$(1)/clock.tcl,flow)
-$(call stage_rules,$(1),final/final,fill,build/$(1)/route/7_repair.def flow/$(1)/clock.tcl,flow)
+$(call hold_pass_rules,$(1))
+$(call stage_rules,$(1),final/final,fill,build/$(1)/route/$(call routed_stage,$(1)).def flow/$(1)/clock.tcl,flow)
 build/$(1)/final/final.v build/$(1)/final/final.spef build/$(1)/final/vias.txt: build/$(1)/final/final.odb
 
 $(foreach mode,func shift,$(foreach corner,ss ff,
@@ -153,13 +186,15 @@ $(call stage_timing_rules,$(1),final,final,$(mode),$(corner),build/$(1)/final/fi
 
 $(call picture_rules,$(1),final/$(1)_routed,final/final,1)
 
-# Merge the cells' layout into the routed DEF
-build/$(1)/final/gds.stamp: build/$(1)/final/final.def build/$(1)/final/vias.txt $(STAGES)/gds.py FORCE
+# Merge the cells' layout, and the partitions' own, into the routed DEF
+build/$(1)/final/gds.stamp: build/$(1)/final/final.def build/$(1)/final/vias.txt $(STAGES)/gds.py \
+    $(BLOCK_LEFS_$(1)) $(BLOCK_GDS_$(1)) FORCE
 	$$(call write_stamp,$$(filter-out FORCE,$$^))
 
 build/$(1)/final/final.gds: build/$(1)/final/gds.stamp
 	@echo "gds: $$@"
-	@$$(call run_gds,$(1),build/$(1)/final/final.def,build/$(1)/final/vias.txt,$$@,build/$(1)/final/gds.log)
+	@$(if $(BLOCK_GDS_$(1)),BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_GDS="$(BLOCK_GDS_$(1))") \
+	  $$(call run_gds,$(1),build/$(1)/final/final.def,build/$(1)/final/vias.txt,$$@,build/$(1)/final/gds.log)
 
 cts-$(1): build/$(1)/cts/6_cts.odb $(foreach mode,func shift,$(foreach corner,ss ff,build/$(1)/cts/timing_$(mode)_$(corner).rpt))
 route-$(1): build/$(1)/route/7_repair.odb $(foreach mode,func shift,$(foreach corner,ss ff,build/$(1)/route/timing_$(mode)_$(corner).rpt))
@@ -239,7 +274,7 @@ test-check-floorplan: build/tre_lane/place/5_place.def
 
 # Testbench groups of the sign-off, each level in its own folder
 SIGNOFF_CORES ?= 8
-BENCH_GROUPS ?= lock,design,bench,mutants
+BENCH_GROUPS ?= lock,design,bench,coverage,mutants
 
 define bench_rules
 bench-$(1):
@@ -254,17 +289,49 @@ $(foreach level,$(LEVELS),$(eval $(call bench_rules,$(level))))
 model:
 	$(MAKE) -C model
 
-# Cycle trace of port activity and link-bank accesses; with
-# TRACE_REFERENCE=FILE it is compared with that trace
-.PHONY: trace
+# Cycle trace of port activity and link-bank accesses. trace-check
+# compares it with the trace of the frozen RTL, which trace-record writes.
+TRACE_REFERENCE := tests/trace/frozen_trace.txt.gz
+
+.PHONY: trace trace-check trace-record
 trace:
+	bash tests/trace/run.sh
+
+trace-check:
 	bash tests/trace/run.sh $(TRACE_REFERENCE)
 
-# Continuous integration: the testbench of every level, the lane through
-# placement, its checks, the placed netlist's equivalence, and the early
-# sign-off of every level
+trace-record:
+	bash tests/trace/run.sh record $(TRACE_REFERENCE)
+
+# Whole rebuild and sign-off, outside CI: every level to GDS, the hand-off
+# views, the sign-off of each level (partitions first, since the top's
+# run reads theirs), then the project's own checks on the routed design.
+# RECORD=1 renews runs/signoff.csv. A failing level does not stop the
+# others; the target fails at the end if any failed.
+SIGNOFF_LEVELS := tre_lane tre_cellmgr tre
+
+.PHONY: signoff layout-all
+layout-all:
+	$(MAKE) final-tre_lane views-tre_lane final-tre_cellmgr views-tre_cellmgr
+	$(MAKE) BLOCK_VIEWS=views final-tre
+
+signoff: layout-all
+	@failed=; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level $(if $(filter 1,$(RECORD)),--record) \
+	    || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) checks-routed CHECK_STAGE=final || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
+
+# Continuous integration: the testbench of every level with coverage and
+# mutants, the lane through placement, its checks, the placed netlist's
+# equivalence, the early sign-off of every level, and the cycle trace
+# against the frozen RTL's
 CI_TARGETS += $(addprefix bench-,$(LEVELS)) \
   place-tre_lane check-floorplan-tre_lane test-check-floorplan eq-placed-tre_lane \
-  early-tre_lane early-synth-tre_cellmgr early-synth-tre
+  early-tre_lane early-synth-tre_cellmgr early-synth-tre trace-check
 
 ci: $(CI_TARGETS)

@@ -180,4 +180,4 @@ test-checks:
 	  CHECK_BUILD=no
 
 # Continuous integration runs on the lane, which it places anyway
-CI_TARGETS += scan-shift-tre_lane test-scan-shift x-check test-x-check
+CI_TARGETS += scan-shift-tre_lane test-scan-shift x-check test-x-check test-slvt-share utilization-tre_lane test-utilization

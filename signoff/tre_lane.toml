@@ -45,3 +45,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Descriptor bits that the lane never reads
+[[allow]]
+what = "unread_input"
+names = ["in_data[111]", "in_data[112]", "in_data[122]", "in_data[123]", "in_data[124]"]
+reason = "slot[1:0] selects the lane at the top and the merger fills it again on release, and an input descriptor's reason field is ignored"
