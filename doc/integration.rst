@@ -156,19 +156,30 @@ The engine's static IR drop, from the bump pads to its cells, is at most 2% of
 the supply on each rail (12.6 mV at 0.63 V), shared as 1.6% at the top and 0.4%
 in each partition. Drop ahead of the pads belongs to the chip's budget.
 
-The M8 and M9 straps are 1.6 um wide, with one VDD and one VSS strap every
-50 um. The top's IR analysis models the supply as bump pads of 16 um footprint
-on the M9 straps, on a 50 um pitch for each rail. Over the 565.2 x 177.12 um
-die that is about 40 pads a rail. This is an assumption that the chip must
-meet. The bump map must give each rail at least one pad of that size on the engine's M9
-straps in every 50 um square. With fewer or smaller pads, the engine's drop
-exceeds its share.
+The M9 straps are 1.6 um wide, with one VDD and one VSS strap every 50 um,
+over M8 straps of 2.0 um with a pair every 10 um. The top's IR analysis
+models the supply as bump pads of 16 um footprint on the M9 straps, on a
+50 um pitch for each rail, with the rows of the two rails half a pitch apart.
+This is an assumption that the chip must meet. The bump map must give each
+rail at least one pad of that size on the engine's M9 straps in every 50 um
+square. With fewer or smaller pads, the engine's drop exceeds its share. Over
+the current 577.8 x 181.71 um die the analysis places the pads as follows
+(centres from the die's lower left corner).
+
+=====  ======  ====================================  ==================================
+Rail   Pads    Strap centres, x (um)                 Pad rows, y (um)
+=====  ======  ====================================  ==================================
+VDD    44      37.324 to 537.324, every 50           15.855, 65.855, 115.855, 165.855
+VSS    36      12.324 to 562.324, every 50           40.855, 90.855, 140.855
+=====  ======  ====================================  ==================================
 
 The SRAMs are estimated at 88 mW (18.2 mW a lane and 15.2 mW in the manager),
 about 140 mA a rail at 0.63 V. This rests on the typical-only SRAM views and is
 an estimate. The logic power comes from sign-off's power run on the
-testbench's sustained workload, and the IR drop from the IR runs. Neither has
-run yet, because there is no routed layout.
+testbench's sustained workload, and the IR drop from the IR runs. With each
+partition at the power of its own run so far (44.4 mW a lane, 27.4 mW the
+manager, 8.2 mW in the top's own logic, about 213 mW in all), the top drops
+1.18% on VDD and 0.74% on VSS at TT from the pads above.
 
 Floorplan footprint
 -------------------

@@ -130,7 +130,8 @@ Context    Field
 110        Tail entry's ``keep_cell``
 121:111    Entries held by the slot
 122        Slot open
-127:123    Zero, never read
+123        Flushed mark, set by a timeout flush, cleared by a close or open
+127:124    Zero, never read
 =========  ==========================================================
 
 Because the SRAMs have no bit mask, every write replaces a whole word. An
@@ -144,7 +145,9 @@ the context, requests its release, its cell return and its link and handle
 writes, and hands a walk or a flush to its unit. It keeps the slot until every one of those is
 granted, because the next operation on the slot reads them. An in-order
 descriptor for an empty list needs no link write and takes four cycles, while
-an append can take longer under walk traffic.
+an append can take longer under walk traffic. An in-order descriptor for a
+flushed slot that starts before ``expected`` sends its ``LATE`` part in the
+first commit cycle and its in-order part in the next.
 
 Every list operation takes its slot in one lock table, which each unit checks
 and sets before it starts. The intake holds the slot from its slot compare to
@@ -167,8 +170,10 @@ may need an entry.
 
 Each walk context holds one pending part and settles it when the next part
 appears or the walk ends, because only then is the part's ``keep_cell`` known.
-A walk releases its in-order part first, then any ``NO_ENTRY`` parts, and only
-then does the release unit release the list heads that have become contiguous.
+A walk in a flushed slot loads its ``LATE`` part as the pending part when it
+starts. A walk therefore releases a ``LATE`` part first, then its in-order part,
+then any ``NO_ENTRY`` parts, and only then does the release unit release the
+list heads that have become contiguous.
 A walk context ends only when its own link and handle writes are granted.
 
 At the link banks the walker has fixed priority. A walk context that holds read
@@ -547,6 +552,100 @@ Every partition port is now captured or driven by a flop next to its pin, and
 the lane's long compares are split into short carry chains. Global routing finds free tracks at
 every over-full edge on all three levels.
 
+Clock trees
+~~~~~~~~~~~
+
+Each partition's ``core_clk`` tree is built after placement from LVT buffers
+(BUFx4, BUFx8 and BUFx12f, with a BUFx12f at the root), in clusters of 16 sinks
+no wider than 20 um, and with skew bounded to 30 ps. Clock wires are priced on
+M5, whose resistance is well under the platform's clock estimate. Without the
+bound on width, one leaf of the lane gathered two groups of flops 24 um apart
+and reached 62 ps of clock slew at TT. The SRAM clock pins are taken off
+the root before the build, so that the builder puts them on no tree of their
+own. Each SRAM is then driven by a copy of the leaf buffer of registers nearest
+its clock pin, fed from that buffer's own input. A bank therefore sees the
+latency of the flops around it, and its pin and wire load no leaf of registers
+(on a shared leaf the clock pins behind it reached 79 ps of slew at TT, against
+the 60 ps that sign-off allows).
+
+The insertion delay that the top balances its own port registers to is the mean
+latency from the partition's ``clk`` pin to its register clock pins, as the
+partition's hand-off timing views give it (no port driver, no derate). It is
+measured on the routed partition.
+
+============  ==========  ==========  ==========  ================================
+Partition     SS          TT          FF          Registers, spread at SS and FF
+============  ==========  ==========  ==========  ================================
+Lane          205.3 ps    155.7 ps    128.0 ps    4,453, 58.1 ps and 33.5 ps
+Manager       157.2 ps    120.4 ps    99.5 ps     1,308, 45.5 ps and 21.2 ps
+============  ==========  ==========  ==========  ================================
+
+The spread is taken with the specification's port driver and 5% OCV, over
+every register including those behind clock gates. You should take the figures
+again from the views (the view stage prints them in its log) whenever a
+partition is routed anew, because the top's tree is built to them.
+
+Setup and hold are repaired at SS and FF together after the tree, after global
+routing and once more on the extracted wires of the detailed route. Hold keeps
+a margin of 10 ps, because hold inside a block reads 4 to 6 ps worse in flat
+timing than in the block alone, and sign-off's own extraction read a manager
+scan input 4 ps worse than the flow's. The SRAM inputs need about 50 ps of hold
+at every corner, so most of the lane's 4,200 hold buffers stand in front of its
+nine SRAMs (the manager has 470). The layout's ``flow`` mode leaves
+``scan_en`` and ``test_mode`` free so that shift paths get hold repair, and
+the flow takes setup from those two pins off, since they hold still in
+operation and shift at 100 MHz.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's ``core_clk`` tree runs from ``clk`` on the south edge to the top's
+own 4,412 flops and 50 clock gates and to the ``clk`` pins of the five
+partitions. It uses the partitions' buffers, cluster size and skew bound. The
+builder takes each partition pin as a sink with the insertion delay of its
+timing view (the view's max clock tree path, which is the partition's latest
+register) and balances the top's registers to it. That would leave each
+partition's registers about 50 ps early on the top's at SS, because the mean
+lies well under the latest register.
+
+A step after the build therefore delays each partition's ``clk`` pin with
+BUFx2 (LVT) buffers, one at a time, until the partition's mean register
+latency lies within half a buffer's delay (8 to 11 ps) of the mean of the
+top's registers at SS. The partition's latency is its pin arrival plus the
+mean insertion delay of its view, moved by the slope of the view's clock tree
+path table to the pin's slew.
+The step then reports the offset of every partition at SS and FF, stops the
+flow where one is over 30 ps, and checks that ``tb_clk`` has a tree of its
+own. The figures below are those of the routed top, with the partitions'
+hand-off views.
+
+==========================  =============  =============
+Figure                      SS             FF
+==========================  =============  =============
+Top registers, mean         496.6 ps       302.1 ps
+Top registers, spread       21.5 ps        14.4 ps
+Lane pins, arrival          277 to 288 ps  163 to 172 ps
+Manager pin, arrival        328.7 ps       190.2 ps
+Partition offsets, ps       -5.4 to +5.5   -2.3 to +7.5
+``tb_clk`` registers, mean  157.0 ps       101.5 ps
+==========================  =============  =============
+
+One to three buffers went ahead of each partition pin, ten in all. The tree
+has 442 buffers on ``core_clk`` and 13 on ``tb_clk``, whose 51 registers
+spread by 2.2 ps at SS.
+
+The top's registers sit almost 500 ps down the tree at SS. The tree climbs
+from the south edge to the north strip and spreads over the 578 um width, and
+because the builder balances to each partition's latest register, the lanes'
+latest register (about 265 ps behind the pin at SS, 50 ps after their mean)
+sets the top's latency. A build balanced to the partitions' mean would come
+out up to 50 ps earlier.
+With 5% OCV on that latency, every input port (timed from the mean register
+at 0 ps minimum delay) and every path from a partition output needs about
+50 ps of hold delay. The routed top carries about 4,600 hold buffers, most of
+them at the ports, on the scan paths and in the north strip, and still routes
+without a marker.
+
 Floorplan
 ---------
 
@@ -706,7 +805,21 @@ tracks because the channels are kept narrow. Over a lane, M6 (horizontal,
 The buses that cross ``u_lane1`` to reach ``u_lane0`` (130 descriptor signals
 in, 130 out, 44 configuration, 6 event and status, and 15 return) need 325 of
 them, and the same holds for ``u_lane2`` and ``u_lane3``. A partition's
-abstract blocks M1 to M5 and two of every three M6 tracks.
+abstract blocks M1 to M5, but for a window at each pin on the edge, and two of
+every three M6 tracks. The windows keep the top off the partition's own wires
+in the strips outside its core.
+
+Global routing keeps a quarter of the tracks of M2 to M6 in hand, and half of
+those on M6. The partitions then route with no edge over its real capacity: the
+manager has 35 edges over the adjusted capacity and the lane 1,879, all with
+free tracks, and the lane's tightest spot (in the walker channel) is at 107% of
+what detailed routing can fill. Detailed routing runs on four threads and must
+end with no marker.
+
+SRAMs that stand side by side are placed at least 72 nm apart. Their M4
+obstruction covers the whole macro, and M4 that wide needs 72 nm of spacing,
+so the 20 nm left by snapping to the site grid was the only marker of the
+manager's first route.
 
 Power
 -----
@@ -723,9 +836,10 @@ Partition  M5              0.12 at 5.4           Straps
 Partition  M5              0.12 at 2.7           Straps across every SRAM to its M4 supply pins
 Partition  M6              0.288 at 5.4          Straps, and the partition's supply pins
 Top        M1, M2, M5, M6  as in a partition     The top's own cells
-Top        M7              0.544 at 10.8         Straps over the die, joined to the partitions'
+Top        M7              0.544 at 5.4          Straps over the die, joined to the partitions'
                                                  M6 pins
-Top        M8, M9          1.6, a pair at 50     Mesh that carries the supply from the bumps
+Top        M8              2.0, a pair at 10     Mesh that spreads the supply from the M9 straps
+Top        M9              1.6, a pair at 50     Straps that the bumps land on
 =========  ==============  ====================  =============================================
 
 The M6 to M7 and M8 to M9 vias are cut at a pitch of 0.078 um and 0.114 um.
@@ -749,6 +863,15 @@ M9, M8 and M7, so it takes the larger share. Its analysis models the supply as
 bump pads of 16 um footprint on the M9 straps, on a 50 um pitch for each rail.
 The Integration document states that as an assumption the chip must meet.
 
+The partitions' current reaches the bump straps through M7 and M8, so those
+two layers set the top's drop. With each partition at the power of its own
+flow run (44.4 mW a lane, 27.4 mW the manager, about 2 W/mm2 over the die),
+an M8 pair every 50 um dropped about 7% and a pair every 10 um 1.73%. M8 now
+runs at its maximum width of 2.0 um with a pair every 6 um, and M7 at 1.088 um
+with a pair every 5.4 um, and the routed top drops 1.18% on VDD and 0.74% on
+VSS at TT, inside its share. The bumps stay where they were. The top's
+sign-off takes each partition's power from that partition's own sign-off run.
+
 The SRAM power used for IR analysis is an estimate, because the typical-only
 views carry none.
 
@@ -763,8 +886,7 @@ Total                      18.2 mW    15.2 mW
 
 Over the engine this is 4 x 18.2 + 15.2 = 88 mW, about 140 mA a rail at
 0.63 V and 0.88 W/mm2 over the 0.100 mm2 die, before any logic power. The
-logic power comes from the activity of the testbench's sustained workload. No
-IR analysis has run yet, because there is no routed layout.
+logic power comes from the activity of the testbench's sustained workload.
 
 Scan
 ----
@@ -853,7 +975,7 @@ with two walk contexts, the release unit, the timeout scan, the lock table, the
 entry reservation, the free list and the bank priority. Both check ownership of
 entries and cells, data, order and deadlock, at the smallest size at which
 requests collide. Both pass at their default sizes, the slot message model
-with 434,326 states and the pipeline model with 728,514.
+with 929,234 states and the pipeline model with 744,450.
 
 You run them with ``make model``, outside CI. The Protocol models document
 gives their sizes, what each leaves out, what they found and what their writer
@@ -910,10 +1032,22 @@ the top are signed off again. Both revisions are delivered.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The sizes and timing in this plan come from the
-first synthesis and placement and move with every RTL change until freeze. At
-freeze the outline joins the locked limits, coverage joins the CI run, and the
-frozen RTL's cycle trace of port activity and link-bank accesses becomes the
-reference. Any later restructuring must match that trace cycle for cycle. The
-base design is frozen again after routing, and the ECO starts from that
-database.
+The RTL is frozen at commit 4f02696, the last RTL change, which added the
+late-byte release (Design review document, finding 13). The sizes and
+timing of the routed levels in this plan come from that RTL. From now on an
+RTL change needs a reason from a sign-off or check report, a review finding or
+a failing test, and its commit names that reason.
+
+The frozen RTL's cycle trace of port activity and link-bank accesses is
+``tests/trace/frozen_trace.txt.gz``, which ``make trace-record`` writes with a
+first line naming its source. ``make trace-check`` runs the same workload on
+the current RTL and fails on any difference, so a later restructuring must
+match the trace cycle for cycle. CI runs the check, and a reference with one
+bank access changed was seen to fail it.
+
+Coverage joins the CI run with the freeze. All twelve runs together reach
+99.8% of the lines and branches of the top's RTL, 99.8% and 99.7% of the
+lane's and 100% of the manager's, with no exclusion. The outline of each
+level joins its sign-off configuration as a goal on the die area, so that a
+later change of outline fails sign-off until it is reviewed. The base design
+is frozen again after routing, and the ECO starts from that database.

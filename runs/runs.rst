@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is a run that decided something. Timing is at the SS corner with 5%
-OCV and 32 ps setup uncertainty, after global placement, with ideal clocks and
-placement parasitics, so hold is only indicative until the clock tree exists.
-Overflow is from the global route that placement runs to measure congestion.
-No run has reached detailed routing, so no DRC count exists yet.
+OCV and 32 ps setup uncertainty. Up to global placement it is taken with ideal
+clocks and placement parasitics, so hold is only indicative there. From the
+clock tree on, clocks are propagated and hold is the worst of SS and FF. Rows
+of routed levels give the sign-off's own figures (``--only timing,layout``).
+Overflow is from global routing ("none" where every edge over its adjusted
+capacity still has free tracks), and DRC counts the router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +122,83 @@ No run has reached detailed routing, so no DRC count exists yet.
      - none
      - not run
      - 78,968 (with partitions)
+   * - Manager routed and checked, first route
+     - working tree
+     - tre_cellmgr
+     - routed, sign-off timing and layout
+     - +136.2
+     - 0
+     - +2.9
+     - none
+     - 1, then 0
+     - 6,718 (with SRAMs)
+   * - Manager routed and checked, repair on extracted wires
+     - working tree
+     - tre_cellmgr
+     - routed, sign-off timing and layout
+     - +98.6
+     - 0
+     - +16.2
+     - none
+     - 0
+     - 6,736 (with SRAMs)
+   * - Lane clock tree and the flow mode's scan enable
+     - working tree
+     - tre_lane
+     - clock tree
+     - +30.0
+     - 0
+     - +7.8
+     - not run
+     - not run
+     - 8,935 (with SRAMs)
+   * - Lane routed and checked
+     - working tree
+     - tre_lane
+     - routed, sign-off timing and layout
+     - +37.7
+     - 0
+     - +13.2
+     - none
+     - 0
+     - 9,142 (with SRAMs)
+   * - Top routed on the partitions' views, first grid
+     - working tree
+     - tre
+     - routed, sign-off timing and layout
+     - +110.0
+     - 0
+     - +13.9
+     - none
+     - 0
+     - 79,968 (with partitions)
+   * - Top with M8 a pair every 10 um
+     - working tree
+     - tre
+     - routed, sign-off timing and layout
+     - +26.5
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 80,007 (with partitions)
+   * - Top with M8 a pair every 6 um and M7 1.088 um
+     - working tree
+     - tre
+     - routed, sign-off timing and layout
+     - +43.0
+     - 0
+     - +13.4
+     - none
+     - 0
+     - 80,043 (with partitions)
 
-The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst`` and
-``place_lane_closure.rst``.
+The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst``,
+``place_lane_closure.rst``, ``route_manager_first.rst``, ``cts_lane_scan_enable.rst`` and
+``route_lane_first.rst``. The routed rows come from the working tree ahead of
+the routing flow's commit, with the lane's RTL change of the context and
+release logic in place.
+
+The top's rows are recorded in ``route_top_first.rst``. Each was built on the
+partitions' views of that time, which changed between the first and the second
+run, and their LEFs once more before the third.

@@ -1,4 +1,4 @@
-include = "signoff/tre.limits.toml"
+include = ["signoff/tre.limits.toml", "signoff/tre_bumps.toml"]
 design = "designs/tre.json"
 
 [files]
@@ -51,8 +51,20 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x128"
 
+# Partitions, from their routed hand-off views and GDS
 [[macro]]
 name = "tre_lane"
+lef = "build/tre_lane/views/tre_lane.lef"
+gds = "build/tre_lane/final/final.gds"
+lib = { slow = "build/tre_lane/views/tre_lane_ss.lib", typical = "build/tre_lane/views/tre_lane_tt.lib", fast = "build/tre_lane/views/tre_lane_ff.lib" }
 
 [[macro]]
 name = "tre_cellmgr"
+lef = "build/tre_cellmgr/views/tre_cellmgr.lef"
+gds = "build/tre_cellmgr/final/final.gds"
+lib = { slow = "build/tre_cellmgr/views/tre_cellmgr_ss.lib", typical = "build/tre_cellmgr/views/tre_cellmgr_tt.lib", fast = "build/tre_cellmgr/views/tre_cellmgr_ff.lib" }
+
+# Outline at RTL freeze (577.8 x 181.71 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 104993

@@ -12,9 +12,18 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 5.0
+
+# Lay M7 and M8 densely, since they carry the partitions' current to the
+# bump straps. With an M8 pair every 50 um and M7 every 10.8 um the drop
+# came to about 7% with the partitions at their own runs' power. M8 is at
+# its widest, 2.0 um, and the 1.0 um spacing that wide M8 needs.
+add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6 -offset 3.0
+
+# Keep M9 a pair every 50 um, the straps that the bumps land on
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.0
+
+# Join the layers
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -25,6 +25,11 @@ set reserved_m6_tracks 0
 # Placement
 set place_density 0.60
 
+# Repair margins, in ps. Hold keeps 10 ps at the partition ports, since
+# the partitions' views read hold a few ps better than flat timing does.
+set setup_margin 10
+set hold_margin 10
+
 # Scan
 set scan_domains {clk {8 scan_in scan_out 56} tb_clk {1 scan_in scan_out 64}}
 set scan_chain_limit 600

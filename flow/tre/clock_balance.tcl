@@ -1,0 +1,149 @@
+# Engine top clock balance
+
+# Read a partition's insertion delay at a clock slew: the mean latency of
+# its registers, which the log of its view gives at the view's own pin
+# slew, moved by the slope of the view's clock tree path table. A placed
+# abstract has an ideal clock and no such log, and counts as zero.
+proc view_insertion {file slew} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} { error "no clk pin in $file" }
+  set at [string first "timing_type : min_clock_tree_path" $text $start]
+  if {$at < 0} { error "no min_clock_tree_path on clk in $file" }
+  if {![regexp -start $at {cell_rise\(([^)]*)\)\s*\{\s*values\(\s*"([^"]+)"} $text -> template table]} {
+    error "unreadable min_clock_tree_path in $file"
+  }
+  set table [split $table ,]
+  set log [regsub {\.lib$} $file .log]
+  if {![file exists $log]} {
+    if {[tcl::mathfunc::max {*}$table] == 0} { return 0.0 }
+    error "no log $log beside the view"
+  }
+  set channel [open $log]
+  set log_text [read $channel]
+  close $channel
+  if {![regexp {clock insertion ([-0-9.]+) ps} $log_text -> mean]} { error "no clock insertion in $log" }
+  if {[llength $table] == 1} { return $mean }
+  set template_at [string first "lu_table_template($template)" $text]
+  if {$template_at < 0 || ![regexp -start $template_at {index_1\(\s*"([^"]+)"} $text -> index]} {
+    error "no index of $template in $file"
+  }
+  return [expr {$mean + [interpolate [split $index ,] $table $slew] - [lindex $table 0]}]
+}
+
+proc interpolate {index table x} {
+  set last [expr {[llength $index] - 1}]
+  for {set i 0} {$i < $last - 1 && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $table $i]
+  set y1 [lindex $table [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / double($x1 - $x0)}]
+}
+
+# Find the view that a corner read for a master
+proc view_file {master corner} {
+  foreach lib $::env(BLOCK_LIBS) {
+    if {![string match "*/$master*" $lib]} { continue }
+    set own [regsub {_ss\.lib$} $lib "_[string tolower $corner].lib"]
+    if {[file exists $own]} { return $own }
+    return $lib
+  }
+  error "no timing view of $master in BLOCK_LIBS"
+}
+
+# Read the arrival of the rising clock edge at a pin, midway between
+# early and late
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no core_clk arrival at $pin in scene $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Offset of a partition's registers from the top's: positive where the
+# partition is clocked early
+proc partition_offset {name corner top_mean} {
+  set inst [[ord::get_db_block] findInst $name]
+  set pin [get_pins $name/clk]
+  set slew [get_property $pin slew_max]
+  set insertion [view_insertion [view_file [[$inst getMaster] getName] $corner] $slew]
+  set arrival [pin_arrival $name/clk $corner]
+  return [list [expr {$top_mean - $arrival - $insertion}] $arrival $insertion]
+}
+
+proc top_register_means {} {
+  set means {}
+  dict for {corner pins} [::clock_arrival::sinks core_clk] {
+    set times [dict values $pins]
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# Delay each partition's clock pin until its registers meet the top's at
+# the slow corner, one buffer at a time while the offset is over half a
+# buffer's delay. The builder balances the top's registers to the latest
+# register of each partition (the view's max clock tree path), which
+# leaves the partition's registers some 50 ps early on their mean.
+set means [top_register_means]
+set slow [lindex [dict keys $means] 0]
+set block [ord::get_db_block]
+foreach name $clock_partitions {
+  set inst [$block findInst $name]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [um [$pin_box yMin]]
+  set added 0
+  set step $clock_delay_step
+  set offset [lindex [partition_offset $name $slow [dict get $means $slow]] 0]
+  while {$offset >= $step / 2.0 && $added < $clock_delay_limit} {
+    set location [list $pin_x [expr {$pin_y - 1.0 - 0.27 * $added}]]
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name/clk] -location $location \
+      -buffer_name clock_delay_${name}_ -net_name clock_delay_${name}_
+    estimate_parasitics -placement
+    incr added
+
+    # Take the next step as long as the last buffer's own delay
+    set last $offset
+    set offset [lindex [partition_offset $name $slow [dict get $means $slow]] 0]
+    set step [expr {max(1.0, $last - $offset)}]
+  }
+  flow_note [format "clock delay ahead of %s: %d buffers, %+.1f ps left at %s" $name $added $offset $slow]
+}
+detailed_placement
+
+# Report the balance at every corner
+estimate_parasitics -placement
+set means [top_register_means]
+set balance_file $build_dir/cts/clock_balance.rpt
+file mkdir [file dirname $balance_file]
+set channel [open $balance_file w]
+set worst 0.0
+dict for {corner top_mean} $means {
+  foreach name $clock_partitions {
+    lassign [partition_offset $name $corner $top_mean] offset arrival insertion
+    if {abs($offset) > abs($worst)} { set worst $offset }
+    set line [format "corner %s partition %-9s pin_arrival_ps %6.1f insertion_ps %6.1f registers_ps %6.1f top_registers_mean_ps %6.1f offset_ps %+6.1f" \
+      $corner $name $arrival $insertion [expr {$arrival + $insertion}] $top_mean $offset]
+    puts $channel $line
+    flow_note $line
+  }
+}
+
+# Check that tb_clk reaches its registers through a tree of its own
+set tb_port_net [[$block findBTerm tb_clk] getNet]
+set direct 0
+foreach iterm [$tb_port_net getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr direct }
+}
+puts $channel [format "worst_offset_ps %+.1f limit_ps %.1f" $worst $clock_balance_limit]
+close $channel
+if {$direct > 0} { error "$direct tb_clk registers hang on the port's net without a tree" }
+flow_note [format "clock balance: worst offset %+.1f ps (limit %.1f ps)" $worst $clock_balance_limit]
+if {abs($worst) > $clock_balance_limit} {
+  error [format "the top's registers and a partition's are %+.1f ps apart, over %.1f ps" $worst $clock_balance_limit]
+}
