@@ -123,7 +123,7 @@ capacity still has free tracks), and DRC counts the router's markers.
      - not run
      - 78,968 (with partitions)
    * - Manager routed and checked, first route
-     - working tree
+     - 5cb6943
      - tre_cellmgr
      - routed, sign-off timing and layout
      - +136.2
@@ -133,7 +133,7 @@ capacity still has free tracks), and DRC counts the router's markers.
      - 1, then 0
      - 6,718 (with SRAMs)
    * - Manager routed and checked, repair on extracted wires
-     - working tree
+     - 5cb6943
      - tre_cellmgr
      - routed, sign-off timing and layout
      - +98.6
@@ -143,7 +143,7 @@ capacity still has free tracks), and DRC counts the router's markers.
      - 0
      - 6,736 (with SRAMs)
    * - Lane clock tree and the flow mode's scan enable
-     - working tree
+     - 5cb6943
      - tre_lane
      - clock tree
      - +30.0
@@ -153,7 +153,7 @@ capacity still has free tracks), and DRC counts the router's markers.
      - not run
      - 8,935 (with SRAMs)
    * - Lane routed and checked
-     - working tree
+     - 5cb6943
      - tre_lane
      - routed, sign-off timing and layout
      - +37.7
@@ -163,7 +163,7 @@ capacity still has free tracks), and DRC counts the router's markers.
      - 0
      - 9,142 (with SRAMs)
    * - Top routed on the partitions' views, first grid
-     - working tree
+     - e72cbbf
      - tre
      - routed, sign-off timing and layout
      - +110.0
@@ -173,7 +173,7 @@ capacity still has free tracks), and DRC counts the router's markers.
      - 0
      - 79,968 (with partitions)
    * - Top with M8 a pair every 10 um
-     - working tree
+     - e72cbbf
      - tre
      - routed, sign-off timing and layout
      - +26.5
@@ -183,7 +183,7 @@ capacity still has free tracks), and DRC counts the router's markers.
      - 0
      - 80,007 (with partitions)
    * - Top with M8 a pair every 6 um and M7 1.088 um
-     - working tree
+     - e72cbbf
      - tre
      - routed, sign-off timing and layout
      - +43.0
@@ -195,10 +195,10 @@ capacity still has free tracks), and DRC counts the router's markers.
 
 The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst``,
 ``place_lane_closure.rst``, ``route_manager_first.rst``, ``cts_lane_scan_enable.rst`` and
-``route_lane_first.rst``. The routed rows come from the working tree ahead of
-the routing flow's commit, with the lane's RTL change of the context and
-release logic in place.
+``route_lane_first.rst``. The routed partition rows were run on the working
+tree that commit 5cb6943 then recorded, with the frozen RTL.
 
-The top's rows are recorded in ``route_top_first.rst``. Each was built on the
+The top's rows are recorded in ``route_top_first.rst`` and were run on the
+working tree that commit e72cbbf recorded. Each was built on the
 partitions' views of that time, which changed between the first and the second
 run, and their LEFs once more before the third.

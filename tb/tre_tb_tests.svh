@@ -1172,6 +1172,18 @@
     step_time(2);
     wait_flushed(1200);
     close_range(0, 20, 4'hF);
+
+    // Timers loaded at time_now 0x00FF expire at 0x0101 with a TIMEOUT of
+    // 2, although the low byte of time_now is then below the TIMEOUT's.
+    note("TIMEOUT 2 at time_now 0x0101");
+    step_time(16'h00FF - int'(model.time_base.step_cycles.size()));
+    $display("time_now at 0x%04h", model.time_base.step_cycles.size());
+    hold_entries(20, 4, 2);
+    wait_quiet(64);
+    model.retire(cycle, 1);
+    step_time(2);
+    wait_flushed(1200);
+    close_range(20, 4, 4'hF);
     close_range(PROBE_K, 1, 4'hF);
     check_registers(READ_EXACT);
   endtask
@@ -1477,9 +1489,22 @@
   // ---------------------------------------------------------------------
   // A long walk on one slot while in-order traffic runs elsewhere
 
+  // in-order segments back to back on slot k of every lane
+  task automatic in_order_burst(int k, int segments);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int n = 0; n < segments; n++) begin
+        int slot;
+        int count;
+        slot  = slot_of(lane, k);
+        count = rng.range(1, 512);
+        segment(slot, next_seq[slot], count);
+        next_seq[slot] += 32'(count);
+      end
+  endtask
+
   task automatic run_long_walk();
-    int        a;
-    bit [31:0] e;
+    int        a[LANES];
+    bit [31:0] e[LANES];
     longint    lanes_before[LANES];
     longint    window;
     real       worst;
@@ -1488,22 +1513,32 @@
     grant_policy    = READY_HIGH;
     start_engine();
 
-    a = slot_of(0, 5);
-    e = rng.next();
     open_probes(4'hF);
-    open_slot(a, e);
-    note("building a list of 300 entries");
+    note("building a list of 300 entries on every lane");
+    for (int lane = 0; lane < LANES; lane++) begin
+      a[lane] = slot_of(lane, 5);
+      e[lane] = rng.next();
+      open_slot(a[lane], e[lane]);
+    end
     for (int i = 0; i < 300; i++)
-      segment(a, e + 32'(100 + 20 * i), 10);
+      for (int lane = 0; lane < LANES; lane++)
+        segment(a[lane], e[lane] + 32'(100 + 20 * i), 10);
     open_in_order(64, 32, 4'hF);
     wait_quiet(64);
 
-    // the walk goes 290 entries deep; three more descriptors of the slot wait behind it
-    note("long walk with in-order traffic on other slots");
-    segment(a, e + 32'(100 + 20 * 290 + 10), 10);
-    segment(a, e + 32'(100 + 20 * 300), 10);
-    segment(a, e + 32'(100 + 20 * 301), 10);
-    segment(a, e + 32'(100 + 20 * 302), 10);
+    // The walk goes 290 entries deep and three more descriptors of the slot
+    // wait behind it. Slot k 69 of the lane differs from the walking slot
+    // in one bit of its number, and bursts of four in-order segments for it,
+    // behind two and then three waiting descriptors, must not wait for the
+    // walk.
+    note("long walks with in-order traffic on other slots");
+    for (int lane = 0; lane < LANES; lane++)
+      for (int n = 0; n < 3; n++)
+        segment(a[lane], e[lane] + 32'(n == 0 ? 100 + 20 * 290 + 10 : 100 + 20 * (299 + n)), 10);
+    in_order_burst(69, 4);
+    for (int lane = 0; lane < LANES; lane++)
+      segment(a[lane], e[lane] + 32'(100 + 20 * 302), 10);
+    in_order_burst(69, 4);
     producing = 1;
     fork
       produce_in_order(64, 32, 4'hF);
@@ -1529,10 +1564,12 @@
     producing = 0;
     wait_quiet(64);
 
-    note("filling the gap at the head");
-    segment(a, e, 100);
+    note("filling the gaps at the heads");
+    for (int lane = 0; lane < LANES; lane++)
+      segment(a[lane], e[lane], 100);
     wait_quiet(64);
-    close_slot(a);
+    for (int lane = 0; lane < LANES; lane++)
+      close_slot(a[lane]);
     latency_probe(4'hF, "a long walk");
 
     // Three slots of each lane walk at once. Two segments split into three
@@ -1580,6 +1617,15 @@
       producing = 0;
       wait_quiet(64);
       latency_probe(4'hF, "three walks");
+
+      // Again with the order turned, so that the third walker of each lane
+      // splits a segment and the first ends on a duplicate.
+      note("three walks at once on every lane, the duplicate first");
+      for (int w = 0; w < 4; w++)
+        segment(walk_slot[w], walk_base[w] + 32'(100 + 20 * 50), 10);
+      for (int w = 4; w < 12; w++)
+        segment(walk_slot[w], walk_base[w] + 32'(100 + 20 * (60 + 10 * (w / LANES)) + 5), 60);
+      wait_quiet(64);
 
       // fill each head gap, then flush the lists with a close
       note("filling the head gaps of the walked slots");
@@ -1714,37 +1760,53 @@
   task automatic run_models();
     int        a_slot;
     int        b_slot;
+    int        a2_slot;
+    int        b2_slot;
     bit [31:0] e;
     int        p;
     int        q;
     int        r;
     watchdog_cycles = 40000;
     start_engine();
-    a_slot = 12'h004;
-    b_slot = 12'h008;
+    a_slot  = 12'h004;
+    b_slot  = 12'h008;
+    a2_slot = 12'h006;
+    b2_slot = 12'h00A;
     e      = 32'hFFFF_FFFE;
 
-    // parts: a third held part with no entry left
+    // Parts: a third held part with no entry left, on lane 0 and a step
+    // behind on lane 2. The free count is known only after 64 idle cycles,
+    // so the last appends wait.
     note("scenario parts");
     scenario_start(32'h400);
     open_slot(a_slot, e);
     open_slot(b_slot, 32'h0);
-    // the free count is known only after 64 idle cycles, so the last appends wait
-    for (int k = 1; k <= 1020; k++)
+    open_slot(a2_slot, e);
+    open_slot(b2_slot, 32'h0);
+    for (int k = 1; k <= 1020; k++) begin
       model_segment(b_slot, 32'(2 * k), 1, k > 990 ? 80 : 0, p);
+      model_segment(b2_slot, 32'(2 * k), 1, 0, p);
+    end
     model_segment(a_slot, 32'h0000_0000, 1, 80, p);
+    model_segment(a2_slot, 32'h0000_0000, 1, 0, p);
     model_segment(a_slot, 32'h0000_0002, 1, 80, q);
+    model_segment(a2_slot, 32'h0000_0002, 1, 0, q);
     wait_quiet(80);
     model_segment(a_slot, 32'hFFFF_FFFF, 5, 80, r);
+    model_segment(a2_slot, 32'hFFFF_FFFF, 5, 0, r);
     wait_quiet(80);
 
     // both limits apply: no entry free and the slot at ENTRY_LIMIT
     cfg_write(REG_ENTRY_LIMIT, 4, 0, 4);
     model_segment(a_slot, 32'h0000_0004, 1, 80, p);
+    model_segment(a2_slot, 32'h0000_0004, 1, 0, p);
     wait_quiet(80);
     cfg_read(REG_LANE_BASE + LANE_PASSED, READ_EXACT);
+    cfg_read(REG_LANE_BASE + 16 + LANE_PASSED, READ_EXACT);
     close_slot(a_slot, 80);
     close_slot(b_slot, 80);
+    close_slot(a2_slot);
+    close_slot(b2_slot);
     wait_quiet(80);
 
     // limit: one segment takes the slot past ENTRY_LIMIT
