@@ -135,7 +135,7 @@ test-slvt-share: scripts/slvt_share.py scripts/slvt_share_test.py $(call check_i
 # channels between partitions at the top, by the floorplan check's rules on
 # the layout under check
 define utilization_rules
-utilization-$(1): scripts/check_floorplan.tcl
+utilization-$(1): scripts/check_floorplan.tcl $(call check_inputs,build/$(1)/fp/2_scan_swap.def $(call check_def,$(1)))
 	@tclsh scripts/check_floorplan.tcl -rules utilization $(1) flow/$(1)/setup.tcl build/$(1)/fp/2_scan_swap.def \
 	  $(call check_def,$(1))
 endef
