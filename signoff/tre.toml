@@ -36,12 +36,6 @@ from = ["rst_n", "tb_rst_n"]
 modes = ["func"]
 reason = "outside resets, each through a two-stage reset synchronizer in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "tb_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so that the tester drives both resets directly and holds them through the shift"
-
 [[macro]]
 name = "fakeram_256x64"
 
