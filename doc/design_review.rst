@@ -148,7 +148,10 @@ tried on the design by the test named.
        pitch for each rail, which the Integration document states as an
        assumption.
      - The IR runs of every level with those sources
-     - not yet run, because there is no routed layout
+     - Lane 0.205%, manager 0.186%, top 1.19% with the partitions at their
+       own power, 1.39% in all (sign-off's ir check at each level). The top
+       needed wider M7 straps, which break the deck's M7 width rule and
+       stand in the pending list.
    * - 11
      - The locked cell counts (44,000 for a lane, 40,000 for the manager) were
        read as a relaxed target at twice the estimates.

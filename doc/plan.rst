@@ -988,34 +988,69 @@ Verification and sign-off
 The testbench is written from the Interface document by someone other than the
 RTL's author and tests the partitions where they stand in the top. Sign-off is
 configured for each hardened partition and for the top, and the ECO revision is
-the variant ``rev=eco`` of the manager and the top. The project's own scripts
-measure what sign-off does not.
+the variant ``rev=eco`` of the manager and the top. You sign off every level,
+partitions first because the top's run reads theirs, with ``make signoff``,
+which rebuilds every level to GDS first and runs the own checks last.
+
+The project's own scripts measure what sign-off does not. You run each on the
+routed outputs with ``CHECK_STAGE=final`` (on the placed ones by default), all
+of them with ``make checks-routed``, and their failure tests with
+``make test-checks``. Each test breaks a copy of its input and must see the
+check fail. A miss goes into the pending list with its figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 20 18 28
 
    * - Check
      - Make target
-     - At first placement
-   * - Utilization, outline, channels, macros, pins, layers and scan chains
-     - ``check-floorplan-LEVEL``
-     - passes on all three levels
-   * - Scan shift through every chain of the stitched netlist
+     - Limit
+     - Routed design (commit e72cbbf)
+   * - Setup and hold across the levels, with each partition copy's own
+       parasitics, one corner a session, modes ``func`` and ``shift``
+     - ``flat-timing``
+     - 0 ps at SS and FF
+     - setup +31.3 ps, hold +13.3 ps
+   * - SLVT share of the standard cells, taps, fill and decaps left out
+     - ``slvt-share``
+     - 32% at each level
+     - lane 0.9%, manager 0.3%, top 4.3%
+   * - Starting utilization at the floorplan, with the final core unchanged
+     - ``utilization-LEVEL``
+     - 54% lane, 52% manager
+     - 54.9%, 52.1%
+   * - Plain channels between partitions at the top
+     - ``channels``
+     - 12 um
+     - 11.02 um
+   * - Scan shift through every chain, at the top through the partitions'
+       netlists
      - ``scan-shift-LEVEL``
+     - every chain shifts
+     - lane 12, manager 8, top 65 chains shift
+   * - No unknown control after reset in the netlists of all three levels
+     - ``x-check-netlists``
+     - none unknown
+     - 29 controls clean for 461 cycles
+   * - Floorplan and scan rules (outline, keep-outs, pin sides, macro
+       orientation, chains, routing layers)
+     - ``check-floorplan-LEVEL``
+     - as the plan sets them
      - passes on all three levels
-   * - No unknown control in the top after reset
-     - ``x-check``
-     - passes
-   * - Placed netlist against the RTL
-     - ``eq-placed-LEVEL``
-     - passes for the lane and the manager
+   * - Cycle trace against the frozen RTL's
+     - ``trace-check``
+     - identical
+     - identical
 
-CI runs the testbench, and the floorplan check, the scan shift and the
-placed equivalence on the lane, together with tests that these checks fail on
-broken inputs. The project also measures the SLVT share at each level, flat
-timing across the levels and the cycle trace of port activity and link-bank
-accesses. Flat timing across the levels has not run yet.
+Hold inside a partition reads a few picoseconds worse in flat timing than in
+the partition's own run, because the top's clock tree and parasitics then
+apply. The port budgets of the top's constraints count from the mean clock
+arrival of every register in the flat design, partitions included.
+
+CI runs the testbench with coverage and mutants at every level, the lane
+through placement with its floorplan and scan checks and the placed
+equivalence, the cheap own checks with their failure tests, the trace check
+and the early sign-off of every level.
 
 ECO revision
 ------------
@@ -1046,8 +1081,8 @@ match the trace cycle for cycle. CI runs the check, and a reference with one
 bank access changed was seen to fail it.
 
 Coverage joins the CI run with the freeze. All twelve runs together reach
-99.8% of the lines and branches of the top's RTL, 99.8% and 99.7% of the
-lane's and 100% of the manager's, with no exclusion. The outline of each
+99.7% of the lines and 99.6% of the branches of the top's RTL, 99.8% and
+99.7% of the lane's and 100% of the manager's, with no exclusion. The outline of each
 level joins its sign-off configuration as a goal on the die area, so that a
 later change of outline fails sign-off until it is reviewed. The base design
 is frozen again after routing, and the ECO starts from that database.

@@ -192,11 +192,45 @@ capacity still has free tracks), and DRC counts the router's markers.
      - none
      - 0
      - 80,043 (with partitions)
+   * - Whole sign-off, lane
+     - ecee6c8
+     - tre_lane
+     - GDS, SIGNOFF PASS
+     - +37.7
+     - 0
+     - +13.2
+     - none
+     - 0
+     - 9,142 (with SRAMs)
+   * - Whole sign-off, manager
+     - ecee6c8
+     - tre_cellmgr
+     - GDS, SIGNOFF PASS
+     - +98.6
+     - 0
+     - +16.2
+     - none
+     - 0
+     - 6,736 (with SRAMs)
+   * - Whole sign-off, top
+     - 0a8fe2b
+     - tre
+     - GDS, SIGNOFF FAIL in drc (M7 width)
+     - +43.0
+     - 0
+     - +13.4
+     - none
+     - 0 (router); 210 deck markers of M7.W.2
+     - 80,043 (with partitions)
 
 The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst``,
 ``place_lane_closure.rst``, ``route_manager_first.rst``, ``cts_lane_scan_enable.rst`` and
 ``route_lane_first.rst``. The routed partition rows were run on the working
 tree that commit 5cb6943 then recorded, with the frozen RTL.
+
+The whole sign-off runs are recorded in ``signoff_partitions_first.rst`` and
+``signoff.rst``, and the own checks on the routed design in
+``checks_routed.rst``.
 
 The top's rows are recorded in ``route_top_first.rst`` and were run on the
 working tree that commit e72cbbf recorded. Each was built on the

@@ -1,0 +1,41 @@
+Own checks on the routed design
+===============================
+
+``make checks-routed CHECK_STAGE=final`` ran every own check on the routed
+lane and manager of commit 5cb6943 and the routed top of commit e72cbbf, built
+by ``make final-LEVEL`` from the frozen RTL. Every check passed, so nothing
+went into the pending list. The whole run took 167 s.
+
+::
+
+  check                    exit     time  verdict line
+  flat_timing              PASS     47 s  flat-timing: PASS (worst setup 31.3 ps, hold 13.3 ps) in 46 s
+  slvt_share               PASS      7 s  slvt-share: PASS (tre_lane 0.9%, tre_cellmgr 0.3%, tre 4.3%) in 6 s
+  utilization_tre_lane     PASS     22 s  PASS utilization 54.9% of 15459.5 um2 core, target 54% +/- 2%
+  utilization_tre_cellmgr  PASS     14 s  PASS utilization 52.1% of 12615.8 um2 core, target 52% +/- 2%
+  channels                 PASS     44 s  PASS channels widest channel between partitions 11.02 um of 4, at most 12.0
+  scan_shift_tre_lane      PASS      6 s  scan-shift: PASS, 12 chains
+  scan_shift_tre_cellmgr   PASS      2 s  scan-shift: PASS, 8 chains
+  scan_shift_tre           PASS     15 s  scan-shift: PASS, 65 chains
+  x_check                  PASS     10 s  x-check: PASS, 29 controls clean for 461 cycles after reset
+
+Flat timing read every level's final netlist with each partition copy's own
+parasitics, one corner a session, in both modes. Its worst setup path (+31.3
+ps at SS) lies inside a lane, 6.4 ps worse than the lane's own run reads it,
+and its worst hold (+13.3 ps at FF) is the lane's own, so the margin of 10 ps
+that the partitions keep on hold covers the difference seen here.
+
+The scan shift ran through all 65 chains of the top: the top's 8 core chains
+and its ``tb_clk`` chain, each lane's 12 and the manager's 8, joined through
+the partitions' netlists. The X check ran the reset sequence on the netlists
+of all three levels with the kit's cell models.
+
+Each check's failure test (``make test-checks``) was seen to fail its broken
+inputs on the placed data, and the scan and X-check tests also on the routed
+lane and manager. CI runs the SLVT and utilization tests on the placed lane.
+
+Not judged: in the flat sessions the timer's own check reports two
+unconstrained endpoints (``check_setup``: "There are 2 unconstrained
+endpoints"), which the flat timing script writes to its report but does not
+fail on, and which were not identified in this run. Sign-off's constrained
+check passes at every level on its own.

@@ -1,0 +1,228 @@
+Whole sign-off of every level
+=============================
+
+Every level was run through every group of ``signoff run``, in the modes
+``func`` and ``shift`` at SS, TT and FF, with ``--record``, which wrote
+``runs/signoff.csv``. The partitions ran first, each alone with four jobs, in
+a clean checkout of commit ecee6c8 beside the build folder, because the top's
+run reads theirs. The top ran in the repository's own tree at commit 0a8fe2b
+with ten jobs. The layouts are those that ``make final-LEVEL`` and
+``make views-LEVEL`` built from the frozen RTL (commit 4f02696). Between
+ecee6c8 and 0a8fe2b only the testbench's stimulus, the top's configuration, one
+check's make prerequisites and documents changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (SS)
+     - Hold (FF)
+     - IR drop
+     - Power
+     - Clock latency, skew
+     - Mutants (all, control)
+     - Coverage (lines, branches)
+   * - ``tre_lane``
+     - SIGNOFF PASS
+     - +37.7 ps
+     - +13.2 ps
+     - 0.205% (0.4%)
+     - 44.5 mW
+     - 220 ps, 48 ps
+     - 26/30, 16/20
+     - 99.8%, 99.7%
+   * - ``tre_cellmgr``
+     - SIGNOFF PASS
+     - +98.6 ps
+     - +16.2 ps
+     - 0.186% (0.4%)
+     - 27.4 mW
+     - 175 ps, 15 ps
+     - 27/30, 18/20
+     - 100%, 100%
+   * - ``tre``
+     - SIGNOFF FAIL in drc (OPEN with the pending row)
+     - +43.0 ps
+     - +13.4 ps
+     - 1.19% (1.6%)
+     - 213.6 mW (partitions included)
+     - 486 ps, 72 ps (port registers 35 ps)
+     - 26/30, 18/20
+     - 99.7%, 99.6%
+
+The top is timed by the partitions' Liberty views, so its slack leaves out
+paths inside them. The project's flat timing across the levels (``make
+flat-timing``) read setup +31.3 ps at SS and hold +13.3 ps at FF on the same
+layouts. Paths through an SRAM rest on the kit's typical-only views, derated by
+10%, and are estimates.
+
+Failures on the way
+-------------------
+
+The first whole runs of the partitions (record "First whole sign-off of the
+partitions") failed only the record check, which needs a first ``--record``
+run, and at the lane one structure item, five descriptor bits that the lane
+never reads, now allowed with their reason.
+
+The first whole run of the top failed one crossing entry::
+
+  FAIL  crossings    4 of 5 items passed, 700 s
+          fail other/rst_n: rst_n, tb_rst_n: matches no crossing that an earlier entry has not taken
+          note: mode shift only shifts scan chains, and was not searched
+
+The configuration still carried an entry for the resets in shift mode, where
+``test_mode`` bypasses the reset synchronizers. The sign-off command searches
+crossings in the functional mode only, so that entry could match nothing. It
+was removed (commit 0a8fe2b), a crossings run then passed, and the top was run
+again in full. That first run was stopped in its drc group, after every other
+group but drc and mutants had passed.
+
+The second whole run of the top passed every check but drc, which found one
+rule that stock blocks never break::
+
+  fail rule/M7.W.2: 210 of 'Max. horizontal width of M7 : 640nm' at (358.72, 90.69) in tre, ...
+
+The top's M7 straps had been widened from 0.544 um to 1.088 um (record "Top
+routed on the partitions' views"), because with the partitions at their own
+power the first grid dropped 7.2% against the top's 1.6%. The wider straps
+brought the drop to 1.19% but break the deck's largest M7 width of 0.64 um. The
+router's checker, which reads the technology LEF's rules, passed the straps,
+so the miss showed only in the deck. The miss stands in the pending list. The next grid keeps
+each M7 strap within 0.64 um and makes up the metal with more straps (for
+example 0.64 um pairs every 2.7 um, which carry more metal than 1.088 um every
+5.4 um), after which the drop and the deck must be taken again.
+
+Excerpts
+--------
+
+Lane, commit ecee6c8::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 60 s
+  PASS  structure    7 of 7 items passed, 63 s
+  PASS  design       14 of 14 items passed, 107 s
+  PASS  lvs          7 of 7 items passed, 196 s
+  PASS  placement    4 of 4 items passed, 330 s
+  PASS  parasitics   3 of 3 items passed, 363 s
+  PASS  electrical   13 of 13 items passed, 364 s
+  PASS  slack        36 of 36 items passed, 364 s
+  PASS  corners      11 of 11 items passed, 364 s
+  PASS  grid         7 of 7 items passed, 383 s
+  PASS  routing      6 of 6 items passed, 420 s
+  PASS  equiv        6 of 6 items passed, 584 s
+  PASS  crossings    2 of 2 items passed, 621 s
+  PASS  rtl          6 of 6 items passed, 653 s
+  PASS  exceptions   3 of 3 items passed, 867 s
+  PASS  clocks       10 of 10 items passed, 867 s
+  PASS  constrained  19 of 19 items passed, 867 s
+  PASS  sdc          20 of 20 items passed, 868 s
+  PASS  macros       15 of 15 items passed, 1052 s
+  PASS  bench        15 of 15 items passed, 1126 s
+  PASS  coverage     3 of 3 items passed, 1230 s
+  PASS  power        3 of 3 items passed, 1354 s
+  PASS  ir           2 of 2 items passed, 1461 s
+  PASS  drc          3 of 3 items passed, 1549 s
+  PASS  gatesim      24 of 24 items passed, 1573 s
+  PASS  mutants      2 of 2 items passed, 1893 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tre_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Manager, commit ecee6c8::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 63 s
+  PASS  structure    6 of 6 items passed, 66 s
+  PASS  equiv        6 of 6 items passed, 86 s
+  PASS  design       14 of 14 items passed, 86 s
+  PASS  grid         7 of 7 items passed, 112 s
+  PASS  lvs          7 of 7 items passed, 136 s
+  PASS  crossings    2 of 2 items passed, 162 s
+  PASS  electrical   13 of 13 items passed, 283 s
+  PASS  parasitics   3 of 3 items passed, 284 s
+  PASS  slack        36 of 36 items passed, 284 s
+  PASS  corners      11 of 11 items passed, 284 s
+  PASS  exceptions   3 of 3 items passed, 630 s
+  PASS  clocks       10 of 10 items passed, 630 s
+  PASS  constrained  19 of 19 items passed, 630 s
+  PASS  sdc          20 of 20 items passed, 630 s
+  PASS  placement    4 of 4 items passed, 708 s
+  PASS  rtl          7 of 7 items passed, 735 s
+  PASS  routing      6 of 6 items passed, 741 s
+  PASS  power        3 of 3 items passed, 804 s
+  PASS  macros       7 of 7 items passed, 818 s
+  PASS  bench        15 of 15 items passed, 844 s
+  PASS  ir           2 of 2 items passed, 875 s
+  PASS  coverage     3 of 3 items passed, 933 s
+  PASS  gatesim      24 of 24 items passed, 1067 s
+  PASS  drc          3 of 3 items passed, 1089 s
+  PASS  mutants      2 of 2 items passed, 1177 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tre_cellmgr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Top, commit 0a8fe2b::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 52 s
+  PASS  structure    6 of 6 items passed, 53 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  crossings    4 of 4 items passed, 104 s
+  PASS  design       14 of 14 items passed, 127 s
+  PASS  equiv        6 of 6 items passed, 177 s
+  PASS  rtl          6 of 6 items passed, 233 s
+  PASS  placement    4 of 4 items passed, 254 s
+  PASS  bench        16 of 16 items passed, 431 s
+  PASS  parasitics   3 of 3 items passed, 471 s
+  PASS  electrical   13 of 13 items passed, 480 s
+  PASS  slack        36 of 36 items passed, 482 s
+  PASS  corners      11 of 11 items passed, 484 s
+  PASS  coverage     3 of 3 items passed, 495 s
+  PASS  grid         7 of 7 items passed, 519 s
+  PASS  gatesim      24 of 24 items passed, 754 s
+  PASS  exceptions   3 of 3 items passed, 785 s
+  PASS  constrained  19 of 19 items passed, 787 s
+  PASS  clocks       16 of 16 items passed, 788 s
+  PASS  sdc          23 of 23 items passed, 799 s
+  PASS  power        4 of 4 items passed, 806 s
+  PASS  macros       11 of 11 items passed, 819 s
+  PASS  routing      6 of 6 items passed, 994 s
+  PASS  ir           2 of 2 items passed, 1224 s
+  PASS  mutants      2 of 2 items passed, 1270 s
+  PASS  lvs          7 of 7 items passed, 1289 s
+  FAIL  drc          3 of 4 items passed, 3118 s
+          fail rule/M7.W.2: 210 of 'Max. horizontal width of M7 : 640nm' at (358.72, 90.69) in tre, (364.12, 90.69) in tre, (361.42, 91.08) in tre and 2
+          note: the deck ran on 221 of the die's 1102 windows; --seed draws others
+          note: 620168 markers lie in 14 rules that stock blocks break too, and are not judged
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL tre (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Not run or not judged
+---------------------
+
+- The partitions' runs were made in a checkout that has no locked limits
+  beside it, so their lock check reads N/A there. The lock check passes in
+  the repository's tree, as every CI run shows, and the configurations include
+  the locked limits unchanged.
+- The drc deck runs on a sample of each die's 10 um windows (36 for the
+  partitions, a fifth of them for the top), as the sign-off command does for a
+  die of this size. It sets aside markers of the rules that stock blocks break
+  too.
+- The SRAMs have no layout in the kit, so drc and lvs take them as black boxes.
+- The kit has no antenna rules, so the antenna check is not applicable.
