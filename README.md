@@ -49,7 +49,7 @@ are estimates.
 
 Cell counts: lane 16,438 at synthesis (`WALK_CONTEXTS` = 3) and 23,057 placed
 after the tree, repair and 4,235 hold buffers; manager 5,470 and 6,830; top's
-own logic about 13,000 and 28,844 placed with the partitions' boundary hold
+own logic 12,985 and 28,844 placed with the partitions' boundary hold
 buffers.
 
 The run table in `runs/runs.rst` gives WNS, TNS, hold, overflow, DRC and area
