@@ -157,7 +157,7 @@ endef
 
 # One hold pass: $(1) level, $(2) MODE:CORNERS, $(3) stage read, $(4) stage written
 define hold_pass_rule
-build/$(1)/route/$(4).stamp: build/$(1)/route/$(3).def $(FLOW_LIB) $(LAYOUT_HOOKS) $(STAGES)/mode_hold.tcl \
+build/$(1)/route/$(4).stamp: build/$(1)/route/$(3).def $(FLOW_LIB) $(LAYOUT_HOOKS) $(STAGES)/mode_hold.tcl $(STAGES)/detail_route.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(SYNTH_SDC_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) FORCE
 	$$(call write_stamp,$$(filter-out FORCE,$$^))
 
@@ -172,9 +172,9 @@ endef
 # Clock tree, routing and fill of level $(1)
 define route_rules
 $(call stage_rules,$(1),cts/6_cts,cts,build/$(1)/place/5_place.def flow/$(1)/clock.tcl $(CLOCK_STEPS_$(1)),flow)
-$(call stage_rules,$(1),route/7_route,route,build/$(1)/cts/6_cts.def flow/$(1)/clock.tcl,flow)
+$(call stage_rules,$(1),route/7_route,route,build/$(1)/cts/6_cts.def flow/$(1)/clock.tcl $(STAGES)/detail_route.tcl,flow)
 build/$(1)/route/7_route.spef: build/$(1)/route/7_route.odb
-$(call stage_rules,$(1),route/7_repair,route_repair,build/$(1)/route/7_route.def flow/$(1)/clock.tcl,flow)
+$(call stage_rules,$(1),route/7_repair,route_repair,build/$(1)/route/7_route.def flow/$(1)/clock.tcl $(STAGES)/detail_route.tcl,flow)
 $(call hold_pass_rules,$(1))
 $(call stage_rules,$(1),final/final,fill,build/$(1)/route/$(call routed_stage,$(1)).def flow/$(1)/clock.tcl,flow)
 build/$(1)/final/final.v build/$(1)/final/final.spef build/$(1)/final/vias.txt: build/$(1)/final/final.odb

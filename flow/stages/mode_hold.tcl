@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. lib.tcl]
 source $flow_dir/$design/setup.tcl
 source $flow_dir/$design/clock.tcl
+source $flow_dir/stages/detail_route.tcl
 
 # Load the routed stage in the mode that SDC_MODE names, with the corners
 # that HOLD_CORNERS names. The flow mode leaves the reset ports without a
@@ -30,17 +31,7 @@ if {[sta::worst_slack -min] < $hold_margin} {
   global_route -end_incremental -congestion_report_file $build_dir/route/congestion_$target_stage.rpt
   check_placement -verbose
 
-  set_thread_count $::env(LAYOUT_THREADS)
-  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-    -output_drc $build_dir/route/drc_$target_stage.rpt -verbose 1
-  set markers 0
-  if {[file exists $build_dir/route/drc_$target_stage.rpt]} {
-    set channel [open $build_dir/route/drc_$target_stage.rpt]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match -nocase "*violation type*" $line]} { incr markers }
-    }
-    close $channel
-  }
+  set markers [route_in_detail $build_dir/route/drc_$target_stage.rpt]
   flow_note "$mode hold route: $markers markers"
   if {$markers > 0} { error "routing the $mode hold repair left $markers markers" }
 } else {

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. lib.tcl]
 source $flow_dir/$design/setup.tcl
 source $flow_dir/$design/clock.tcl
+source $flow_dir/stages/detail_route.tcl
 
 set ::clock_tree_built 1
 load_stage 6_cts {SS FF}
@@ -26,20 +27,8 @@ estimate_parasitics -global_routing
 report_design_area
 flow_note [format "repaired on global routes: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Route in detail on a fixed thread count, so that a rerun gives the same wires
-set_thread_count $::env(LAYOUT_THREADS)
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-  -output_drc $build_dir/route/drc.rpt -verbose 1
-
-# Stop on any marker the router left
-set markers 0
-if {[file exists $build_dir/route/drc.rpt]} {
-  set channel [open $build_dir/route/drc.rpt]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match -nocase "*violation type*" $line]} { incr markers }
-  }
-  close $channel
-}
+# Route in detail and stop on any marker the router left
+set markers [route_in_detail $build_dir/route/drc.rpt]
 flow_note "detailed route: $markers markers"
 
 save_stage route 7_route

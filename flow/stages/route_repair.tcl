@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. lib.tcl]
 source $flow_dir/$design/setup.tcl
 source $flow_dir/$design/clock.tcl
+source $flow_dir/stages/detail_route.tcl
 
 set ::clock_tree_built 1
 load_stage 7_route {SS FF}
@@ -23,17 +24,7 @@ if {$setup_short || $hold_short} {
   global_route -end_incremental -congestion_report_file $build_dir/route/congestion_final.rpt
   check_placement -verbose
 
-  set_thread_count $::env(LAYOUT_THREADS)
-  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-    -output_drc $build_dir/route/drc_repair.rpt -verbose 1
-  set markers 0
-  if {[file exists $build_dir/route/drc_repair.rpt]} {
-    set channel [open $build_dir/route/drc_repair.rpt]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match -nocase "*violation type*" $line]} { incr markers }
-    }
-    close $channel
-  }
+  set markers [route_in_detail $build_dir/route/drc_repair.rpt]
   flow_note "repair route: $markers markers"
   if {$markers > 0} {
     save_stage route 7_repair_failed
