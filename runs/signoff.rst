@@ -96,9 +96,11 @@ example 0.64 um pairs every 2.7 um, which carry more metal than 1.088 um every
 Excerpts
 --------
 
+In the partitions' excerpts the line of the lock check, which reads N/A in
+that checkout (see below), is left out.
+
 Lane, commit ecee6c8::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   antenna      the kit has no antenna rules
@@ -136,7 +138,6 @@ Lane, commit ecee6c8::
 
 Manager, commit ecee6c8::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   antenna      the kit has no antenna rules
