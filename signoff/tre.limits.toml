@@ -73,3 +73,8 @@ max = 4.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 11
+
+# Outline at RTL freeze: 577.8 x 181.71 um: four lanes and the manager in one row with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 104993

@@ -58,7 +58,3 @@ lef = "build/tre_cellmgr/views/tre_cellmgr.lef"
 gds = "build/tre_cellmgr/final/final.gds"
 lib = { slow = "build/tre_cellmgr/views/tre_cellmgr_ss.lib", typical = "build/tre_cellmgr/views/tre_cellmgr_tt.lib", fast = "build/tre_cellmgr/views/tre_cellmgr_ff.lib" }
 
-# Outline at RTL freeze (577.8 x 181.71 um die)
-[[goal]]
-figure = "die_area_um2"
-max = 104993

@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.032]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Outline at RTL freeze: 112.968 x 114.48 um, square, at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12933

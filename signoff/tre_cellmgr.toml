@@ -40,7 +40,3 @@ output_pct = [0, 50]
 [[macro]]
 name = "fakeram_256x128"
 
-# Outline at RTL freeze (112.968 x 114.48 um die)
-[[goal]]
-figure = "die_area_um2"
-max = 12933

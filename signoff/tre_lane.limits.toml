@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.032]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Outline at RTL freeze: 102.168 x 154.44 um, 1.5:1, at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15779

@@ -52,7 +52,3 @@ what = "unread_input"
 names = ["in_data[111]", "in_data[112]", "in_data[122]", "in_data[123]", "in_data[124]"]
 reason = "slot[1:0] selects the lane at the top and the merger fills it again on release, and an input descriptor's reason field is ignored"
 
-# Outline at RTL freeze (102.168 x 154.44 um die)
-[[goal]]
-figure = "die_area_um2"
-max = 15779
