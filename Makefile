@@ -42,21 +42,16 @@ BLOCK_LEFS_tre := $(foreach p,$(PARTITIONS),build/$(p)/place/$(p).lef)
 BLOCK_LIBS_tre := $(foreach p,$(PARTITIONS),build/$(p)/place/$(p).lib)
 endif
 
-# The top's own steps after its tree, its hold passes in each sign-off
-# mode, and the partitions' layout that its GDS takes in
-CLOCK_STEPS_tre := flow/tre/clock_balance.tcl flow/tre/scan_enable.tcl
-HOLD_PASSES_tre := func:SS_FF func:FF shift:SS_FF shift:FF
+# The top's own steps after its tree, and the partitions' layout that its
+# GDS takes in
+CLOCK_STEPS_tre := flow/tre/clock_trunk_cut.tcl flow/tre/clock_trunk.tcl flow/tre/clock_balance.tcl \
+  flow/tre/scan_enable.tcl
 BLOCK_GDS_tre := $(foreach p,$(PARTITIONS),build/$(p)/final/final.gds)
-
-# Routed stages of level $(1): the hold passes that follow the repair,
-# and the last routed stage, which fill reads
-hold_stages = $(addprefix 7_hold_,$(subst :,_,$(HOLD_PASSES_$(1))))
-routed_stage = $(lastword 7_repair $(call hold_stages,$(1)))
 
 # Environment of a layout stage of level $(1) in SDC mode $(2), with the
 # SDC files $(3) if given
 stage_env = DESIGN=$(1) BUILD_DIR=build/$(1) NETLIST=$(SYNTH_NETLIST_$(1)) \
-  SDC_FILES="$(if $(3),$(3),$(SYNTH_SDC_$(1)))" SDC_MODE=$(2) FILL_FROM=$(call routed_stage,$(1)) \
+  SDC_FILES="$(if $(3),$(3),$(SYNTH_SDC_$(1)))" SDC_MODE=$(2) FILL_FROM=7_repair \
   $(if $(BLOCK_LEFS_$(1)),BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))")
 
 # One stage of level $(1): $(2) output base under build/$(1), $(3) stage
@@ -148,35 +143,13 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
-# Hold passes of level $(1) on the repaired route, one a mode and corner
-# set (MODE:CORNERS, corners joined by _), each from the one before
-
-define hold_pass_rules
-$(foreach index,$(shell seq 1 $(words $(HOLD_PASSES_$(1)))),$(call hold_pass_rule,$(1),$(word $(index),$(HOLD_PASSES_$(1))),$(word $(index),7_repair $(call hold_stages,$(1))),$(word $(index),$(call hold_stages,$(1)))))
-endef
-
-# One hold pass: $(1) level, $(2) MODE:CORNERS, $(3) stage read, $(4) stage written
-define hold_pass_rule
-build/$(1)/route/$(4).stamp: build/$(1)/route/$(3).def $(FLOW_LIB) $(LAYOUT_HOOKS) $(STAGES)/mode_hold.tcl $(STAGES)/detail_route.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(SYNTH_SDC_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) FORCE
-	$$(call write_stamp,$$(filter-out FORCE,$$^))
-
-build/$(1)/route/$(4).odb build/$(1)/route/$(4).def &: build/$(1)/route/$(4).stamp
-	@echo "layout: $(1) hold pass $(2)"
-	@$(call stage_env,$(1),$(word 1,$(subst :, ,$(2)))) HOLD_CORNERS="$(subst _, ,$(word 2,$(subst :, ,$(2))))" \
-	  HOLD_FROM=$(3) HOLD_TO=$(4) $$(call run_layout,$(STAGES)/mode_hold.tcl,build/$(1)/route/$(4).log)
-	@grep -h '^flow:' build/$(1)/route/$(4).log | sed 's/^/  /'
-
-endef
-
 # Clock tree, routing and fill of level $(1)
 define route_rules
-$(call stage_rules,$(1),cts/6_cts,cts,build/$(1)/place/5_place.def flow/$(1)/clock.tcl $(CLOCK_STEPS_$(1)),flow)
+$(call stage_rules,$(1),cts/6_cts,cts,build/$(1)/place/5_place.def flow/$(1)/clock.tcl $(STAGES)/scan_reorder.tcl $(CLOCK_STEPS_$(1)),flow)
 $(call stage_rules,$(1),route/7_route,route,build/$(1)/cts/6_cts.def flow/$(1)/clock.tcl $(STAGES)/detail_route.tcl,flow)
 build/$(1)/route/7_route.spef: build/$(1)/route/7_route.odb
 $(call stage_rules,$(1),route/7_repair,route_repair,build/$(1)/route/7_route.def flow/$(1)/clock.tcl $(STAGES)/detail_route.tcl,flow)
-$(call hold_pass_rules,$(1))
-$(call stage_rules,$(1),final/final,fill,build/$(1)/route/$(call routed_stage,$(1)).def flow/$(1)/clock.tcl,flow)
+$(call stage_rules,$(1),final/final,fill,build/$(1)/route/7_repair.def flow/$(1)/clock.tcl,flow)
 build/$(1)/final/final.v build/$(1)/final/final.spef build/$(1)/final/vias.txt: build/$(1)/final/final.odb
 
 $(foreach mode,func shift,$(foreach corner,ss ff,
@@ -246,17 +219,20 @@ build/$(1)/views/$(1)_$(corner).lib: build/$(1)/views/$(1)_$(corner).stamp
 	@grep -h '^flow:' build/$(1)/views/$(1)_$(corner).log | sed 's/^/  /'
 )
 
-build/$(1)/views/$(1).spef: build/$(1)/final/final.spef
+# Copies of the routed netlist, parasitics and constraints, renewed
+# whenever their content differs, since the fill stage writes the first
+# two beside its database without a rule of their own
+build/$(1)/views/$(1).spef: build/$(1)/final/final.odb FORCE
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@cmp -s build/$(1)/final/final.spef $$@ || { cp build/$(1)/final/final.spef $$@; echo "views: $$@ renewed"; }
 
-build/$(1)/views/$(1).v: build/$(1)/final/final.v
+build/$(1)/views/$(1).v: build/$(1)/final/final.odb FORCE
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@cmp -s build/$(1)/final/final.v $$@ || { cp build/$(1)/final/final.v $$@; echo "views: $$@ renewed"; }
 
-build/$(1)/views/$(1).sdc: constraints/$(1).sdc
+build/$(1)/views/$(1).sdc: constraints/$(1).sdc FORCE
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@cmp -s $$< $$@ || { cp $$< $$@; echo "views: $$@ renewed"; }
 
 views-$(1): build/$(1)/views/$(1).lef $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib) \
     build/$(1)/views/$(1).spef build/$(1)/views/$(1).v build/$(1)/views/$(1).sdc

@@ -29,8 +29,8 @@ proc flow_note {text} {
   flush stdout
 }
 
-proc read_libraries {{corners SS}} {
-  global platform_dir vt_tags macro_masters
+proc read_libraries {{corners SS} {scenes 0}} {
+  global platform_dir vt_tags macro_masters corner_libs
 
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach tag $vt_tags {
@@ -43,12 +43,14 @@ proc read_libraries {{corners SS}} {
     foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
   }
 
-  # Name the corners when there are several, so that repair sees each
-  if {[llength $corners] > 1} {
+  # Name the corners when there are several, so that repair sees each.
+  # With scenes, each corner's files are kept for the scenes instead.
+  if {[llength $corners] > 1 && !$scenes} {
     define_corners {*}$corners
   }
   foreach corner $corners {
-    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set option [expr {[llength $corners] > 1 && !$scenes ? [list -corner $corner] : {}}]
+    set corner_libs($corner) {}
 
     # Read the cells' views ahead of the SRAMs', since the first library
     # read sets the time unit (ps).
@@ -57,13 +59,17 @@ proc read_libraries {{corners SS}} {
         set pattern $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*
         foreach lib [lsort [glob $pattern]] {
           read_liberty {*}$option $lib
+          lappend corner_libs($corner) $lib
         }
       }
     }
 
     # The SRAMs have a typical view alone, which serves every corner.
     foreach master $macro_masters {
-      read_liberty {*}$option $platform_dir/lib/NLDM/$master.lib
+      if {!$scenes || $corner eq [lindex $corners 0]} {
+        read_liberty {*}$option $platform_dir/lib/NLDM/$master.lib
+      }
+      lappend corner_libs($corner) $platform_dir/lib/NLDM/$master.lib
     }
 
     # Read hardened partitions as blocks, each corner's view where the
@@ -73,6 +79,7 @@ proc read_libraries {{corners SS}} {
         set own [regsub {_ss\.lib$} $lib "_[string tolower $corner].lib"]
         if {[file exists $own]} { set lib $own }
         read_liberty {*}$option $lib
+        lappend corner_libs($corner) $lib
       }
     }
   }
@@ -106,6 +113,78 @@ proc read_constraints {} {
   # leaves out, so that supply analysis of the top can run
   set_layer_rc -layer M8 -resistance 8.4E-03
   set_layer_rc -layer M9 -resistance 8.9E-03
+}
+
+# Open a stage in every sign-off mode at every corner, one scene each,
+# so that repair sees what sign-off times. Each mode reads the level's
+# constraints with its own SDC_MODE. The first mode stays current.
+proc load_stage_scenes {name {modes {func shift}} {corners {SS FF}}} {
+  global corner_libs platform_dir
+  read_libraries $corners 1
+  read_db [stage_path $name odb]
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $corner_libs($corner)
+    }
+    read_mode_constraints $mode
+  }
+  set_mode [lindex $modes 0]
+  flow_note "loaded stage $name in modes $modes at corners $corners"
+}
+
+# Read the constraints of one mode into that mode
+proc read_mode_constraints {mode} {
+  global platform_dir
+  set ::SDC_MODE $mode
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc -mode $mode $sdc
+  }
+  unset ::SDC_MODE
+  source $platform_dir/setRC.tcl
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_layer_rc -layer M8 -resistance 8.4E-03
+  set_layer_rc -layer M9 -resistance 8.9E-03
+}
+
+# Read every mode's constraints again, once the tree is built
+proc read_scene_constraints {{modes {func shift}}} {
+  foreach mode $modes {
+    set_mode $mode
+    read_mode_constraints $mode
+  }
+  set_mode [lindex $modes 0]
+}
+
+# Worst slack of each scene, as one line
+proc scene_slacks {} {
+  set parts {}
+  foreach mode {func shift} {
+    foreach corner {SS FF} {
+      set scene ${mode}_$corner
+      lappend parts [format "%s setup %.1f hold %.1f" $scene \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]]
+    }
+  }
+  return [join $parts ", "]
+}
+
+# Hold cells: the kit's delay buffers, which the platform's dont-use
+# pattern bars, are freed for hold repair alone, so that no other repair
+# uses them
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin args} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $hold_cells
 }
 
 # Open the netlist for the first stage

@@ -1,10 +1,10 @@
-# Clock tree and repair at both corners
+# Clock tree and repair in every sign-off mode at both corners
 
 source [file join [file dirname [info script]] .. lib.tcl]
 source $flow_dir/$design/setup.tcl
 source $flow_dir/$design/clock.tcl
 
-load_stage 5_place {SS FF}
+load_stage_scenes 5_place
 set_layout_rules
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -22,6 +22,13 @@ if {$clock_srams_on_register_tree} {
     $pin disconnect
   }
   flow_note "took [llength $sram_clock_pins] SRAM clock pins off the tree"
+}
+
+# Run the level's own steps ahead of the build
+if {[info exists before_tree_scripts]} {
+  foreach script $before_tree_scripts {
+    source $script
+  }
 }
 
 # Build the tree
@@ -113,11 +120,14 @@ if {$index} {
   detailed_placement
 }
 
+# Order the scan chains by clock leaf
+source $flow_dir/stages/scan_reorder.tcl
+
 # Read the constraints again, so that port budgets count from the tree
 set ::clock_tree_built 1
-read_constraints
+read_scene_constraints
 estimate_parasitics -placement
-flow_note [format "after the tree: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+flow_note "after the tree: [scene_slacks]"
 
 # Run the level's own steps on the built tree, such as the top's balance
 # against its partitions
@@ -129,15 +139,17 @@ if {[info exists after_tree_scripts]} {
 
 # Repair slew and load, then setup and hold at both corners. Hold keeps a
 # margin, since hold inside a block reads a few ps worse in flat timing.
-repair_design
+# Slew and load keep a tenth of their limits, since the extracted wires
+# read a few percent worse than these estimates.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 report_design_area
 report_clock_plan $build_dir/cts/clock.rpt
-flow_note [format "after repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+flow_note "after repair: [scene_slacks]"
 
 save_stage cts 6_cts

@@ -6,26 +6,26 @@ source $flow_dir/$design/clock.tcl
 source $flow_dir/stages/detail_route.tcl
 
 set ::clock_tree_built 1
-load_stage 6_cts {SS FF}
+load_stage_scenes 6_cts
 set_layout_rules
 file mkdir $build_dir/route
 
 # Route globally, and stop on overflow rather than send it to the router
 global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
-flow_note [format "global route: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+flow_note "global route: [scene_slacks]"
 
-# Repair on global-route parasitics at both corners
+# Repair on global-route parasitics in every mode at both corners
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [expr {$setup_margin / 2.0}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold $hold_margin -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repaired.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_design_area
-flow_note [format "repaired on global routes: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+flow_note "repaired on global routes: [scene_slacks]"
 
 # Route in detail and stop on any marker the router left
 set markers [route_in_detail $build_dir/route/drc.rpt]

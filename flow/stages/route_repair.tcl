@@ -1,4 +1,4 @@
-# Timing repair on the routed wires
+# Timing repair on the routed wires, in every mode at both corners
 
 source [file join [file dirname [info script]] .. lib.tcl]
 source $flow_dir/$design/setup.tcl
@@ -6,10 +6,10 @@ source $flow_dir/$design/clock.tcl
 source $flow_dir/stages/detail_route.tcl
 
 set ::clock_tree_built 1
-load_stage 7_route {SS FF}
+load_stage_scenes 7_route
 set_layout_rules
 read_spef $build_dir/route/7_route.spef
-flow_note [format "extracted: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+flow_note "extracted: [scene_slacks]"
 
 # Repair only where the extracted wires take a check under its margin.
 # Sign-off extracts again, and read the manager's scan input paths 4 ps
@@ -19,7 +19,7 @@ set hold_short [expr {[sta::worst_slack -min] < $hold_margin}]
 if {$setup_short || $hold_short} {
   global_route -start_incremental
   if {$setup_short} { repair_timing -setup -setup_margin 0 }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  repair_hold $hold_margin -max_buffer_percent 30
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/route/congestion_final.rpt
   check_placement -verbose
