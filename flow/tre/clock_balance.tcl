@@ -44,7 +44,8 @@ proc interpolate {index table x} {
 }
 
 # Find the view that a corner read for a master
-proc view_file {master corner} {
+proc view_file {master scene} {
+  set corner [lindex [split $scene _] end]
   foreach lib $::env(BLOCK_LIBS) {
     if {![string match "*/$master*" $lib]} { continue }
     set own [regsub {_ss\.lib$} $lib "_[string tolower $corner].lib"]
@@ -84,35 +85,86 @@ proc top_register_means {} {
   return $means
 }
 
-# Delay each partition's clock pin until its registers meet the top's at
-# the slow corner, one buffer at a time while the offset is over half a
-# buffer's delay. The builder balances the top's registers to the latest
-# register of each partition (the view's max clock tree path), which
-# leaves the partition's registers some 50 ps early on their mean.
-set means [top_register_means]
-set slow [lindex [dict keys $means] 0]
-set block [ord::get_db_block]
-foreach name $clock_partitions {
-  set inst [$block findInst $name]
-  set pin_box [[$inst findITerm clk] getBBox]
-  set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set pin_y [um [$pin_box yMin]]
+# The first level of the top's own tree: the loads of the root buffer's
+# net other than the partitions' trunks
+proc top_tree_heads {} {
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+  }
+  set heads {}
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+      lappend heads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {![llength $heads]} { error "the root buffer drives no level of the top's tree" }
+  return [list $root $heads]
+}
+
+# Add delay buffers ahead of some load pins, one at a time while the side
+# is early by over half a buffer's delay. early_by returns how much.
+proc delay_side {label load_pin location early_by} {
+  global clock_delay_buffer clock_delay_step clock_delay_limit
   set added 0
   set step $clock_delay_step
-  set offset [lindex [partition_offset $name $slow [dict get $means $slow]] 0]
-  while {$offset >= $step / 2.0 && $added < $clock_delay_limit} {
-    set location [list $pin_x [expr {$pin_y - 1.0 - 0.27 * $added}]]
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name/clk] -location $location \
-      -buffer_name clock_delay_${name}_ -net_name clock_delay_${name}_
+  set early [{*}$early_by]
+  lassign $location x y
+  while {$early >= $step / 2.0 && $added < $clock_delay_limit} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $load_pin] \
+      -location [list $x [expr {$y + 0.27 * $added}]] -buffer_name clock_delay_${label}_ -net_name clock_delay_${label}_
     estimate_parasitics -placement
     incr added
-
-    # Take the next step as long as the last buffer's own delay
-    set last $offset
-    set offset [lindex [partition_offset $name $slow [dict get $means $slow]] 0]
-    set step [expr {max(1.0, $last - $offset)}]
+    set last $early
+    set early [{*}$early_by]
+    set step [expr {max(1.0, $last - $early)}]
   }
-  flow_note [format "clock delay ahead of %s: %d buffers, %+.1f ps left at %s" $name $added $offset $slow]
+  flow_note [format "clock delay ahead of %s: %d buffers, %+.1f ps left" $label $added $early]
+  return $added
+}
+
+proc slow_scene {} {
+  return [lindex [dict keys [top_register_means]] 0]
+}
+
+# How early the top's registers are against the latest partition's mean
+# register at the slow corner
+proc top_early_by {} {
+  global clock_partitions
+  set scene [slow_scene]
+  set top_mean [dict get [top_register_means] $scene]
+  set early 0.0
+  foreach name $clock_partitions {
+    set offset [lindex [partition_offset $name $scene $top_mean] 0]
+    set early [expr {max($early, -$offset)}]
+  }
+  return $early
+}
+
+# How early one partition's mean register is against the top's
+proc partition_early_by {name} {
+  set scene [slow_scene]
+  return [lindex [partition_offset $name $scene [dict get [top_register_means] $scene]] 0]
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$box yMin]]]
+}
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Delay the top's tree at its root until its registers meet the latest
+# partition's, then each partition at its pin until it meets the top's.
+# A buffer at a partition's pin adds more than the step expected, so a
+# partition can end up to one buffer past the top's registers.
+lassign [top_tree_heads] root heads
+lassign [pin_location [$root findITerm Y]] root_x root_y
+delay_side top $heads [list $root_x [expr {$root_y + 1.0}]] top_early_by
+foreach name $clock_partitions {
+  lassign [pin_location [[$block findInst $name] findITerm clk]] pin_x pin_y
+  delay_side $name $name/clk [list $pin_x [expr {$pin_y - 2.0}]] [list partition_early_by $name]
 }
 detailed_placement
 
