@@ -17,7 +17,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # bump straps. With an M8 pair every 50 um and M7 every 10.8 um the drop
 # came to about 7% with the partitions at their own runs' power. M8 is at
 # its widest, 2.0 um, and the 1.0 um spacing that wide M8 needs.
-add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
+# M7 may be at most 0.64 um wide and no even multiple of 32 nm, so it
+# takes 0.544 um straps at half the pitch of the M6 pins they join: the
+# same metal as 1.088 um at 5.4 um, with twice the M6 and M8 crossings.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6 -offset 3.0
 
 # Keep M9 a pair every 50 um, the straps that the bumps land on
