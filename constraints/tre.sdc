@@ -85,6 +85,10 @@ if {$sdc_mode eq "shift"} {
   # period.
   set core_reset_stage [get_pins u_core_reset_sync.u_sync.stage1*/D]
   set tb_reset_stage [get_pins u_timebase.u_tb_reset_sync.u_sync.stage1*/D]
+  # Give each port an arrival at its clock's edge, without which the
+  # timer starts no path there and the bounds below time nothing.
+  set_input_delay 0 -clock core_clk [get_ports rst_n]
+  set_input_delay 0 -clock tb_clk [get_ports tb_rst_n]
   set_max_delay -ignore_clock_latency 1066.7 -from [get_ports rst_n] -to $core_reset_stage
   set_max_delay -ignore_clock_latency 1066.7 -from [get_ports tb_rst_n] -to $tb_reset_stage
   # A synchronizer stage needs no hold check on its asynchronous input.

@@ -112,8 +112,8 @@ foreach sdc $sdc_files {
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 note "clocks [lsort [lmap clock [all_clocks] {get_name $clock}]] $clocks"
 
-# Check what the timer cannot see
-with_output_to_variable unclocked {check_setup -unconstrained_endpoints -no_clock -loops}
+# Check what the timer cannot see, and name each unconstrained endpoint
+with_output_to_variable unclocked {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
 set unclocked_lines [llength [regexp -all -inline -line {^\s*\S+.*$} $unclocked]]
 set annotation ""
 if {$with_parasitics} {
@@ -182,6 +182,24 @@ foreach line [split [string trim [read $channel]] "\n"] { note $line }
 close $channel
 set failures {}
 if {$setup_wns < 0} { lappend failures [format "setup %.1f ps" $setup_wns] }
+
+# Every endpoint must be constrained: name the ones that are not
+set unconstrained {}
+set counted_unconstrained 0
+foreach line [split $unclocked "\n"] {
+  if {[regexp {There (is|are) ([0-9]+) unconstrained endpoint} $line -> verb count]} {
+    set counted_unconstrained $count
+  } elseif {[regexp {^\s+(\S+)\s*$} $line -> pin] && $counted_unconstrained > [llength $unconstrained]} {
+    lappend unconstrained $pin
+  }
+}
+if {$counted_unconstrained != [llength $unconstrained]} {
+  cannot_run "the timer counts $counted_unconstrained unconstrained endpoints but names [llength $unconstrained]"
+}
+if {[llength $unconstrained]} {
+  note "[llength $unconstrained] unconstrained endpoints: [join [lrange $unconstrained 0 9] {, }]"
+  lappend failures "[llength $unconstrained] unconstrained endpoints"
+}
 if {$hold_wns < 0} { lappend failures [format "hold %.1f ps" $hold_wns] }
 if {$with_parasitics} {
   # Count only drivers whose net has a load, since an unused output (a full

@@ -86,7 +86,19 @@ fi
 
 # Ask for parasitics that are not there
 extra=("$@" FLAT_TOP_SPEF="$out/missing/tre.spef")
-run_case missing_spef "$top_netlist" fail 'parasitics .*missing/tre.spef are missing' 'could not be timed'
+run_case missing_spef "$top_netlist" fail 'parasitics .*missing/tre.spef are missing' 'not timed: ss func'
+extra=("$@")
+
+# Leave the reset ports without an arrival, so that the bound on their
+# wires times nothing and the synchronizers' first stages are unconstrained
+sed '/set_input_delay 0 -clock .* \[get_ports .*rst_n\]/d' "$script_dir/../constraints/tre.sdc" > "$out/tre_no_reset_arrival.sdc"
+if cmp -s "$script_dir/../constraints/tre.sdc" "$out/tre_no_reset_arrival.sdc"; then
+  echo "test-flat-timing: the reset ports' arrivals were not found in the constraints"
+  missed+=("unconstrained-setup")
+fi
+extra=("$@" FLAT_SDC_FILES="$script_dir/../constraints/drive.sdc $out/tre_no_reset_arrival.sdc")
+run_case unconstrained "$top_netlist" fail 'FAIL SS func: 2 unconstrained endpoints' \
+  'u_core_reset_sync.u_sync.stage1' 'u_timebase.u_tb_reset_sync.u_sync.stage1'
 extra=("$@")
 
 # The wrong clock must make setup worse than in the clean run
