@@ -123,28 +123,40 @@ proc delay_side {label load_pin location early_by} {
   return $added
 }
 
-proc slow_scene {} {
-  return [lindex [dict keys [top_register_means]] 0]
+# The functional scenes that the balance reads: the slow one, where setup
+# binds, and the fast one, where hold does
+proc balance_scenes {} {
+  set scenes [dict keys [top_register_means]]
+  return [list [lsearch -inline $scenes func_SS] [lsearch -inline $scenes func_FF]]
 }
 
-# How early the top's registers are against the latest partition's mean
-# register at the slow corner
+# Offset of a partition's mean register from the top's, taken midway
+# between the slow and the fast corner. The trunks' wires scale less
+# between corners than the top's deeper tree, so a partition in step at
+# SS is early at FF, where that early arrival costs hold cells on every
+# path out of it.
+proc balance_offset {name} {
+  set means [top_register_means]
+  set sum 0.0
+  foreach scene [balance_scenes] {
+    set sum [expr {$sum + [lindex [partition_offset $name $scene [dict get $means $scene]] 0]}]
+  }
+  return [expr {$sum / 2.0}]
+}
+
+# How early the top's registers are against the latest partition
 proc top_early_by {} {
   global clock_partitions
-  set scene [slow_scene]
-  set top_mean [dict get [top_register_means] $scene]
   set early 0.0
   foreach name $clock_partitions {
-    set offset [lindex [partition_offset $name $scene $top_mean] 0]
-    set early [expr {max($early, -$offset)}]
+    set early [expr {max($early, -[balance_offset $name])}]
   }
   return $early
 }
 
 # How early one partition's mean register is against the top's
 proc partition_early_by {name} {
-  set scene [slow_scene]
-  return [lindex [partition_offset $name $scene [dict get [top_register_means] $scene]] 0]
+  return [balance_offset $name]
 }
 
 proc pin_location {iterm} {
@@ -156,7 +168,8 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # Delay the top's tree at its root until its registers meet the latest
-# partition's, then each partition at its pin until it meets the top's.
+# partition's, then each partition at its pin until it meets the top's,
+# both midway between the corners.
 # A buffer at a partition's pin adds more than the step expected, so a
 # partition can end up to one buffer past the top's registers.
 lassign [top_tree_heads] root heads
