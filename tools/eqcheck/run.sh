@@ -5,6 +5,8 @@ kind=$1
 level=$2
 clocks=$3
 boxes=$4
+# Take the module's name from EQ_TOP where the build folder is named otherwise
+top=${EQ_TOP:-$level}
 synth=build/$level/synth
 work=build/$level/eq
 if [ "$kind" = placed ]; then
@@ -27,9 +29,9 @@ else
   box_options=$(for box in $boxes; do printf -- "--blackbox %s " "$box"; done)
   lib_options=$(sed -n 's/^\(..*\)$/--lib \1/p' "$synth/liberty.txt")
   include_options=$(sed -n 's/^\(..*\)$/-I \1/p' "$synth/include.txt")
-  "${GATESYN:-gatesyn}" ref --top "$level" $box_options $lib_options $include_options --remove-port scan_out \
+  "${GATESYN:-gatesyn}" ref --top "$top" $box_options $lib_options $include_options --remove-port scan_out \
     -o "$work/in/reference.v" --findings "$work/in/reference.found" $(cat "$synth/sources.txt")
-  tclsh tools/eqcheck/drop_port.tcl "$level" scan_out "$netlist" "$work/in/netlist.v"
+  tclsh tools/eqcheck/drop_port.tcl "$top" scan_out "$netlist" "$work/in/netlist.v"
 fi
 
 # Fill in the job
@@ -49,7 +51,7 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.found";
   echo "eq: the RTL holds x or undriven values, so golden_x is dont_care"
 fi
 
-sed -e "s|@TOP@|$level|g" -e "s|@LIBERTY@|$liberty|" -e "s|@CLOCKS@|$clock_list|" \
+sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|$liberty|" -e "s|@CLOCKS@|$clock_list|" \
     -e "s|@CONTROL_RULE@|$control_rule|" -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|${EQ_THREADS:-4}|" -e "s|@WALL@|${EQ_WALL_S:-3600}|" \
     "tools/eqcheck/$kind.yaml" > "$work/job.yaml"
