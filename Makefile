@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/layout.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 PARTITIONS := tre_lane tre_cellmgr
 LEVELS := $(PARTITIONS) tre
@@ -197,14 +198,14 @@ $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 # constraints without the port drivers, the parasitics, the netlist and
 # the constraints used
 define view_rules
-build/$(1)/views/abstract.stamp: build/$(1)/final/final.def $(FLOW_LIB) $(LAYOUT_HOOKS) $(STAGES)/abstract.tcl \
+build/$(1)/views/abstract.stamp: build/$(1)/final/final.def $(FLOW_LIB) $(LAYOUT_HOOKS) $(STAGES)/$(ABSTRACT_SCRIPT_$(1)).tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(call write_stamp,$$(filter-out FORCE,$$^))
 
 build/$(1)/views/$(1).lef: build/$(1)/views/abstract.stamp
 	@echo "layout: $(1) routed abstract"
 	@$(call stage_env,$(1),func,constraints/$(1).sdc) ABSTRACT_STAGE=final VIEW_DIR=build/$(1)/views \
-	  $$(call run_layout,$(STAGES)/abstract.tcl,build/$(1)/views/abstract.log)
+	  $$(call run_layout,$(STAGES)/$(ABSTRACT_SCRIPT_$(1)).tcl,build/$(1)/views/abstract.log)
 	@grep -h '^flow:' build/$(1)/views/abstract.log | sed 's/^/  /'
 
 $(foreach corner,ss tt ff,
@@ -238,10 +239,16 @@ views-$(1): build/$(1)/views/$(1).lef $(foreach corner,ss tt ff,build/$(1)/views
     build/$(1)/views/$(1).spef build/$(1)/views/$(1).v build/$(1)/views/$(1).sdc
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+# The partitions' abstracts leave the top its M6 tracks, the engine's
+# blocks every layer that it uses
+ABSTRACT_SCRIPT_tre_lane := abstract
+ABSTRACT_SCRIPT_tre_cellmgr := abstract
+ABSTRACT_SCRIPT_tre := abstract_chip
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 .PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) \
-  $(addprefix views-,$(PARTITIONS))
+  $(addprefix views-,$(LEVELS))
 
 # Check script's own test
 test-check-floorplan: build/tre_lane/place/5_place.def
@@ -279,28 +286,34 @@ trace-check:
 trace-record:
 	bash tests/trace/run.sh record $(TRACE_REFERENCE)
 
-# Whole rebuild and sign-off, outside CI: every level to GDS, the hand-off
-# views, the sign-off of each level (partitions first, since the top's
-# run reads theirs), then the project's own checks on the routed design.
-# RECORD=1 renews runs/signoff.csv. A failing level does not stop the
-# others; the target fails at the end if any failed.
-SIGNOFF_LEVELS := tre_lane tre_cellmgr tre
+# Whole rebuild and sign-off, outside CI: every level of both revisions
+# to GDS, the hand-off views, the sign-off of each level (partitions
+# first, since the top's run reads theirs, and the base revision before
+# the ECO revision), then the project's own checks on the routed design of
+# each revision. RECORD=1 renews runs/signoff.csv. A failing level does not
+# stop the others; the target fails at the end if any failed.
+SIGNOFF_RUNS := tre_lane:base tre_cellmgr:base tre:base tre_cellmgr:eco tre:eco
 
 .PHONY: signoff layout-all
 layout-all:
 	$(MAKE) final-tre_lane views-tre_lane final-tre_cellmgr views-tre_cellmgr
-	$(MAKE) BLOCK_VIEWS=views final-tre
+	$(MAKE) BLOCK_VIEWS=views final-tre views-tre
+	$(MAKE) BLOCK_VIEWS=views final-tre_cellmgr_eco views-tre_cellmgr_eco final-tre_eco views-tre_eco
 
 signoff: layout-all
 	@failed=; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level $(if $(filter 1,$(RECORD)),--record) \
-	    || failed="$$failed $$level"; \
+	for run in $(SIGNOFF_RUNS); do \
+	  level=$${run%%:*}; rev=$${run#*:}; \
+	  out=build/signoff/$$level$$([ $$rev = base ] || echo _$$rev); \
+	  echo "signoff: $$level, $$rev revision, in $$out"; \
+	  signoff run signoff/$$level.toml $$([ $$rev = base ] || echo -D rev=$$rev) -j $(SIGNOFF_CORES) --out $$out \
+	    $(if $(filter 1,$(RECORD)),--record) \
+	    || failed="$$failed $$level:$$rev"; \
 	done; \
 	$(MAKE) checks-routed CHECK_STAGE=final || failed="$$failed own-checks"; \
+	$(MAKE) checks-eco || failed="$$failed own-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	echo "signoff: every level of both revisions and every own check passed"
 
 # Continuous integration: the testbench of every level with coverage and
 # mutants, the lane through placement, its checks, the placed netlist's
@@ -311,3 +324,5 @@ CI_TARGETS += $(addprefix bench-,$(LEVELS)) \
   early-tre_lane early-synth-tre_cellmgr early-synth-tre trace-check
 
 ci: $(CI_TARGETS)
+
+include flow/eco.mk

@@ -181,3 +181,46 @@ test-checks:
 
 # Continuous integration runs on the lane, which it places anyway
 CI_TARGETS += scan-shift-tre_lane test-scan-shift x-check test-x-check test-slvt-share utilization-tre_lane test-utilization
+
+# ECO revision of the manager: the instances that it adds and moves against
+# the limit of the Plan (section ECO revision), the scan shift through its
+# chains, and the reset X check of the routed top with its netlist in place
+ECO_CHECK_DIR := build/tre_cellmgr_eco/checks
+ECO_BASE_DEF := build/tre_cellmgr/final/final.def
+ECO_DEF := build/tre_cellmgr_eco/final/final.def
+ECO_NETLIST := build/tre_cellmgr_eco/final/final.v
+ECO_SIZE_LIMIT := 0.02
+ECO_XCHECK_TOP ?= build/tre/final/final.v
+ECO_XCHECK_LANE ?= build/tre_lane/final/final.v
+
+.PHONY: eco-size test-eco-size scan-shift-tre_cellmgr_eco x-check-tre_cellmgr_eco checks-eco
+
+eco-size: scripts/eco_size.py
+	@mkdir -p $(ECO_CHECK_DIR)
+	@python3 scripts/eco_size.py $(ECO_BASE_DEF) $(ECO_DEF) --limit $(ECO_SIZE_LIMIT) --report $(ECO_CHECK_DIR)/eco_size.txt
+
+test-eco-size: scripts/eco_size.py scripts/eco_size_test.py
+	@python3 scripts/eco_size_test.py $(ECO_BASE_DEF) $(ECO_DEF) $(ECO_CHECK_DIR)/eco_size_test --limit $(ECO_SIZE_LIMIT)
+
+scan-shift-tre_cellmgr_eco: $(SCAN_SOURCES)
+	@bash scripts/scan_shift.sh tre_cellmgr $(ECO_NETLIST) $(ECO_CHECK_DIR)/scan
+
+x-check-tre_cellmgr_eco: $(XCHECK_SOURCES)
+	@bash scripts/x_check.sh $(ECO_CHECK_DIR)/xcheck --netlists $(ECO_XCHECK_TOP) $(ECO_XCHECK_LANE) $(ECO_NETLIST)
+
+checks-eco:
+	@bash scripts/checks_summary.sh $(ECO_CHECK_DIR)/summary eco_size=eco-size test_eco_size=test-eco-size \
+	  scan_shift_tre_cellmgr_eco=scan-shift-tre_cellmgr_eco x_check_tre_cellmgr_eco=x-check-tre_cellmgr_eco \
+	  equivalence_tre_cellmgr_eco=eq-final-tre_cellmgr_eco
+
+# Hold cells of a routed level by endpoint class, a report beside the
+# sign-off and no check of its own
+.PHONY: hold-cells $(addprefix hold-cells-,$(CHECK_LEVELS))
+hold-cells: $(addprefix hold-cells-,$(CHECK_LEVELS))
+
+$(addprefix hold-cells-,$(CHECK_LEVELS)): hold-cells-%: scripts/hold_cells.tcl
+	@mkdir -p build/checks
+	@echo "hold-cells: $*"
+	@$(call stage_env,$*,func) HOLD_STAGE=final HOLD_REPORT=build/checks/hold_cells_$*.rpt \
+	  $(call run_layout,scripts/hold_cells.tcl,build/checks/hold_cells_$*.log)
+	@sed 's/^/  /' build/checks/hold_cells_$*.rpt

@@ -1,10 +1,13 @@
-include = ["signoff/tre.limits.toml", "signoff/tre_bumps.toml"]
-design = "designs/tre.json"
+include = ["signoff/tre.limits.toml", "signoff/tre_bumps.toml", "signoff/tre.$rev.toml"]
 
+# Revision: base, or eco for the next stepping
+[vars]
+rev = "base"
+
+# The top's own netlist and routed layout serve both revisions
 [files]
 synth = "build/tre/synth/synth.v"
 def = "build/tre/final/final.def"
-gds = "build/tre/final/final.gds"
 
 # Modes
 [[mode]]
@@ -45,16 +48,10 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x128"
 
-# Partitions, from their routed hand-off views and GDS
+# Partitions, from their routed hand-off views and GDS. The manager's
+# stand in the revision's own file.
 [[macro]]
 name = "tre_lane"
 lef = "build/tre_lane/views/tre_lane.lef"
 gds = "build/tre_lane/final/final.gds"
 lib = { slow = "build/tre_lane/views/tre_lane_ss.lib", typical = "build/tre_lane/views/tre_lane_tt.lib", fast = "build/tre_lane/views/tre_lane_ff.lib" }
-
-[[macro]]
-name = "tre_cellmgr"
-lef = "build/tre_cellmgr/views/tre_cellmgr.lef"
-gds = "build/tre_cellmgr/final/final.gds"
-lib = { slow = "build/tre_cellmgr/views/tre_cellmgr_ss.lib", typical = "build/tre_cellmgr/views/tre_cellmgr_tt.lib", fast = "build/tre_cellmgr/views/tre_cellmgr_ff.lib" }
-

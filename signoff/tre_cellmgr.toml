@@ -1,10 +1,8 @@
-include = "signoff/tre_cellmgr.limits.toml"
-design = "designs/tre_cellmgr.json"
+include = ["signoff/tre_cellmgr.limits.toml", "signoff/tre_cellmgr.$rev.toml"]
 
-[files]
-synth = "build/tre_cellmgr/synth/synth.v"
-def = "build/tre_cellmgr/final/final.def"
-gds = "build/tre_cellmgr/final/final.gds"
+# Revision: base, or eco for the next stepping
+[vars]
+rev = "base"
 
 # Modes
 [[mode]]
