@@ -12,5 +12,5 @@ gds = "build/tre_cellmgr_eco/final/final.gds"
 [frozen]
 start = "build/tre_cellmgr/final/final.def"
 keep = ["clock_tree", "placement", "pins", "outline"]
-except = ["eco_*", "spare_*", "u_retarb.*"]
-reason = "The ECO rebuilds the return arbiter's logic to grant by fill count. eco_* are the cells that it adds, spare_* the spare gates that it takes off their tie-offs and connects, and u_retarb.* the base arbiter's gates that it removes. The pointer flops keep their names and places."
+except = ["u_retarb.*", "rebuffer344", "rebuffer345"]
+reason = "The ECO rebuilds the return arbiter's logic to grant by fill count, and removes the base arbiter's gates that the new logic replaces: those named u_retarb.* and two buffers that the base's repair put on the arbiter's grant nets (rebuffer344, rebuffer345). The pointer flops keep their names and places. The spares that it connects stay where they were, and its new eco_* cells are neither clock-tree cells nor placed in the base, so neither needs an exception."
