@@ -15,11 +15,13 @@ global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 flow_note "global route: [scene_slacks]"
 
-# Repair on global-route parasitics in every mode at both corners
+# Repair slew, load and setup on global-route parasitics in every mode at
+# both corners. Hold waits for the extracted wires: at the top, global
+# routes read hold 40 ps worse at FF than extraction did, and repairing it
+# here put 2,718 hold cells where about 1,250 served.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [expr {$setup_margin / 2.0}]
-repair_hold $hold_margin -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repaired.rpt
 check_placement -verbose

@@ -11,27 +11,29 @@ set_layout_rules
 read_spef $build_dir/route/7_route.spef
 flow_note "extracted: [scene_slacks]"
 
-# Repair only where the extracted wires take a check under its margin.
-# Sign-off extracts again, and read the manager's scan input paths 4 ps
-# worse than this extraction.
-set setup_short [expr {[sta::worst_slack -max] < 0}]
-set hold_short [expr {[sta::worst_slack -min] < $hold_margin}]
-if {$setup_short || $hold_short} {
-  global_route -start_incremental
-  if {$setup_short} { repair_timing -setup -setup_margin 0 }
-  repair_hold $hold_margin -max_buffer_percent 30
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/route/congestion_final.rpt
-  check_placement -verbose
+# Repair slew and load, setup where it is short, and hold under its
+# margin on the extracted wires. Sign-off extracts again, and read the
+# manager's scan input paths 4 ps worse than this extraction. Hold repair
+# may size cells down for delay, so slew and load are repaired once more
+# after it, and hold checked again.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if {[sta::worst_slack -max] < 0} { repair_timing -setup -setup_margin 0 }
+repair_hold $hold_margin -max_buffer_percent 30
+repair_design -slew_margin 10 -cap_margin 10
+repair_hold $hold_margin -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route/congestion_final.rpt
+check_placement -verbose
 
-  set markers [route_in_detail $build_dir/route/drc_repair.rpt]
-  flow_note "repair route: $markers markers"
-  if {$markers > 0} {
-    save_stage route 7_repair_failed
-    error "routing the repair left $markers markers, see $build_dir/route/drc_repair.rpt"
-  }
-} else {
-  flow_note "every check meets its margin on the extracted wires"
+set markers [route_in_detail $build_dir/route/drc_repair.rpt]
+flow_note "repair route: $markers markers"
+if {$markers > 0} {
+  save_stage route 7_repair_failed
+  error "routing the repair left $markers markers, see $build_dir/route/drc_repair.rpt"
 }
+# Report what slew and load still break, by the estimates of the new wires
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+flow_note "after repair: [scene_slacks], [regexp -all {VIOLATED} $limits] slew and load violations"
 report_design_area
 save_stage route 7_repair
