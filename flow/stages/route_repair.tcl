@@ -12,15 +12,17 @@ read_spef $build_dir/route/7_route.spef
 flow_note "extracted: [scene_slacks]"
 
 # Repair slew and load, setup where it is short, and hold under its
-# margin on the extracted wires. Sign-off extracts again, and read the
-# manager's scan input paths 4 ps worse than this extraction. Hold repair
-# may size cells down for delay, so slew and load are repaired once more
-# after it, and hold checked again.
+# margin on the extracted wires. Sign-off extracts again at the corners'
+# worst RC, which read the manager's scan input paths 4 ps worse and a
+# long lane net's slew 13% worse than this extraction, so slew and load
+# keep a quarter of their limits here. Hold repair may size cells down
+# for delay, so slew and load are repaired once more after it, and hold
+# checked again.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 25
 if {[sta::worst_slack -max] < 0} { repair_timing -setup -setup_margin 0 }
 repair_hold $hold_margin -max_buffer_percent 30
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 25
 repair_hold $hold_margin -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_final.rpt

@@ -90,7 +90,9 @@ proc top_register_means {} {
 proc top_tree_heads {} {
   set port_net [[[ord::get_db_block] findBTerm clk] getNet]
   foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+    if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+      set root [$iterm getInst]
+    }
   }
   set heads {}
   foreach iterm [[[$root findITerm Y] getNet] getITerms] {

@@ -1,12 +1,13 @@
 # Partition clock trunk
 
-# Feed each partition's clk pin from the root buffer of the top's tree
-# through its own chain of repeaters along the south strip, one every
-# clock_trunk_step um. The port so drives one cell, and the partitions
-# share the root with the top's registers. The pins sit on the
-# partitions' south edges, so each chain is short and straight, and the
-# partitions' registers come as early as their own insertion delay
-# allows. The balance step then delays the later side.
+# Feed each partition's clk pin from the clock port through a trunk root
+# buffer under the port and a chain of repeaters of its own along the
+# south strip, one every clock_trunk_step um. The chains so start where
+# the clock enters, in the middle of the south edge, and not where the
+# builder put the root of the top's tree. The pins sit on the partitions'
+# south edges, so each chain is short and straight, and the partitions'
+# registers come as early as their own insertion delay allows. The
+# balance step then delays the later side.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_master [$db findMaster $clock_trunk_buffer]
@@ -16,11 +17,18 @@ foreach iterm [[$port getNet] getITerms] {
   if {[$iterm isInputSignal]} { lappend port_loads $iterm }
 }
 if {[llength $port_loads] != 1} { error "the clock port drives [llength $port_loads] pins, not the tree's root alone" }
-set root [[lindex $port_loads 0] getInst]
-set port_net [[$root findITerm Y] getNet]
-set root_box [$root getBBox]
-set port_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set trunk_y [dbu $clock_trunk_y]
+
+# Place the trunk's root under the port, beside the tree's root
+set trunk_root [odb::dbInst_create $block $trunk_master clock_trunk_root]
+set port_net [odb::dbNet_create $block clock_trunk_root]
+$port_net setSigType CLOCK
+[$trunk_root findITerm A] connect [$port getNet]
+[$trunk_root findITerm Y] connect $port_net
+$trunk_root setLocation $port_x $trunk_y
+$trunk_root setPlacementStatus PLACED
 
 foreach entry $partition_clock_pins {
   lassign $entry name root_name

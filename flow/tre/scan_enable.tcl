@@ -13,7 +13,11 @@ foreach net [$block getNets] {
 }
 flow_note "scan enable: [llength $scan_nets] nets opened to repair"
 estimate_parasitics -placement
-repair_design
+
+# The port is held by case analysis in both sign-off modes, and repair
+# leaves such ports' nets alone unless told: without it the tree's upper
+# nets reached 606 ps of slew
+repair_design -case_ports
 
 # Keep the repaired tree from later repairs again
 foreach name $scan_nets {
