@@ -274,7 +274,7 @@ model:
 
 # Cycle trace of port activity and link-bank accesses. trace-check
 # compares it with the trace of the frozen RTL, which trace-record writes.
-TRACE_REFERENCE := tests/trace/frozen_trace.txt.gz
+TRACE_REFERENCE := tests/cases/frozen_trace.txt.gz
 
 .PHONY: trace trace-check trace-record
 trace:
