@@ -18,11 +18,32 @@ flow_note "extracted: [scene_slacks]"
 # keep a quarter of their limits here. Hold repair may size cells down
 # for delay, so slew and load are repaired once more after it, and hold
 # checked again.
+#
+# Both sign-off modes hold test_mode and scan_en by case analysis, so the
+# timer gives the nets that they drive no slew and repair passes them by,
+# while sign-off still checks them: the lane's test_mode inverter in front
+# of the SRAM enables read 360 ps there. Slew and load are therefore
+# repaired with that case analysis taken off, and the constraints are then
+# read again.
+proc unheld {script} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set result [uplevel 1 $script]
+  read_scene_constraints
+  return $result
+}
+
+proc repair_design_unheld {} {
+  unheld { repair_design -slew_margin 25 -cap_margin 25 }
+}
+
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 25
+repair_design_unheld
 if {[sta::worst_slack -max] < 0} { repair_timing -setup -setup_margin 0 }
 repair_hold $hold_margin -max_buffer_percent 30
-repair_design -slew_margin 25 -cap_margin 25
+repair_design_unheld
 repair_hold $hold_margin -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_final.rpt
@@ -35,7 +56,7 @@ if {$markers > 0} {
   error "routing the repair left $markers markers, see $build_dir/route/drc_repair.rpt"
 }
 # Report what slew and load still break, by the estimates of the new wires
-with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set limits [unheld { with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}; set text }]
 flow_note "after repair: [scene_slacks], [regexp -all {VIOLATED} $limits] slew and load violations"
 report_design_area
 save_stage route 7_repair
