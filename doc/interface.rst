@@ -326,10 +326,19 @@ Pass-through releases (reasons 3, 4 and 5) leave when they are decided, so
 they can come before lower parts that the slot still holds. Within one
 segment, a ``LATE`` part leaves first, then a part released in order, and
 then its ``NO_ENTRY`` parts in sequence order. Across slots, and across lanes, the order of
-releases is free. Configuration replies leave in the order of their reads, and their
-order against descriptors is free. Cell returns from the lanes and the buffer
+releases is free. Cell returns from the lanes and the buffer
 neighbor join the free list in an order that the return arbiter sets, and
 grants leave in free-list order.
+
+Configuration replies leave in the order of their reads. The merger serves the
+four lanes and the replies in round-robin order, so once a reply has reached
+it, at most one release from each lane leaves ahead of it. A read that is
+accepted while no earlier read is unanswered, and that does not wait at the
+input behind a descriptor for a full lane, is therefore answered after at most
+ten releases that leave after its acceptance: up to two can wait at
+``rel_out`` when the read is accepted, and up to four more pass the merger in
+the four cycles that the read takes to reach it. Beyond that bound, the order
+of replies against releases is free.
 
 Time base
 ---------
@@ -366,6 +375,40 @@ requester moves up to two pointers. Which requester wins a given cycle is
 visible only in the order of later grants, and the testbench must not depend
 on it. Every lane queue with a pointer is served within 8 cycles, and the
 neighbor within 2.
+
+The ECO revision of the manager (the next stepping) changes only the choice
+among the lane queues. In a lane cycle, the queue that holds the most pointers
+by its fill count is served. Among queues that hold equally many, the first at
+or after the round-robin pointer wins, and the pointer still moves past the
+lane served. The neighbor keeps its cycles, and the arbiter stays
+work-conserving. The change follows a customer's retransmission trace, in
+which one lane's walker stalled behind its full return queue while the other
+lanes were idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - A lane cycle goes to
+     - Longest wait of a lane queue with a pointer
+   * - Base
+     - The next queue that is not empty, in round-robin order
+     - 8 cycles
+   * - ECO
+     - The fullest queue, and among equals the first in round-robin order
+     - 2 cycles for the fullest queue, none for the others (see below)
+
+In the ECO revision only the fullest queue has a bound of its own. A queue
+that holds fewer pointers than another waits for as long as some other queue
+stays fuller, or as full and ahead of it from the pointer. While the neighbor
+returns in each of its cycles, the lane cycles move one pointer a cycle on
+average, and each lane's return port takes up to one pointer a cycle. Other
+lanes that return one pointer a cycle between them therefore keep their queues
+as full as they are, and a queue with a single pointer can wait without bound.
+Once the other lanes stop returning, the queue is served within 50 cycles,
+because each lane cycle that passes it over takes at least one of the at most
+24 pointers that the other three queues hold, and a lane cycle comes at least
+every other cycle. The neighbor's bound of 2 cycles holds in both revisions.
 
 A returned pointer counts in ``FREE_COUNT`` when it leaves its queue, and a
 granted one a cycle after its transfer, so the register is exact only after

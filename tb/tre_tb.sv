@@ -80,6 +80,11 @@ module tre_tb;
   // ---------------------------------------------------------------------
   // Clocks
 
+  // A run may clock the time base from the core clock for a while, rising
+  // at its falling edge, so that the count can change once a core cycle.
+  // Both clocks then change in the same step, which keeps the run short.
+  bit tb_clk_follows;
+
   initial begin
     test_name  = "workload";
     miss_limit = 40;
@@ -91,13 +96,17 @@ module tre_tb;
     void'($value$plusargs("miss_limit=%d", miss_limit));
     verbose = $test$plusargs("verbose");
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+      if (tb_clk_follows)
+        tb_clk = ~clk;
+    end
   end
 
   initial begin
     tb_clk = 1'b0;
     #0.37;
-    forever #3.2 tb_clk = ~tb_clk;
+    forever #3.2 if (!tb_clk_follows) tb_clk = ~tb_clk;
   end
 
   // ---------------------------------------------------------------------

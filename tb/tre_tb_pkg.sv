@@ -625,13 +625,21 @@ package tre_tb_pkg;
         step_cycles.push_back(cycle);
     endfunction
 
+    // steps are recorded in time order, so search for the first one later
     function longint steps_at(longint cycle);
-      longint n;
-      n = 0;
-      foreach (step_cycles[i])
-        if (step_cycles[i] <= cycle)
-          n++;
-      return n;
+      int low;
+      int high;
+      low  = 0;
+      high = step_cycles.size();
+      while (low < high) begin
+        int middle;
+        middle = (low + high) / 2;
+        if (step_cycles[middle] <= cycle)
+          low = middle + 1;
+        else
+          high = middle;
+      end
+      return longint'(low);
     endfunction
 
     function int index_at(longint cycle);

@@ -695,6 +695,7 @@
     producing = 0;
     wait_quiet(64);
     close_range(40, 8, 4'b1011);
+    reply_among_releases();
     tb_free_run = 0;
     cycles(20);
     check_registers(READ_EXACT);
@@ -945,6 +946,7 @@
     wait_quiet(64);
     ret_pairs = 0;
     check_registers(READ_EXACT);
+    stale_from_lanes_and_neighbor(stale);
 
     // every slot is closed after a core reset, those open before it included
     note("a segment for every slot after the reset");
@@ -960,6 +962,7 @@
     wait_quiet(64);
     check_registers(READ_EXACT);
     sweep_pointers(0);
+    test_mode_over_initialization();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1184,6 +1187,7 @@
     step_time(2);
     wait_flushed(1200);
     close_range(20, 4, 4'hF);
+    time_now_wrap();
     close_range(PROBE_K, 1, 4'hF);
     check_registers(READ_EXACT);
   endtask
@@ -1868,3 +1872,5 @@
     wait_quiet(64);
     check_registers(READ_EXACT);
   endtask
+
+  `include "tre_tb_limits.svh"
