@@ -21,9 +21,11 @@ set port_box [$port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set trunk_y [dbu $clock_trunk_y]
 
-# Place the trunk's root under the port, beside the tree's root
+# Place the trunk's root under the port, beside the tree's root. Nets
+# take names of their own: a net named as a cell loses that cell's pins
+# from the parasitics that sign-off reads.
 set trunk_root [odb::dbInst_create $block $trunk_master clock_trunk_root]
-set port_net [odb::dbNet_create $block clock_trunk_root]
+set port_net [odb::dbNet_create $block clock_trunk_root_net]
 $port_net setSigType CLOCK
 [$trunk_root findITerm A] connect [$port getNet]
 [$trunk_root findITerm Y] connect $port_net
@@ -46,7 +48,7 @@ foreach entry $partition_clock_pins {
   for {set i 1} {$i <= $count} {incr i} {
     set x [expr {$port_x + ($pin_x - $port_x) * $i / $count}]
     set repeater [odb::dbInst_create $block $trunk_master clock_trunk_${name}_$i]
-    set out [odb::dbNet_create $block clock_trunk_${name}_$i]
+    set out [odb::dbNet_create $block clock_trunk_${name}_${i}_net]
     $out setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $out
