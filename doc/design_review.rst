@@ -222,3 +222,101 @@ tried on the design by the test named.
        falling and rising inside the reset
      - passes. With the hold cut to the flag alone, the run failed with 522
        misses.
+   * - 16
+     - The limits freeze the outline, and the sign-off configurations
+       repeated the locked die-area goals, so a change of either could part
+       them.
+     - low
+     - The locked limits are copied unchanged and carry the goals alone.
+     - sign-off ``lock`` and ``goals`` at every level
+     - passes
+   * - 17
+     - The top's M7 straps were 1.088 um wide, over the deck's largest M7
+       width of 0.64 um (rule M7.W.2, 210 markers).
+     - high
+     - M7 straps of 0.544 um, a pair every 2.7 um: the same metal, within
+       M7.W.2 and M7.W.3, with twice the crossings of M6 and M8 (Plan
+       document, section Power).
+     - sign-off ``drc`` and ``ir`` at the top
+     - see the README's table
+   * - 18
+     - Hold cells were 18% of a lane's cells: the dont-use pattern barred the
+       kit's delay cells, scan chains crossed clock leaves at 1,655 inputs, and
+       hold was repaired on global routes that read it 40 ps pessimistic at
+       the top.
+     - medium
+     - Hold repair alone uses HB1xp67 to HB4xp67, chains are reordered by
+       clock leaf after the tree, and hold is repaired on the extracted wires.
+       The SRAM clock stays on its leaf, since the link banks' write data has
+       35 ps of setup (Plan document, section Repair and hold cells).
+     - ``make hold-cells``, run record Hold cells and the top's clock plan
+     - 21,978 hold cells to 9,623; placed cells 127,902 to 114,730
+   * - 19
+     - The top's registers sat 497 ps down the tree at SS, because the
+       builder balanced them to each partition's latest register, and 5% OCV
+       on that latency set the hold delay at every boundary.
+     - medium
+     - The builder clocks the top's registers alone, each partition gets a
+       repeater trunk from under the clock port, and the later side is
+       delayed midway between SS and FF (Plan document, section Top clock
+       tree).
+     - the tree stage's balance report, run record Hold cells and the top's
+       clock plan
+     - 390 ps at SS, offsets within 18 ps; top hold cells 4,568 to 2,275
+   * - 20
+     - The top needed hold passes after its repair stage, one a sign-off mode
+       and corner, because the flow mode takes the reset ports off hold.
+     - medium
+     - The tree, global-route and routed repair stages open four scenes (func
+       and shift at SS and FF) and repair in all; the extra passes are gone.
+     - the flow's stage logs, sign-off ``slack`` at every level
+     - see the README's table
+   * - 21
+     - Flat timing reported two unconstrained endpoints and passed: the reset
+       ports had a bound on their wires but no arrival, so the bound timed
+       nothing.
+     - low
+     - Each reset port has an input delay of 0 in func mode, and the flat
+       timing script fails on any unconstrained endpoint.
+     - ``make test-flat-timing`` (case ``unconstrained``), run record
+       Unconstrained endpoints in flat timing
+     - passes; the case fails as it must
+   * - 22
+     - The timeout scan's pace was bounded only on an idle lane. With an
+       in-order segment every four cycles on every lane, a started flush
+       waits for the lane's release output, which serves the intake first:
+       over an 8,000-cycle load, slots were flushed 8,102 to 8,145 cycles
+       after their timers expired.
+     - high
+     - Still open. A slot visit waits at most 10 cycles, but no flush bound
+       holds at the rated load. The fix, a share of the release output for
+       flushes, is a functional change of the frozen RTL and needs its own
+       review.
+     - a load run in a scratch copy of the testbench that looks inside the
+       design, not committed
+     - fails, listed
+   * - 23
+     - Four of the top's mutants survived: the merger's order against a
+       configuration reply, the neighbor's returns at 8,191 held pointers,
+       the wrap of ``time_now``, and the SRAM enable in test mode.
+     - medium
+     - A reply now waits behind at most ten releases (Interface document,
+       section Order), and each mutant has a check in an existing run.
+     - ``test=config``, ``test=core_reset``, ``test=timeout_all_lanes``
+     - 30 of 30 and 18 of 20 caught
+   * - 24
+     - The plan's cell counts were the specification's estimates, a quarter
+       of them above the manager's 5,470.
+     - low
+     - The plan gives the synthesized counts by unit, and shows each of the
+       manager's functions with its flops and cells (Plan document, section
+       Sizing).
+     - synthesis of each level
+     - the counts as given
+   * - 25
+     - The engine was not signed off at every level from one run.
+     - high
+     - ``make signoff`` builds and signs off both revisions at every level
+       and runs the own checks on both.
+     - ``make signoff``
+     - see the README's table

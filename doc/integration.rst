@@ -1,11 +1,251 @@
 Integration
 ===========
 
-The engine ``tre`` is a hard block of 565.2 x 177.12 um in ASAP7. The chip
+The engine ``tre`` is a hard block of 577.8 x 181.71 um (0.105 mm2) in ASAP7,
+with four reassembly lanes and the cell manager hardened inside it. The chip
 places one for each 400GbE port, between the flow tracker that assigns slots,
 the upstream writer that fills packet buffer cells, the consumer of released
 descriptors and the buffer neighbor that returns consumed cells. Its ports and
-their behavior are specified in the Interface document.
+their behavior are specified in the Interface document, and its outline and
+grid are derived in the Plan document, sections Die and Power.
+
+Place the engine with its north edge towards the flow tracker and the packet
+buffer's logic, to keep the chip's side of the port budgets short. The engine
+routes signals on M2 to M7 and carries only power on M8 and M9. Its abstract
+blocks all layers from M1 to M9 over the whole outline, so the chip must
+route no signal over the engine.
+
+Hand-off views
+--------------
+
+The views are built by make from the repository's root. The top is routed on
+the partitions' views and merged with their GDS, so the partitions come
+first. ``make layout-all`` runs the same steps for both revisions.
+
+.. code-block:: sh
+
+   make final-tre_lane views-tre_lane
+   make final-tre_cellmgr views-tre_cellmgr
+   make BLOCK_VIEWS=views final-tre views-tre
+
+The engine's views are the following. Figures in the last column come
+from the files of the current build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``build/tre/final/final.gds``
+     - Top cell ``tre``, with the lane (4 instances) and the manager merged
+       from their GDS
+   * - LEF
+     - ``build/tre/views/tre.lef``
+     - Macro ``tre``, class BLOCK, size 577.8 by 181.71, 504 pins (502 signal
+       pins, ``VDD`` and ``VSS``)
+   * - Liberty
+     - ``build/tre/views/tre_ss.lib``, ``tre_tt.lib``, ``tre_ff.lib``
+     - Cell ``tre`` in libraries ``tre_ss`` (0.63 V, 100 C), ``tre_tt``
+       (0.70 V, 25 C) and ``tre_ff`` (0.77 V, 0 C)
+   * - Netlist
+     - ``build/tre/views/tre.v``
+     - Module ``tre``: the top's own cells and the five partition instances
+   * - SPEF
+     - ``build/tre/views/tre.spef``
+     - Parasitics of the top's nets
+   * - SDC
+     - ``build/tre/views/tre.sdc``
+     - The engine's constraints for the modes ``func`` and ``shift``
+
+**GDS.** The standard cells are taken from the kit's GDS. The kit has no layout
+of its SRAMs, so the 40 SRAMs inside the partitions stay as black boxes with
+the pins of their LEF, and the GDS is complete only up to them.
+
+**LEF.** All layers that the engine uses, M1 to M9 and the threshold-voltage
+layers, are blocked over the whole outline. The pins and the supply straps are
+written as in the routed design (section Pins). The blockage covers the pins
+too, so your router reaches a signal pin from outside the outline at the edge
+it touches, and your bumps reach the M9 straps from above.
+
+**Liberty.** Each corner's view is written from the routed top in a separate
+session, with the extracted parasitics, the partitions' views at the same
+corner and the ``func`` constraints. The constraints are read without the
+port drivers, which would count the driver's delay into each arc, and without
+the OCV derates, so you apply your derates to the engine as to any other
+block. Each port has a register next to its pin, so each input has setup and
+hold arcs and each output a clock-to-output arc against its clock. The
+views hold no arcs on ``scan_en`` and ``test_mode``, which ``func`` mode holds
+low, and you time shift with the SDC in ``shift`` mode. The SDC bounds the
+wires from ``rst_n`` and ``tb_rst_n`` to the first stage of their
+synchronizers, and the views leave that bound out, so both resets appear with
+ordinary setup and hold arcs against their clocks. They are asynchronous at the
+pins (section Resets), and you can time them as the SDC does. The clock arcs
+are described in section Clocks.
+
+**Netlist and SPEF.** ``tre.v`` defines the top only. The lanes ``u_lane0`` to
+``u_lane3`` are instances of ``tre_lane`` and the manager ``u_cellmgr`` of
+``tre_cellmgr``, whose netlists and SPEF come with the partitions' views. For
+gate-level simulation or flat timing you read all three netlists, the kit's
+models of ``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeram_256x128``,
+and each SPEF on its instances (for example ``read_spef -path u_lane0``).
+The SPEF files are extracted with the kit's single set of extraction rules,
+which serves all corners.
+
+**SDC.** ``tre.sdc`` takes its mode from ``SDC_MODE`` (``func`` by default,
+or ``shift``). It counts the port budgets from the mean clock arrival at the
+engine's registers, through a reference pin that the sign-off command's SDC
+library (``sdc.tcl``) finds once the clock tree is propagated, so your timer
+must read that library. The engine's sign-off adds the port drivers and the
+derates of section Port timing from a separate file, which is not a view.
+
+Partitions
+~~~~~~~~~~
+
+The partitions' views are those that the top's build reads. You need their
+netlists, SPEF and Liberty views for flat timing and simulation of the engine.
+Each folder holds ``LEVEL.lef``, ``LEVEL_ss.lib``, ``LEVEL_tt.lib``,
+``LEVEL_ff.lib``, ``LEVEL.v``, ``LEVEL.spef`` and ``LEVEL.sdc``, and the
+GDS is ``build/LEVEL/final/final.gds``. Their abstracts block M1 to M3, M4
+and M5 but for a window at each edge pin, and two of every three M6 tracks,
+which leaves the top its M6 share. Their supply pins are their M6 straps. The
+figures are those of the current views (outline and pins from the LEF, clock
+insertion from the log of each Liberty view).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 18 12 24
+
+   * - Level
+     - Make target, folder
+     - Outline (um)
+     - Pins, signal and supply
+     - Clock insertion, SS / TT / FF (ps)
+   * - Lane
+     - ``views-tre_lane``, ``build/tre_lane/views``
+     - 102.168 x 154.44
+     - 369 and 2
+     - 206.7 / 156.4 / 128.3
+   * - Manager, base
+     - ``views-tre_cellmgr``, ``build/tre_cellmgr/views``
+     - 112.968 x 114.48
+     - 191 and 2
+     - 153.4 / 117.1 / 96.6
+   * - Manager, ECO
+     - ``views-tre_cellmgr_eco``, ``build/tre_cellmgr_eco/views``
+     - 112.968 x 114.48
+     - 191 and 2
+     - 153.4 / 117.1 / 96.6
+
+The clock insertion is the mean latency from the partition's ``clk`` pin to
+its registers, as the view's log prints it. The top's clock balance reads it
+from these logs, so you build the top again after a partition is routed anew.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision changes only the cell manager's return arbiter, which serves
+the fullest lane queue (the Interface document, section Cell manager). Its
+manager is the base manager's routed layout with the change made in place, and
+it keeps the module name ``tre_cellmgr``, the outline, the pins and the scan
+chains. The ECO top is the base top's routed layout. Only its GDS, which takes
+in the ECO manager's GDS, and its Liberty views, which are written against the
+ECO manager's views, are built anew.
+
+.. code-block:: sh
+
+   make BLOCK_VIEWS=views final-tre_cellmgr_eco views-tre_cellmgr_eco
+   make BLOCK_VIEWS=views final-tre_eco views-tre_eco
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View of the ECO top
+     - File
+   * - GDS
+     - ``build/tre_eco/final/final.gds``
+   * - Liberty
+     - ``build/tre_eco/views/tre_ss.lib``, ``tre_tt.lib``, ``tre_ff.lib``
+   * - LEF, netlist, SPEF, SDC
+     - ``build/tre_eco/views/tre.lef``, ``tre.v``, ``tre.spef``, ``tre.sdc``,
+       copies of the base top's
+   * - Manager's netlist, SPEF and views
+     - ``build/tre_cellmgr_eco/views/``
+
+Both revisions have the same ports, pins and outline, so a chip floorplan
+serves either. Their Liberty views of the top are written separately, each
+against its own manager's views. Until both revisions pass sign-off at every
+level, the views are built from the best routed database, and the README
+states which levels are signed off.
+
+Pins
+----
+
+The signal pins are on M5, 0.024 um wide and 0.084 um deep from the edge. The
+east and west edges have none. Positions are the pin centres from the die's
+lower left corner, as the LEF gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports, west to east
+     - x (um)
+   * - North
+     - ``desc_in_valid``, ``desc_in_ready``
+     - 119.052, 120.156
+   * - North
+     - ``desc_in_data[63:0]`` and ``rel_out_data[63:0]``, bit by bit
+       alternately, bit 0 first
+     - 121.260 to 263.916
+   * - North
+     - ``grant_ptr[25:0]``, ``grant_valid[1:0]``, ``grant_ready``
+     - 264.876 to 288.060
+   * - North
+     - ``ret_ptr[25:0]``, ``ret_valid[1:0]``, ``ret_ready``
+     - 288.876 to 312.060
+   * - North
+     - ``desc_in_data[127:64]`` and ``rel_out_data[127:64]``, alternately,
+       bit 64 first
+     - 313.020 to 455.676
+   * - North
+     - ``rel_out_valid``, ``rel_out_ready``
+     - 456.780, 457.884
+   * - South
+     - ``scan_in`` and ``scan_out`` of chains 0 to 11, under ``u_lane0``
+     - 24.060 to 89.292
+   * - South
+     - Chains 12 to 23, under ``u_lane1``
+     - 137.244 to 202.476
+   * - South
+     - Chains 56 to 59 (the top's), in the channel west of the manager
+     - 222.540 to 230.412
+   * - South
+     - Chain 60 (the top's), under the west end of ``u_cellmgr``
+     - 238.476 to 249.468
+   * - South
+     - Chains 48 to 55, under ``u_cellmgr``, interleaved with the next row
+     - 251.052 to 325.836
+   * - South
+     - ``tb_gray[47:0]``, then ``tb_clk``, ``tb_rst_n``, ``clk``, ``rst_n``,
+       ``test_mode``, ``scan_en``
+     - 256.572 to 320.364
+   * - South
+     - Chains 61 to 64 (the top's), in the channel east of the manager
+     - 346.524 to 354.396
+   * - South
+     - Chains 24 to 35, under ``u_lane2``
+     - 374.460 to 439.692
+   * - South
+     - Chains 36 to 47, under ``u_lane3``
+     - 487.644 to 552.876
+
+That is 318 pins on the north edge and 184 on the south edge, 278 inputs and
+224 outputs. The supply pins are the M9 straps of section Power.
 
 Clocks
 ------
@@ -29,11 +269,32 @@ Clocks
 
 In scan shift both clocks are driven at 100 MHz by the tester. The engine's
 timing allows 32 ps of setup and 8 ps of hold uncertainty on each clock, and
-the chip's jitter at the clock pins must stay inside it. The engine's Liberty
-view gives the clock latency from ``clk`` to its port registers. You balance
-the chip's registers on the engine's interfaces to that latency, because the
-port budgets below count from the mean clock arrival at the engine's port
-registers.
+the chip's jitter at the clock pins must stay inside it.
+
+The engine's Liberty view gives the latency from ``clk`` to its registers,
+which include all port registers. Its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` give the earliest and the latest
+register, and the log of each view prints the mean latency of the top's own
+registers. You balance the chip's registers on the engine's interfaces to
+that mean, because the port budgets count from the mean clock arrival at the
+engine's port registers. The figures below are those of the current views of
+both revisions (``build/tre/views/tre_CORNER.log`` and the Liberty files), with
+no slew at the pin.
+
+==========  ===================  ==========================  ==========================
+Corner      ``clk``, mean (ps)   ``clk``, earliest to        ``tb_clk``, earliest to
+                                 latest (ps)                 latest (ps)
+==========  ===================  ==========================  ==========================
+SS          362.3                312.49 to 415.00            132.81 to 141.67
+TT          268.0                236.16 to 304.47            103.79 to 108.33
+FF          216.5                193.32 to 248.17            87.06 to 90.86
+==========  ===================  ==========================  ==========================
+
+Inside the engine, the top's tree feeds each partition's ``clk`` pin through a
+repeater trunk from under the clock port and then delays whichever side is early, so that
+each partition's mean register lies close to the top's. The flow stops if a
+partition is more than 30 ps off at SS or FF, and
+``build/tre/cts/clock_balance.rpt`` gives the offsets of the delivered tree.
 
 Every reset in the engine is synchronous, so each clock must run while its
 reset is low.
@@ -57,10 +318,10 @@ recovery. A stale return that arrives while pointers are granted out is
 accepted, and the pointer is then held twice.
 
 A pointer counts as granted only once it has left the engine's ``grant`` pins.
-The top reports the pointers taken there to the cell manager on its input
-``grant_taken``, a cycle after the transfer. ``FREE_COUNT`` therefore includes
-the pointers still waiting in the engine's grant port, and reads 8,192 after a
-reset even while ``grant_ready`` is low.
+The top reports the pointers taken there to the cell manager a cycle after the
+transfer. ``FREE_COUNT`` therefore includes the pointers still waiting in the
+engine's grant port, and reads 8,192 after a reset even while ``grant_ready``
+is low.
 
 A core reset also closes every slot. The flow tracker must open again each slot
 that it still uses, and until it does, that slot's segments pass through with
@@ -92,163 +353,156 @@ Port timing
 
 Every port is driven from, or captured by, a register next to its pin, and no
 path runs through the engine from an input to an output. The chip's share of
-each interface in ``func`` mode is below. For an input, the chip's path from
+each interface is below, as the SDC sets it. For an input, the chip's path from
 its launching register to the pin may take up to the budget. For an output,
 the chip's path from the pin to its capturing register may take up to the
-budget, its setup included. The budget applies to every port of the
+budget, its setup included. The budget applies to each port of the
 interface, the ready in the other direction included.
 
-=====================  ===================================================  =============
+=====================  ===================================================  ==================
 Interface              Ports                                                Chip's share
-=====================  ===================================================  =============
+=====================  ===================================================  ==================
 Descriptor input       ``desc_in_valid``, ``desc_in_ready``,                530 ps
                        ``desc_in_data``
 Release output         ``rel_out_valid``, ``rel_out_ready``,                480 ps
                        ``rel_out_data``
 Cell grants            ``grant_valid``, ``grant_ready``, ``grant_ptr``      430 ps
 Cell returns           ``ret_valid``, ``ret_ready``, ``ret_ptr``            400 ps
-Time base              ``tb_rst_n``, ``tb_gray``, against ``tb_clk``        3.2 ns
-Scan and test          ``scan_en``, ``scan_in``, ``scan_out``,              5 ns in shift
+Time base              ``tb_gray``, against ``tb_clk``                      3.2 ns
+Scan and test          ``scan_en``, ``scan_in``, ``scan_out``,              5 ns in ``shift``
                        ``test_mode``
-=====================  ===================================================  =============
+Resets in ``shift``    ``rst_n``, ``tb_rst_n``, each against its clock      5 ns
+=====================  ===================================================  ==================
 
-The engine is timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and
-every output loading 5 fF. A larger load needs a buffer on the chip's side.
-The minimum external delay is zero, so the engine meets hold on its own and the
-chip's side needs no minimum delay. ``test_mode`` is static in ``func`` mode.
+In ``func`` mode the resets are asynchronous, and the engine bounds the wire
+from each reset pin to its synchronizer to one core period (1,066.7 ps) on its
+side. ``scan_en`` and ``test_mode`` are held low in ``func`` mode.
+
+The engine is timed with each input driven by a ``BUFx4_ASAP7_75t_R`` and
+each output loading 5 fF, with 5% OCV on cells and wires. A larger load needs
+a buffer on the chip's side. The minimum external delay is zero, so the engine
+meets hold on its own and the chip's side needs no minimum delay.
+
+Power
+-----
+
+The engine has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal, and is timed
+at 0.63 V (SS). Its supply pins are its M9 straps, each 1.6 um wide and
+running from y = 1.071 um to 180.639 um, as the LEF gives them.
+
+======  ======  ====================================
+Rail    Straps  Strap centres, x (um)
+======  ======  ====================================
+VDD     11      37.324 to 537.324, every 50
+VSS     12      12.324 to 562.324, every 50
+======  ======  ====================================
+
+The top's grid spreads the supply from the M9 straps over the die as its grid
+script (``flow/tre/grid.tcl``) sets it, and the Plan document, section Power,
+gives the reasons. The partitions' M6 straps are reached from the M7 straps.
+
+=====  ==========  =======================  ==========  ============================
+Layer  Direction   Width, spacing (um)      Pitch (um)  Use
+=====  ==========  =======================  ==========  ============================
+M9     vertical    1.6, 23.4                50          Supply pins, under the bumps
+M8     horizontal  2.0, 1.0                 6           Mesh
+M7     vertical    0.544, 0.806             2.7         Straps over the whole die
+=====  ==========  =======================  ==========  ============================
+
+Each pitch holds one VDD and one VSS strap, and the spacing is the gap between
+them.
+
+Bumps
+~~~~~
+
+The top's IR analysis models the supply as bump pads of 16 um on the M9
+straps, on a pitch of 50 um for each rail, with the rows of the two rails half
+a pitch apart. This is an assumption that the chip must meet. Your bump map
+must give each rail pads of at least that size on the engine's M9 straps, at
+least as densely as below. With fewer or smaller pads, the engine's drop
+exceeds its share. The analysis places the pads as follows, with centres
+from the die's lower left corner. They come from ``signoff/tre_bumps.toml``,
+which ``flow/tre/bumps.tcl`` generates from the outline and the M9 straps
+and which must be generated again after either changes.
+
+=====  ======  ====================================  ==================================
+Rail   Pads    Columns, x (um)                       Rows, y (um)
+=====  ======  ====================================  ==================================
+VDD    44      37.324 to 537.324, every 50           15.855, 65.855, 115.855, 165.855
+VSS    36      12.324 to 562.324, every 50           40.855, 90.855, 140.855
+=====  ======  ====================================  ==================================
+
+IR drop
+~~~~~~~
+
+The specification allows the engine a static IR drop of 2% of the supply on
+each rail, from the bump pads to its cells. Because the drops of the levels
+add, the 2% is shared between them, and none of it is left to the chip.
+
+==============  =======  =============  =================================
+Level           Share    mV at 0.63 V   Fed from
+==============  =======  =============  =================================
+Partition       0.4%     2.52           Its M6 straps
+Top             1.6%     10.08          The bump pads on the M9 straps
+Chip            none
+Engine          2.0%     12.6
+==============  =======  =============  =================================
+
+The drop ahead of the pads, in the package and the chip's grid, belongs to
+the chip's own budget. The measured drop of each level is in the README's
+table, section Status.
+
+The SRAM power in the IR analysis is an estimate, because the kit's SRAM views
+carry none. As the partitions' sign-off limits set it, each fakeram_256x64
+is taken at 2.2 mW, each fakeram7_256x32 at 1.4 mW and each fakeram_256x128
+at 3.8 mW, which gives 18.2 mW a lane and 15.2 mW in the manager, 88 mW over
+the engine. The logic power comes from
+sign-off's power run on the testbench's sustained workload.
 
 Scan and test
 -------------
 
 The engine has 65 scan chains on ``scan_in[64:0]`` and ``scan_out[64:0]``,
 numbered as the Interface document gives in section Top-level ports. Chain 64
-is clocked by ``tb_clk`` and every other chain by ``core_clk``, and no chain
-mixes the two. Chains hold at most 600 flops, the specification's limit.
+is clocked by ``tb_clk`` and the others by ``core_clk``, and no chain mixes
+the two. The lengths below are counted in the routed netlists of the views.
+The chains are stitched at placement and reordered by clock leaf after the
+clock tree, which changes their order but not the number of flops in each,
+and the ECO manager keeps the base manager's chains.
 
-====================  =================  ====================
-Chains                Owner              Flops at placement
-====================  =================  ====================
-0 to 47, 12 a lane    Lanes              279 to 280
-48 to 55              Cell manager       162 to 163
-56 to 63              Top, ``core_clk``  537 to 538
-64                    Top, ``tb_clk``    51
-====================  =================  ====================
+====================  =====================  ======================  ==================
+Chains                Owner                  Flops                   Inverts the data
+====================  =====================  ======================  ==================
+12L to 12L+11         Lane L (0 to 3)        371 in 12L+2, 12L+5,    in the chains of
+                                             12L+8 and 12L+11,       371
+                                             370 in the others
+48 to 55              Cell manager           163                     yes
+56, 58, 60, 62        Top, ``core_clk``      551                     yes
+57, 59, 61, 63        Top, ``core_clk``      552                     no
+64                    Top, ``tb_clk``        51                      yes
+====================  =====================  ======================  ==================
 
-These lengths are those of the first placement and change with the RTL, so you
-take the final lengths from the delivered netlist. At 538 flops a full load
-takes 538 shift cycles (5.4 us at 100 MHz). The ASAP7 scan flop has only an
-inverted output, so a chain with an odd number of flops inverts the pattern and
-one with an even number does not.
+The specification's limit is 600 flops a chain. At 552 flops a full load takes 552 shift
+cycles (5.52 us at 100 MHz). The ASAP7 scan flop has only an inverted output,
+and the buffers and inverter pairs in the chains leave that unchanged, so a
+chain with an odd number of flops inverts the pattern and one with an even
+number does not.
 
 During scan test ``test_mode`` is high. It opens every clock gate, holds the
 SRAM chip enables low and lets the resets bypass their synchronizers. Scan
 therefore does not reach the SRAM contents. ``scan_en`` is high while shifting
 and low for capture. In functional operation both are held low.
 
-Power
------
+Estimates
+---------
 
-The engine has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal, and is timed
-at 0.63 V (SS). Its own grid ends in an M8 and M9 mesh over the whole die, and
-the chip connects to the M9 straps.
+The kit's SRAMs come with a typical-only Liberty view and no layout, and the
+following rest on that.
 
-The engine's static IR drop, from the bump pads to its cells, is at most 2% of
-the supply on each rail (12.6 mV at 0.63 V), shared as 1.6% at the top and 0.4%
-in each partition. Drop ahead of the pads belongs to the chip's budget.
-
-The M9 straps are 1.6 um wide, with one VDD and one VSS strap every 50 um,
-over M8 straps of 2.0 um with a pair every 10 um. The top's IR analysis
-models the supply as bump pads of 16 um footprint on the M9 straps, on a
-50 um pitch for each rail, with the rows of the two rails half a pitch apart.
-This is an assumption that the chip must meet. The bump map must give each
-rail at least one pad of that size on the engine's M9 straps in every 50 um
-square. With fewer or smaller pads, the engine's drop exceeds its share. Over
-the current 577.8 x 181.71 um die the analysis places the pads as follows
-(centres from the die's lower left corner).
-
-=====  ======  ====================================  ==================================
-Rail   Pads    Strap centres, x (um)                 Pad rows, y (um)
-=====  ======  ====================================  ==================================
-VDD    44      37.324 to 537.324, every 50           15.855, 65.855, 115.855, 165.855
-VSS    36      12.324 to 562.324, every 50           40.855, 90.855, 140.855
-=====  ======  ====================================  ==================================
-
-The SRAMs are estimated at 88 mW (18.2 mW a lane and 15.2 mW in the manager),
-about 140 mA a rail at 0.63 V. This rests on the typical-only SRAM views and is
-an estimate. The logic power comes from sign-off's power run on the
-testbench's sustained workload, and the IR drop from the IR runs. With each
-partition at the power of its own run so far (44.4 mW a lane, 27.4 mW the
-manager, 8.2 mW in the top's own logic, about 213 mW in all), the top drops
-1.18% on VDD and 0.74% on VSS at TT from the pads above.
-
-Floorplan footprint
--------------------
-
-The die is 565.2 x 177.12 um (0.100 mm2), derived in the Plan document,
-section Floorplan, from the first synthesis. That synthesis had two walk
-contexts in each lane. With three, as the Plan document sets them, the die is
-expected to grow to about 580 x 183 um (estimate). The outline is fixed when
-it joins the limits at RTL freeze, and the LEF view gives the final outline and
-pin positions.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Edge
-     - Pins at first placement
-   * - North
-     - ``desc_in_*`` and ``rel_out_*`` over about 340 um centered on the die,
-       with ``grant_*`` and ``ret_*`` in the middle 48 um
-   * - South
-     - ``clk``, ``rst_n``, ``tb_clk``, ``tb_rst_n``, ``tb_gray``,
-       ``test_mode`` and ``scan_en`` in the middle, and the scan ports of
-       each chain under the partition or channel that holds it
-   * - East, west
-     - none
-
-Place the engine with its north edge towards the flow tracker and the packet
-buffer's logic, to keep the chip's side of the port budgets short.
-
-The engine routes signals up to M7 and uses M8 and M9 for power only. The chip
-must route no signal over the engine.
-
-Hand-off views
---------------
-
-The Makefile builds the following views for both revisions, base and ECO.
-Both have the same ports, pins and outline. The ECO revision changes only the
-order in which cell returns join the free list, which the Interface document
-leaves free.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 56 28
-
-   * - View
-     - Contents
-     - Corners
-   * - GDS
-     - The engine's layout with the partitions and SRAMs merged
-     - one
-   * - LEF
-     - Abstract with outline, pins and routing obstructions on M1 to M9
-     - one
-   * - Liberty
-     - Timing model of the engine at its ports
-     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
-   * - Netlist
-     - Gate-level Verilog of the top and the partitions
-     - one
-   * - SPEF
-     - Extracted parasitics of the top and the partitions
-     - one for each corner
-   * - SDC
-     - The engine's constraints for the ``func`` and ``shift`` modes
-     - one
-
-The SRAMs have only a typical Liberty view, so every corner of the engine's
-Liberty carries their typical timing with a 10% derate, and its SRAM figures
-are estimates. Until both revisions pass sign-off at every level, the views are
-built from the best routed database, and the README states which levels are
-signed off.
+- SRAM timing. The engine's timing takes the typical view at all corners,
+  derated by 10%, so the slack of any path that starts or ends at an SRAM is
+  an estimate. The port arcs of the Liberty views start or end at registers
+  next to the pins and do not rest on the SRAM views.
+- SRAM power for the IR analysis, 2.2, 1.4 and 3.8 mW a macro (section
+  Power), and so the engine's IR drop figures.
+- The GDS, in which the SRAMs are black boxes.

@@ -14,19 +14,23 @@ the cell manager are hardened partitions, and the top places them and holds the
 logic that they share. What the engine does at its ports is specified in the
 Interface document.
 
-=================  ================  ==========================  ================  =========================================
-Level              Module            Instances                   Cells (estimate)  SRAMs
-=================  ================  ==========================  ================  =========================================
-Top                ``tre``           1                           10,000 own        none
-Reassembly lane    ``tre_lane``      ``u_lane0`` to ``u_lane3``  22,000 each       4 fakeram_256x64, 4 fakeram7_256x32,
-                                                                                   1 fakeram_256x128
-Cell manager       ``tre_cellmgr``   ``u_cellmgr``               20,000            4 fakeram_256x128
-=================  ================  ==========================  ================  =========================================
+=================  ================  ==========================  ========  ==========  =========================================
+Level              Module            Instances                   Cells,    Cells at    SRAMs
+                                                                 estimate  synthesis
+=================  ================  ==========================  ========  ==========  =========================================
+Top                ``tre``           1                           10,000    12,985 own  none
+Reassembly lane    ``tre_lane``      ``u_lane0`` to ``u_lane3``  22,000    16,438      4 fakeram_256x64, 4 fakeram7_256x32,
+                                                                 each      each        1 fakeram_256x128
+Cell manager       ``tre_cellmgr``   ``u_cellmgr``               20,000    5,470       4 fakeram_256x128
+Engine                                                           118,000   84,207      40
+=================  ================  ==========================  ========  ==========  =========================================
 
-The estimates add up to about 118,000 cells. The first synthesis gives far
-fewer (section Cell counts at first synthesis). The engine has 40 SRAMs, all
-of them the ASAP7 platform's fakeram views. They are single-ported, have no bit
-mask, and come with a typical-only Liberty view that gives a 218 ps
+The specification's estimates add up to about 118,000 cells. Synthesis of the
+frozen RTL gives 84,207, because the lane and the manager keep their lists in
+SRAMs and come out well below their estimates, while the top's own logic comes
+out above its estimate (section Cell counts at synthesis). The engine has 40
+SRAMs, all of them the ASAP7 platform's fakeram views. They are single-ported,
+have no bit mask, and come with a typical-only Liberty view that gives a 218 ps
 clock-to-output and 50 ps of setup and hold. Timing derates them by 10%. Every
 figure in this plan that rests on that view is an estimate. Each SRAM is used
 through a wrapper (``tre_sram_256x64``, ``tre_sram_256x32``,
@@ -576,75 +580,138 @@ measured on the routed partition.
 ============  ==========  ==========  ==========  ================================
 Partition     SS          TT          FF          Registers, spread at SS and FF
 ============  ==========  ==========  ==========  ================================
-Lane          205.3 ps    155.7 ps    128.0 ps    4,453, 58.1 ps and 33.5 ps
-Manager       157.2 ps    120.4 ps    99.5 ps     1,308, 45.5 ps and 21.2 ps
+Lane          206.3 ps    156.1 ps    128.1 ps    4,453, 58.8 ps and 33.9 ps
+Manager       153.5 ps    117.2 ps    96.6 ps     1,308, 43.7 ps and 20.3 ps
 ============  ==========  ==========  ==========  ================================
 
 The spread is taken with the specification's port driver and 5% OCV, over
-every register including those behind clock gates. You should take the figures
+every register including those behind clock gates, which the builder
+balances coarsely (it reaches the lane's first gate 117 ps before its last
+register). The builder's own skew on the lane's tree is 18.7 ps against its
+bound of 30 ps, and sign-off reads 27.1 ps of clock skew between related
+registers (48 ps in the flow before hold repair took every mode and the kit's
+hold cells, when repair had moved some of the tree for setup). You should take the figures
 again from the views (the view stage prints them in its log) whenever a
 partition is routed anew, because the top's tree is built to them.
-
-Setup and hold are repaired at SS and FF together after the tree, after global
-routing and once more on the extracted wires of the detailed route. Hold keeps
-a margin of 10 ps, because hold inside a block reads 4 to 6 ps worse in flat
-timing than in the block alone, and sign-off's own extraction read a manager
-scan input 4 ps worse than the flow's. The SRAM inputs need about 50 ps of hold
-at every corner, so most of the lane's 4,200 hold buffers stand in front of its
-nine SRAMs (the manager has 470). The layout's ``flow`` mode leaves
-``scan_en`` and ``test_mode`` free so that shift paths get hold repair, and
-the flow takes setup from those two pins off, since they hold still in
-operation and shift at 100 MHz.
 
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The top's ``core_clk`` tree runs from ``clk`` on the south edge to the top's
-own 4,412 flops and 50 clock gates and to the ``clk`` pins of the five
-partitions. It uses the partitions' buffers, cluster size and skew bound. The
-builder takes each partition pin as a sink with the insertion delay of its
-timing view (the view's max clock tree path, which is the partition's latest
-register) and balances the top's registers to it. That would leave each
-partition's registers about 50 ps early on the top's at SS, because the mean
-lies well under the latest register.
+The top's ``core_clk`` has two parts, both fed from ``clk`` in the middle of
+the south edge. The builder clocks the top's own 4,412 flops and their clock
+gates alone, with the partitions' buffers, cluster size and skew bound. Each
+partition's ``clk`` pin is taken off the net before the build and fed after it
+by a trunk of its own: a BUFx12f (LVT) root under the port, then a chain of
+BUFx12f repeaters along the south strip, one every 100 um, with the last one
+under the pin. The partitions' pins lie on their south edges, 49 to 280 um
+from the port, so each trunk is short and straight. The step of 100 um is
+about where the wire's own delay between two repeaters grows to a BUFx12f's,
+which gives the least delay per micron on M5.
 
-A step after the build therefore delays each partition's ``clk`` pin with
-BUFx2 (LVT) buffers, one at a time, until the partition's mean register
-latency lies within half a buffer's delay (8 to 11 ps) of the mean of the
-top's registers at SS. The partition's latency is its pin arrival plus the
-mean insertion delay of its view, moved by the slope of the view's clock tree
-path table to the pin's slew.
-The step then reports the offset of every partition at SS and FF, stops the
-flow where one is over 30 ps, and checks that ``tb_clk`` has a tree of its
-own. The figures below are those of the routed top, with the partitions'
-hand-off views.
+The latency of the top's registers is set by the latest partition's mean
+register, not by a partition's latest register plus the tree's way to its
+pin, as the builder balances it. A partition's registers arrive at its
+trunk's delay plus the mean insertion delay of its view, moved by the slope of
+the view's clock tree path table to the pin's slew. The lanes at the die's
+ends arrive last: at SS a trunk of three repeaters over 280 um takes 173 ps
+and the lane's insertion is 211 ps, so their registers sit at about 384 ps.
+The top's own tree climbs from the south edge to the north strip and spans
+the 578 um width in ten levels (308 to 329 ps at SS from its root, by the
+builder), and arrives at nearly the same time. The top's registers so sit at
+390 ps, one delay buffer after their own tree, which is the shortest latency
+that the partitions allow with the clock entering in the middle of the south
+edge.
 
-==========================  =============  =============
-Figure                      SS             FF
-==========================  =============  =============
-Top registers, mean         496.6 ps       302.1 ps
-Top registers, spread       21.5 ps        14.4 ps
-Lane pins, arrival          277 to 288 ps  163 to 172 ps
-Manager pin, arrival        328.7 ps       190.2 ps
-Partition offsets, ps       -5.4 to +5.5   -2.3 to +7.5
-``tb_clk`` registers, mean  157.0 ps       101.5 ps
-==========================  =============  =============
+A step after the build delays whichever side is early, with BUFx2 (LVT)
+buffers one at a time while the side is early by over half a buffer's delay:
+the top's tree ahead of its first level, and each partition at its pin. The
+offset is taken midway between SS and FF, because the trunks' wires scale less
+between corners than the top's deeper tree: balanced at SS alone, the
+partitions came up to 24.5 ps early at FF, which cost hold cells on every path
+out of them. The step then reports the offset of every partition at SS and
+FF, stops the flow where one is over 30 ps, and checks that ``tb_clk`` has a
+tree of its own. The figures below are the routed top's, with the
+partitions' hand-off views, against those of the previous plan (the builder
+balancing the top's registers to each partition's latest register, then each
+pin padded to the mean), built again from commit ``33d6740``.
 
-One to three buffers went ahead of each partition pin, ten in all. The tree
-has 442 buffers on ``core_clk`` and 13 on ``tb_clk``, whose 51 registers
-spread by 2.2 ps at SS.
+==============================  ================  ================
+Figure                          Before            After
+==============================  ================  ================
+Top registers, mean at SS, FF   496.6, 302.1 ps   390.1, 230.9 ps
+Top registers, spread at SS     21.5 ps           20.3 ps
+Partition offsets at SS         -5.4 to +5.5 ps   -5.7 to +17.9 ps
+Partition offsets at FF         -2.3 to +7.5 ps   -11.7 to +3.5 ps
+Delay buffers                   10                13 (7 at the manager)
+``tb_clk`` registers, mean, SS  157.0 ps          163.0 ps
+Hold cells at the top           4,568             2,275
+==============================  ================  ================
 
-The top's registers sit almost 500 ps down the tree at SS. The tree climbs
-from the south edge to the north strip and spreads over the 578 um width, and
-because the builder balances to each partition's latest register, the lanes'
-latest register (about 265 ps behind the pin at SS, 50 ps after their mean)
-sets the top's latency. A build balanced to the partitions' mean would come
-out up to 50 ps earlier.
-With 5% OCV on that latency, every input port (timed from the mean register
-at 0 ps minimum delay) and every path from a partition output needs about
-50 ps of hold delay. The routed top carries about 4,600 hold buffers, most of
-them at the ports, on the scan paths and in the north strip, and still routes
-without a marker.
+Port budgets count from the mean arrival of each level's own port registers,
+so the offsets show in the boundary's hold repair, not in the budgets.
+
+Repair and hold cells
+~~~~~~~~~~~~~~~~~~~~~
+
+Setup and hold are repaired after the tree, after global routing and once
+more on the extracted wires of the detailed route. Each of these stages opens
+the layout with four timing scenes, the ``func`` and ``shift`` modes at SS and
+at FF, so the repair sees every check that sign-off times, the reset ports'
+hold in ``shift`` mode among them. Hold keeps a margin of 10 ps, because hold
+inside a block reads 4 to 6 ps worse in flat timing than in the block alone,
+and slew and load repair keep a tenth of their limits, because the extracted
+wires read a few percent worse than the estimates.
+
+Hold repair alone may use the kit's delay cells HB1xp67 to HB4xp67 (RVT),
+which the platform's dont-use pattern ``*xp*`` otherwise bars. At FF, HB4xp67
+delays 34 to 41 ps for 1.4 times the area of a BUFx2, which delays 13 to
+19 ps, so one delay cell does the work of two or three buffers. The other
+repairs never see them. They place, route and pass the rule deck in the
+partitions' whole sign-off runs.
+
+After the tree, each scan chain is reordered so that flops on one leaf net of
+the tree follow each other. The chain keeps its flops and ports, and the
+leaves follow in the order of their flops' mean place in the old chain. A
+shift between two flops on one leaf sees no skew, so only the steps between
+leaves can need a hold cell (the lane's 12 chains went from 3,121 leaf runs to
+1,105, the top's from 3,011 to 397).
+
+The SRAM inputs need about 55 ps of hold at FF after the 10% derate. Their
+clock pins hang on copies of the nearest leaf buffer, so they see the
+latency of the flops around them. Clocking them a buffer earlier would take
+part of that hold, but it costs the same time on every SRAM input's setup, and
+the link banks' write data has the least setup slack in the lane (+35 ps at SS
+after the tree, against +70 ps on the walk loop's address path). A 20 ps
+earlier SRAM clock at SS would take about 12 ps of hold at FF, one HB1xp67 a
+pin, and leave the write data within the 10 ps setup margin. The SRAM clock
+therefore stays at its leaf.
+
+The hold cells of each routed level, by what their chain serves, are below.
+A chain counts once: by its SRAM, port, partition or scan input end, or else
+by the start of its worst hold path at FF (``make hold-cells``).
+
+=====================  ========================  ========================  ========================
+Class                  Lane (before, after)      Manager (before, after)   Top (before, after)
+=====================  ========================  ========================  ========================
+SRAM pins              1,044, 701                26, 66                    none
+Ports                  624, 319                  241, 85                   1,427, 750
+Partition pins         none                      none                      983, 458
+Scan inputs            1,927, 487                88, 7                     1,763, 223
+Register to register   640, 286                  115, 18                   395, 844
+All                    4,235, 1,793              470, 176                  4,568, 2,275
+Share of placed cells  18.4%, 8.6%               6.9%, 2.7%                15.8%, 9.1%
+=====================  ========================  ========================  ========================
+
+"Before" is the flow of commit ``33d6740`` built again, which reproduced that
+commit's layouts, and "after" the flow of commit ``9584018``. Over the engine
+the hold cells fell from 21,978 to 9,623 and the placed cells from 127,902 to
+114,730, against the specification's about 118,000. Hold is no longer
+repaired on global routes: there the top's hold read up to 40 ps worse at FF
+than on the extracted wires, and repairing it put 2,718 hold cells where
+about 1,250 served. At the top, more register-to-register paths than before
+need a cell, most of them in the two-entry skid buffers of the merger's
+capture stage, the register file's reply and the distributor's input (Q to a
+multiplexer to D), whose two registers sit behind different clock gates.
 
 Floorplan
 ---------
@@ -653,27 +720,35 @@ Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
 Utilization counts standard cells after the scan swap, without tap cells, and
-macros over the core area. The outlines are derived from the first synthesis
-as follows, and the floorplan check fails a partition whose utilization is more
-than 2 points off its target, which tells you when to derive them again.
+macros over the core area. The outlines are derived as follows from the
+synthesis of the frozen RTL (section Cell counts at synthesis), and the
+floorplan check fails a partition whose utilization is more than 2 points off
+its target, which tells you when to derive them again.
 
 =============================================  ==========================  ==========================
 Step                                           Lane                        Manager
 =============================================  ==========================  ==========================
-Cells at first synthesis                       12,877                      5,436
-Cell area after the scan swap                  2,223.0 um2                 949.6 um2
+Cells at synthesis                             16,438                      5,470
+Cell area after the scan swap                  2,873.4 um2                 954.0 um2
 Macros                                         4 x 702.24 + 4 x 351.12 +   4 x 1,404.48 =
                                                1,404.48 = 5,617.92 um2     5,617.92 um2
-Total                                          7,840.9 um2                 6,567.5 um2
+Total                                          8,491.3 um2                 6,571.9 um2
 Target utilization                             54%                         52%
-Core area (total / utilization)                14,520 um2                  12,630 um2
-Aspect                                         1.5:1 tall, 98.39 x         square, 112.38 um
-                                               147.58 um
-Core on the row and site grid                  98.39 x 147.69 um           112.32 x 112.32 um
-Utilization at that core                       54.0%                       52.1%
-Die (core plus 0.324 um each side and          99.048 x 149.85 um          112.968 x 114.48 um
+Core area (total / utilization)                15,725 um2                  12,638 um2
+Aspect                                         1.5:1 tall, 102.39 x        square, 112.42 um
+                                               153.58 um
+Core on the row and site grid, as frozen       101.52 x 152.28 um          112.32 x 112.32 um
+Utilization at that core                       54.9%                       52.1%
+Die (core plus 0.324 um each side and          102.168 x 154.44 um         112.968 x 114.48 um
 1.08 um top and bottom)
 =============================================  ==========================  ==========================
+
+The lane's core was set from a synthesis at ``WALK_CONTEXTS`` 3 that came
+before the last timing changes, at 54.0% (run record "Lane timing closure at
+three walk contexts"). The frozen RTL fills it to 54.9%
+(``make utilization-tre_lane``), within the check's 2 points, so the core
+stays as it was frozen. The manager's core is the same as at its first
+derivation.
 
 A cell takes about 0.17 um\ :sup:`2` after the scan swap, more than the
 0.14 um\ :sup:`2` that the estimates assumed. A fakeram_256x64 is 16.72 x 42 um
@@ -681,10 +756,6 @@ A cell takes about 0.17 um\ :sup:`2` after the scan swap, more than the
 fakeram_256x128 is 16.72 x 84 um (1,404.48 um2). Macros have a keep-out of
 2.16 x 1.08 um inside a partition, and partitions one of 1.08 x 1.08 um in the
 top.
-
-The lane outline was set at ``WALK_CONTEXTS`` 2. At 3 the trial synthesis adds
-about 3,500 cells, and the same arithmetic gives a core of about 102 x 153 um
-(estimate), so the lane outline is derived again from the next synthesis.
 
 Macros in the lane
 ~~~~~~~~~~~~~~~~~~
@@ -706,8 +777,8 @@ East edge               context SRAM, handle bank 3                 R0          
 The columns are 3 x 16.72 = 50.16 um wide. The walker sits in a 26.4 um
 channel between the west and center columns, where the four link banks' address
 pins face it, and the intake, context and release logic take the
-98.39 - 50.16 - 26.4 = 21.8 um channel between the center and east columns.
-The macros reach 130.6 um, which leaves a north band of about 17 um for the
+101.52 - 50.16 - 26.4 = 24.96 um channel between the center and east columns.
+The macros reach 130.6 um, which leaves a north band of about 22 um for the
 port registers under the lane's north pins. The manager-side pins stand at the
 foot of that band, where the return queue sits between the walker and the
 release logic.
@@ -740,25 +811,22 @@ lane's manager edge faces the manager.
 ============================================  =====================================
 Step                                          um
 ============================================  =====================================
-Partitions                                    4 x 99.048 + 112.968 = 509.16
-Channels, 10.8 um asked, on the grid          11.112, 11.112, 11.016, 11.112
-Margins                                       5.616 west, 6.072 east
-Die width                                     565.2
-South strip, partitions, north strip          8.64 + 149.85 + 18.63 = 177.12
-Die                                           565.2 x 177.12 (0.100 mm2)
+Partitions                                    4 x 102.168 + 112.968 = 521.64
+Channels, 10.8 um asked, on the grid          11.016 each
+Margins                                       5.616 west, 6.48 east
+Die width                                     577.8
+South strip, partitions, north strip          8.64 + 154.44 + 18.63 = 181.71
+Die                                           577.8 x 181.71 (0.105 mm2)
 ============================================  =====================================
 
-The channels are 11.0 to 11.1 um wide, inside the specification's limit of
-12 um. The north strip holds the port registers and the buses that turn from
-the pins to the distributor and merger, and the south strip the pins of the
-clocks, resets, time base and scan. The manager is shorter than the lanes, and
-the 113 x 54 um space north of it holds the distributor, merger and
-configuration logic. At placement the top's own cells take 2,352.9 um2, about
-9% of the core area outside the partitions. The 40 SRAMs cover
-28,090 um2, 28% of the die.
-
-With the lane at ``WALK_CONTEXTS`` 3 the die is expected to grow to about
-580 x 183 um (estimate).
+The channels are 11.016 um wide, inside the specification's limit of 12 um.
+The north strip holds the port registers and the buses that turn from the pins
+to the distributor and merger, and the south strip the pins of the clocks,
+resets, time base and scan. The manager is shorter than the lanes, and the
+113 x 59 um space north of it holds the distributor, merger and configuration
+logic. The top's own cells take 2,353.5 um2 after the scan swap, about 8.5%
+of the 27,580 um2 of core outside the partitions. The 40 SRAMs cover
+28,090 um2, 27% of the die.
 
 Pins
 ~~~~
@@ -801,7 +869,7 @@ Routing layers
 The partitions route M2 to M6 and leave every third M6 track over them to the
 top, which routes M2 to M7. M8 and M9 carry only power. The top needs the M6
 tracks because the channels are kept narrow. Over a lane, M6 (horizontal,
-0.064 um pitch) has 149.85 / 0.064 = 2,341 tracks, and the top's third is 780.
+0.064 um pitch) has 154.44 / 0.064 = 2,413 tracks, and the top's third is 804.
 The buses that cross ``u_lane1`` to reach ``u_lane0`` (130 descriptor signals
 in, 130 out, 44 configuration, 6 event and status, and 15 return) need 325 of
 them, and the same holds for ``u_lane2`` and ``u_lane3``. A partition's
@@ -836,9 +904,9 @@ Partition  M5              0.12 at 5.4           Straps
 Partition  M5              0.12 at 2.7           Straps across every SRAM to its M4 supply pins
 Partition  M6              0.288 at 5.4          Straps, and the partition's supply pins
 Top        M1, M2, M5, M6  as in a partition     The top's own cells
-Top        M7              0.544 at 5.4          Straps over the die, joined to the partitions'
+Top        M7              0.544, a pair at 2.7  Straps over the die, joined to the partitions'
                                                  M6 pins
-Top        M8              2.0, a pair at 10     Mesh that spreads the supply from the M9 straps
+Top        M8              2.0, a pair at 6      Mesh that spreads the supply from the M9 straps
 Top        M9              1.6, a pair at 50     Straps that the bumps land on
 =========  ==============  ====================  =============================================
 
@@ -864,13 +932,23 @@ bump pads of 16 um footprint on the M9 straps, on a 50 um pitch for each rail.
 The Integration document states that as an assumption the chip must meet.
 
 The partitions' current reaches the bump straps through M7 and M8, so those
-two layers set the top's drop. With each partition at the power of its own
-flow run (44.4 mW a lane, 27.4 mW the manager, about 2 W/mm2 over the die),
-an M8 pair every 50 um dropped about 7% and a pair every 10 um 1.73%. M8 now
-runs at its maximum width of 2.0 um with a pair every 6 um, and M7 at 1.088 um
-with a pair every 5.4 um, and the routed top drops 1.18% on VDD and 0.74% on
-VSS at TT, inside its share. The bumps stay where they were. The top's
-sign-off takes each partition's power from that partition's own sign-off run.
+two layers set the top's drop. Each partition takes its current from its own
+M6 straps, a pair every 5.4 um over its whole area, so the current climbs
+evenly over the partitions, about 2 W/mm2 with each at the power of its own
+run (44.5 mW a lane, 27.4 mW the manager). An M8 pair every 50 um dropped
+about 7% and a pair every 10 um 1.73%, so M8 runs at its largest width of
+2.0 um with a pair every 6 um, the densest that its 1.0 um spacing leaves
+room for, over the whole die.
+
+The deck allows M7 up to 0.64 um wide, and no width that is an even multiple
+of 32 nm (rules M7.W.2 and M7.W.3), so the widest M7 strap is 0.608 um. The
+grid takes 0.544 um straps (17 times 32 nm) with a pair every 2.7 um, half
+the pitch of the partitions' M6 pins. That is 40% of M7, the same metal as
+the 1.088 um straps every 5.4 um that the deck refused, with twice the
+crossings of M6 and of M8, so the via arrays between the layers double too,
+and it leaves 60% of M7's tracks to the top's routes. The M6 to M7 cuts keep
+the 0.078 um pitch that the deck's via spacing needs. The top's sign-off
+drop with this grid is given in the README's table.
 
 The SRAM power used for IR analysis is an estimate, because the typical-only
 views carry none.
@@ -885,7 +963,7 @@ Total                      18.2 mW    15.2 mW
 =================  ======  =========  =====================================
 
 Over the engine this is 4 x 18.2 + 15.2 = 88 mW, about 140 mA a rail at
-0.63 V and 0.88 W/mm2 over the 0.100 mm2 die, before any logic power. The
+0.63 V and 0.84 W/mm2 over the 0.105 mm2 die, before any logic power. The
 logic power comes from the activity of the testbench's sustained workload.
 
 Scan
@@ -894,26 +972,27 @@ Scan
 Every flop is in a scan chain of at most 600 flops (the specification's
 limit), and a chain never mixes clocks, so no lockup latch is needed. The
 chains of one clock domain in a level are balanced to 10%, which means that the
-longest is at most 10% longer than the shortest. Each partition's chains go straight to top-level scan ports, and
-the top adds its own. The chains at first placement, with the lane at
-``WALK_CONTEXTS`` 2, are as follows.
+longest is at most 10% longer than the shortest. Each partition's chains go
+straight to top-level scan ports, and the top adds its own. The chains of the
+frozen RTL are as follows. The lane's and the manager's are those that the
+scan stitching after global placement reports, and the top's are its flop
+counts at synthesis, which the stitching spreads evenly over its chains.
 
 ===========  ============  ======  ======  ==============  ========================
 Level        Clock         Chains  Flops   Chain length    Capacity at 600 flops
 ===========  ============  ======  ======  ==============  ========================
-Lane, each   ``core_clk``  12      3,357   279 to 280      7,200
-Manager      ``core_clk``  8       1,301   162 to 163      4,800
-Top          ``core_clk``  8       4,303   537 to 538      4,800
+Lane, each   ``core_clk``  12      4,444   370 to 371      7,200
+Manager      ``core_clk``  8       1,304   163             4,800
+Top          ``core_clk``  8       4,412   551 to 552      4,800
 Top          ``tb_clk``    1       51      51              exempt from balance
 ===========  ============  ======  ======  ==============  ========================
 
 That is 4 x 12 + 8 + 8 + 1 = 65 chains, with 65 ``scan_in`` and 65
 ``scan_out`` ports, numbered as the Interface document gives in section
-Top-level ports. At ``WALK_CONTEXTS`` 3 the lane has about 3,900 flops (trial
-synthesis), about 330 a chain, and the chains are stitched again. The top's
-eight core chains have room for about 500 more flops before a ninth is needed.
-The ``tb_clk`` chain is exempt from the balance rule because balancing its
-51 flops against the top's 4,303 core flops would take about 80 core chains.
+Top-level ports. The top's eight core chains have room for about 390 more
+flops before a ninth is needed. The ``tb_clk`` chain is exempt from the
+balance rule because balancing its 51 flops against the top's 4,412 core flops
+would take about 80 core chains.
 
 The ASAP7 scan flop has only an inverted output, so a chain with an odd number
 of flops inverts the pattern and one with an even number does not. A chain
@@ -929,37 +1008,287 @@ set to 3, the value that brings the lane nearest its estimate of
 22,000 cells. At 1 a lane walks at half the rate of 2, and at 3 the hop rate
 stays at one a cycle but a third walk can start while two are in progress.
 Each context adds its registers and a sequence compare. The floorplan, scan
-and timing figures in this plan were taken at 2 and are taken again at 3.
+and timing figures in this plan are taken at 3.
 
 The specification's cell counts are ceilings at twice the estimates. The size
 is held by ``WALK_CONTEXTS``, by the starting utilization of each partition,
 and by the outline that joins the limits at RTL freeze.
 
-Cell counts at first synthesis
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cell counts at synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-These are the figures of the first synthesis. They move with each RTL change.
-The lane's trial synthesis used LVT cells only and its own port delays of
-300 ps. The project's synthesis uses LVT, SLVT and RVT cells with the
-project's constraints.
+The counts in this section come from the netlists that ``make synth`` writes
+to ``build/LEVEL/synth/synth.v``, run at commit 52d159d on the RTL frozen at
+commit 4f02696 (the synthesis script and the constraints have not changed
+since). Cells are standard cells, flops and clock gates included, without the
+SRAMs and, at the top, without the partitions. Areas are the Liberty areas of
+the SS corner before the scan swap.
 
-=======================================  ========  ========  ===========  ========
-Level                                    Estimate  Ceiling   Cells        Flops
-=======================================  ========  ========  ===========  ========
-Top, own logic                           10,000    20,000    12,463       4,225
-Lane, ``WALK_CONTEXTS`` 1, trial         22,000    44,000    10,139       2,702
-Lane, ``WALK_CONTEXTS`` 2, trial         22,000    44,000    12,683       3,318
-Lane, ``WALK_CONTEXTS`` 3, trial         22,000    44,000    16,215       3,934
-Lane, ``WALK_CONTEXTS`` 2                22,000    44,000    12,877       3,357
-Manager                                  20,000    40,000    5,436        1,301
-=======================================  ========  ========  ===========  ========
+=================  ========  ========  ======  ======  ==========
+Level              Estimate  Ceiling   Cells   Flops   Area (um2)
+=================  ========  ========  ======  ======  ==========
+Top, own logic     10,000    20,000    12,985  4,463   2,028.2
+Lane, each         22,000    44,000    16,438  4,444   2,549.4
+Manager            20,000    40,000    5,470   1,304   858.9
+Engine             118,000             84,207  23,543  13,084.8
+=================  ========  ========  ======  ======  ==========
 
-The estimates are estimates, and no cell is added to reach them. The lane at
-its largest setting and the manager stay well below their estimates, and so
-does the engine as a whole, at about 82,800 cells with ``WALK_CONTEXTS`` 3
-against 118,000. Only the top's own logic is larger than its estimate, by a
-quarter, and it stays well under its ceiling. SLVT takes 3.9% of the lane's
-cells, 2.4% of the manager's and 0.2% of the top's.
+The estimates are estimates, and no logic is added or removed to reach them.
+A trial synthesis of the lane with LVT cells only and port delays of 300 ps
+gave 10,139, 12,683 and 16,215 cells at ``WALK_CONTEXTS`` 1, 2 and 3, so the
+largest setting is also the one nearest the estimate. SLVT takes 2.0% of the
+lane's cells at synthesis, 2.1% of the manager's and 0.1% of the top's.
+
+The tables below split each count by unit. Flops and clock gates keep their RTL
+path in their instance names (``u_grantbuf.half_valid[0]``), so they are
+counted by name. The other cells are written flat under made-up names. Each is
+counted with the unit whose registers it drives, found by following its
+fan-out to the next flop, clock gate, SRAM pin or port. A cell that drives
+registers of several units is counted with the unit whose registers drive it,
+and so is a cell that drives only SRAM inputs. A cell that neither rule places
+goes to the SRAM port it drives, or else is counted as shared. The manager's
+return arbiter keeps its module border, so its cells are counted by name. As a
+check, a separate synthesis run that groups each cell into its RTL module after
+the same optimization across module borders gave 16,438 cells for the lane and
+5,469 for the manager. Applied to that run's netlists, the method puts 99% of
+the lane's named cells and 94% of the manager's in the unit that names them.
+
+Manager by function
+^^^^^^^^^^^^^^^^^^^
+
+The manager has 5,470 cells against its estimate of 20,000. The free list
+itself, 1,024 words of eight pointers with their check bits (114,688 bits), is
+held in the four SRAMs, and in flops it alone would take more than five times
+the estimate. The logic around the SRAMs handles one 104-bit word at a time and
+keeps short queues, so it needs only 1,304 flops. Every function of the
+specification is present, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - Function
+     - RTL
+     - Flops
+     - Cells
+   * - Free-list FIFO: head and tail word pointers, word count, bank enables
+       and addresses, head-read tracking, and the 1,024 words in four
+       fakeram_256x128
+     - ``tre_cellmgr``, ``tre_sram_256x128``
+     - 79
+     - 364
+   * - Bank write data: the initial word or the tail word with its injection
+       mask, 4 x 112 bits
+     - ``tre_cellmgr``
+     - 0
+     - 540
+   * - SEC-DED encode of the tail word, with the check-bit register
+     - ``tre_cellmgr_ecc_encode``
+     - 8
+     - 167
+   * - SEC-DED decode and correct: raw word register, syndrome register,
+       corrector
+     - ``tre_cellmgr_ecc_decode``, registers in ``tre_cellmgr``
+     - 122
+     - 602
+   * - Grant buffer of two words
+     - ``tre_cellmgr_grantbuf``
+     - 214
+     - 418
+   * - Grant port, two pointers a cycle, with the choice between the grant
+       buffer and the assembly buffer
+     - ``tre_cellmgr_grantport``
+     - 58
+     - 349
+   * - Return queues of the four lanes, eight pointers each
+     - ``tre_cellmgr_retq`` (4)
+     - 516
+     - 1,197
+   * - Neighbor return port and its two-pair buffer
+     - ``tre_cellmgr_nbrq``
+     - 59
+     - 97
+   * - Return arbiter, with the neighbor's slot parity
+     - ``tre_cellmgr_retarb``
+     - 3
+     - 42
+   * - Assembly buffer, with the selection of the granted requester's
+       pointers
+     - ``tre_cellmgr_assembly``
+     - 199
+     - 1,149
+   * - Initialization of the 8,192 pointers: index counter and initial
+       check bits
+     - ``tre_cellmgr``, ``tre_cellmgr_init_word`` (4)
+     - 10
+     - 40
+   * - Held-pointer count and stale-return drop
+     - ``tre_cellmgr``
+     - 16
+     - 97
+   * - Error injection: armed positions, read back on ``inject_state``
+     - ``tre_cellmgr``
+     - 16
+     - 348
+   * - Events: corrected, uncorrectable and stale (their 32-bit counters are
+       in the top's configuration decoder)
+     - ``tre_cellmgr``
+     - 3
+     - 9
+   * - Configuration and scan: reset register, test enable of the clock
+       gates, scan ports (the flops become scan flops at the floorplan, in 8
+       chains of 163)
+     - ``tre_cellmgr``
+     - 1
+     - 12
+   * - Shared by several functions
+     -
+     - 0
+     - 39
+   * - Total
+     -
+     - 1,304
+     - 5,470
+
+The only setting that the manager takes is the error injection word. The bank
+write data row holds the choice between the initial word and the tail word at
+each bank, which serves the initialization, so the initialization costs more
+than its own row shows.
+
+Lane by unit
+^^^^^^^^^^^^
+
+The lane has 16,438 cells against its estimate of 22,000, with
+``WALK_CONTEXTS`` at its largest setting. Its lists and slot contexts live in
+the nine SRAMs (1,024 link and handle entries and 256 contexts, 131,072 bits),
+so its flops hold only the descriptors and parts in flight. The three walk
+contexts are the largest part, followed by the intake, the slot context update
+and the ports of the link and handle banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - Unit
+     - RTL
+     - Flops
+     - Cells
+   * - Walk contexts with overlap trimmer, three
+     - ``tre_lane_walker`` (3)
+     - 2,169
+     - 5,991
+   * - Intake, with the lock-table compares of its queries
+     - ``tre_lane_intake``, ``tre_lane_lock``
+     - 869
+     - 2,183
+   * - Slot context update
+     - ``tre_lane_context``
+     - 430
+     - 1,820
+   * - Link and handle bank ports: arbitration and address and data selection
+     - ``tre_lane_linkarb``, ``tre_lane_handlearb``
+     - 0
+     - 1,801
+   * - In-order release unit
+     - ``tre_lane_release``
+     - 270
+     - 1,317
+   * - Release output: arbiter and skid buffer
+     - ``tre_lane_outarb``, ``tre_lane_skid``
+     - 258
+     - 1,050
+   * - Context port: address and data selection
+     - ``tre_lane_ctxarb``
+     - 0
+     - 469
+   * - Free entry list
+     - ``tre_lane_freelist``
+     - 84
+     - 469
+   * - Timeout scan
+     - ``tre_lane_scan``
+     - 183
+     - 453
+   * - Pin registers (reset, settings, ``time_now``), timer limits and events
+     - ``tre_lane``
+     - 143
+     - 275
+   * - Return output: arbiter and skid buffer
+     - ``tre_lane_outarb``, ``tre_lane_skid``
+     - 28
+     - 114
+   * - Initialization of the entries and slots
+     - ``tre_lane``
+     - 10
+     - 56
+   * - Shared by several units, mostly the context port's selection, which
+       reaches all seven of its users
+     -
+     - 0
+     - 440
+   * - Total
+     -
+     - 4,444
+     - 16,438
+
+Top by unit
+^^^^^^^^^^^
+
+The top's own logic has 12,985 cells against its estimate of 10,000, 30% over
+it and well under the ceiling of 20,000. Three units carry 78% of it. The
+distributor and the merger each hold ten 128-bit descriptor registers, as the
+skid buffers at the pins and two entries for each lane, because every port is
+registered next to its pin (section Ports). The 23 event counters of 32 bits
+take another 3,331 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - Unit
+     - RTL
+     - Flops
+     - Cells
+   * - Distributor
+     - ``tre_distributor``
+     - 1,295
+     - 3,413
+   * - Release merger
+     - ``tre_merger``
+     - 1,387
+     - 3,385
+   * - Event counters, 23 of 32 bits
+     - ``tre_counter`` (23) in ``tre_regfile``
+     - 782
+     - 3,331
+   * - Configuration decoder and register file
+     - ``tre_regfile``
+     - 543
+     - 1,671
+   * - Time base
+     - ``tre_timebase``
+     - 330
+     - 720
+   * - Grant port stage and ``grant_taken``
+     - ``tre_skid``, ``tre``
+     - 59
+     - 221
+   * - Return port stage
+     - ``tre_skid``
+     - 57
+     - 210
+   * - Reset synchronizer, reset registers and port enables
+     - ``tre_reset_sync``, ``tre``
+     - 10
+     - 33
+   * - Shared
+     -
+     - 0
+     - 1
+   * - Total
+     -
+     - 4,463
+     - 12,985
 
 The synthesized netlists of all three levels are proved equivalent to the RTL,
 and so are the placed, scan-stitched netlists of the lane and the manager.
@@ -1074,7 +1403,7 @@ RTL change needs a reason from a sign-off or check report, a review finding or
 a failing test, and its commit names that reason.
 
 The frozen RTL's cycle trace of port activity and link-bank accesses is
-``tests/trace/frozen_trace.txt.gz``, which ``make trace-record`` writes with a
+``tests/cases/frozen_trace.txt.gz``, which ``make trace-record`` writes with a
 first line naming its source. ``make trace-check`` runs the same workload on
 the current RTL and fails on any difference, so a later restructuring must
 match the trace cycle for cycle. CI runs the check, and a reference with one

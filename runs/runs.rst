@@ -222,6 +222,106 @@ capacity still has free tracks), and DRC counts the router's markers.
      - none
      - 0 (router); 210 deck markers of M7.W.2
      - 80,043 (with partitions)
+   * - Flow of 33d6740 built again
+     - 33d6740
+     - tre_lane
+     - GDS (flow's timing)
+     - +31.3
+     - 0
+     - +13.3
+     - none
+     - 0
+     - hold cells 4,235 of 23,057
+   * - Flow of 33d6740 built again
+     - 33d6740
+     - tre_cellmgr
+     - GDS (flow's timing)
+     - +85.3
+     - 0
+     - +17.1
+     - none
+     - 0
+     - hold cells 470 of 6,830
+   * - Flow of 33d6740 built again
+     - 33d6740
+     - tre
+     - GDS (flow's timing)
+     - +19.5
+     - 0
+     - +14.8
+     - none
+     - 0
+     - hold cells 4,568 of 28,844
+   * - Every mode, hold cells, scan by leaf
+     - 2a6b597
+     - tre_lane
+     - GDS (flow's timing)
+     - +59.6
+     - 0
+     - +16.8
+     - none
+     - 0
+     - hold cells 1,845 of 20,860
+   * - Every mode, hold cells, scan by leaf
+     - 2a6b597
+     - tre_cellmgr
+     - GDS (flow's timing)
+     - +118.8
+     - 0
+     - +14.4
+     - none
+     - 0
+     - hold cells 278 of 6,641
+   * - Top trunk from the tree's root
+     - 4b53822
+     - tre
+     - GDS (flow's timing)
+     - +103.8
+     - 0
+     - +16.7
+     - none
+     - 0
+     - hold cells 2,986 of 25,887
+   * - Whole sign-off, lane
+     - 2a6b597
+     - tre_lane
+     - GDS, SIGNOFF FAIL in electrical
+     - +60.6
+     - 0
+     - +16.6
+     - none
+     - 0
+     - slew 322 ps at 2 pins (320)
+   * - Top without hold repair on global routes (scratch)
+     - c84e718
+     - tre
+     - routed repair
+     - +79.8
+     - 0
+     - +10.0
+     - none
+     - 0
+     - hold cells 1,850, against 3,322
+   * - Whole sign-off, lane
+     - 51bc68e
+     - tre_lane
+     - GDS, SIGNOFF FAIL in electrical
+     - not read
+     - 0
+     - not read
+     - none
+     - 0
+     - slew 392 ps on test_mode's net
+   * - Whole sign-off, top
+     - 9584018
+     - tre
+     - GDS, SIGNOFF FAIL in parasitics, slack
+     - not read
+     - 0
+     - -1.6
+     - none
+     - 0
+     - 12 trunk nets partly extracted
 
 The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst``,
 ``place_lane_closure.rst``, ``route_manager_first.rst``, ``cts_lane_scan_enable.rst`` and
