@@ -1,5 +1,5 @@
 Unconstrained endpoints in flat timing
-=====================================
+======================================
 
 The flat timing sessions across the three levels reported two unconstrained
 endpoints, and the script passed them. With ``check_setup -verbose`` they are
@@ -32,4 +32,4 @@ Script on a copy without the arrivals  not tested                 fails: 2 uncon
 =====================================  =========================  =========================
 
 The figures come from the flat session on the routed levels of commit
-``TBD``.
+``9584018``.
