@@ -2,6 +2,38 @@ Own checks on the routed design
 ===============================
 
 ``make checks-routed CHECK_STAGE=final`` ran every own check on the routed
+levels of commit 46e1059 (the same layouts as the whole sign-off runs), and
+``make checks-eco`` on the ECO manager. Every check passed, so nothing went
+into the pending list.
+
+::
+
+  check                    exit     time  verdict line
+  flat_timing              PASS     44 s  flat-timing: PASS (worst setup 48.0 ps, hold 12.7 ps) in 43 s
+  slvt_share               PASS      4 s  slvt-share: PASS (tre_lane 1.2%, tre_cellmgr 1.2%, tre 3.0%) in 3 s
+  utilization_tre_lane     PASS     15 s  PASS utilization 54.9% of 15459.5 um2 core, target 54% +/- 2%
+  utilization_tre_cellmgr  PASS     10 s  PASS utilization 52.1% of 12615.8 um2 core, target 52% +/- 2%
+  channels                 PASS     43 s  PASS channels widest channel between partitions 11.02 um of 4, at most 12.0
+  scan_shift_tre_lane      PASS      7 s  scan-shift: PASS, 12 chains
+  scan_shift_tre_cellmgr   PASS      7 s  scan-shift: PASS, 8 chains
+  scan_shift_tre           PASS     15 s  scan-shift: PASS, 65 chains
+  x_check                  PASS      9 s  x-check: PASS, 29 controls clean for 461 cycles after reset
+
+  eco_size                 PASS      8 s  eco-size: PASS in 6 s
+  test_eco_size            PASS     56 s  test-eco-size: 6 cases as expected, 0 missed, in 55 s
+  scan_shift_tre_cellmgr_eco PASS    5 s  scan-shift: PASS, 8 chains
+  x_check_tre_cellmgr_eco  PASS     25 s  x-check: PASS, 29 controls clean for 461 cycles after reset
+  equivalence_tre_cellmgr_eco PASS   8 s  eq: tre_cellmgr_eco placed netlist passed
+
+The flat sessions now find no unconstrained endpoint, and the script fails
+on any (run record Unconstrained endpoints in flat timing). The scan chains
+are reordered by clock leaf after the tree, and the scan shift ran through
+every reordered chain.
+
+Earlier run
+-----------
+
+``make checks-routed CHECK_STAGE=final`` ran every own check on the routed
 lane and manager of commit 5cb6943 and the routed top of commit e72cbbf, built
 by ``make final-LEVEL`` from the frozen RTL. Every check passed, so nothing
 went into the pending list. The whole run took 167 s.

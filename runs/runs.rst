@@ -322,6 +322,56 @@ capacity still has free tracks), and DRC counts the router's markers.
      - none
      - 0
      - 12 trunk nets partly extracted
+   * - Whole sign-off, lane
+     - 9584018
+     - tre_lane
+     - GDS, SIGNOFF PASS
+     - +59.3
+     - 0
+     - +17.5
+     - none
+     - 0
+     - 8,883 (with SRAMs)
+   * - Whole sign-off, manager
+     - 9584018
+     - tre_cellmgr
+     - GDS, SIGNOFF PASS
+     - +134.4
+     - 0
+     - +16.0
+     - none
+     - 0
+     - 6,662 (with SRAMs)
+   * - Whole sign-off, top
+     - 46e1059
+     - tre
+     - GDS, SIGNOFF FAIL on a stale pending row
+     - +135.4
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 79,429 (with partitions)
+   * - Whole sign-off, top
+     - 820182f
+     - tre
+     - GDS, SIGNOFF PASS
+     - +135.4
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 79,429 (with partitions)
+   * - Whole sign-off, ECO manager
+     - b8fb662
+     - tre_cellmgr (ECO)
+     - GDS, SIGNOFF PASS
+     - +72.7
+     - 0
+     - +15.3
+     - none
+     - 0
+     - 6,662 (with SRAMs)
 
 The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst``,
 ``place_lane_closure.rst``, ``route_manager_first.rst``, ``cts_lane_scan_enable.rst`` and
@@ -330,7 +380,11 @@ tree that commit 5cb6943 then recorded, with the frozen RTL.
 
 The whole sign-off runs are recorded in ``signoff_partitions_first.rst`` and
 ``signoff.rst``, and the own checks on the routed design in
-``checks_routed.rst``.
+``checks_routed.rst``. The closure runs of commits 33d6740 to 820182f are
+recorded in ``hold_cells_clock.rst``, ``top_grid.rst``,
+``flat_timing_unconstrained.rst`` and ``eco_manager.rst``; "Flow of 33d6740
+built again" is the earlier flow run on this machine as the reference for
+them, and its rows give the flow's own timing on extracted wires.
 
 The top's rows are recorded in ``route_top_first.rst`` and were run on the
 working tree that commit e72cbbf recorded. Each was built on the

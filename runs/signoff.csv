@@ -3,48 +3,64 @@ tre,bench_cycles,5438
 tre,bench_inorder_cycles_per_segment,4
 tre,bench_release_latency_cycles,8
 tre,bench_walk_inorder_cycles_per_segment,4
-tre,cell_area_um2,3755.55
+tre,cell_area_um2,3381.1
 tre,core_area_um2,103628
 tre,die_area_um2,104992
 tre,excepted_endpoints,200
 tre,exceptions,8
-tre,hold_slack_ns,0.013425
+tre,hold_slack_ns,0.012735
 tre,max_delays_ns,1.0667
 tre,period_ns,1.0667
-tre,power_mw,213.626
-tre,setup_slack_ns,0.042952
+tre,power_mw,212.895
+tre,setup_slack_ns,0.135356
 tre,synth_cells,12985
 tre,timed_endpoints,20218
-tre,wire_length_um,364270
+tre,wire_length_um,334428
 tre_cellmgr,bench_cycles,5438
 tre_cellmgr,bench_inorder_cycles_per_segment,4
 tre_cellmgr,bench_release_latency_cycles,8
 tre_cellmgr,bench_walk_inorder_cycles_per_segment,4
-tre_cellmgr,cell_area_um2,1069.84
+tre_cellmgr,cell_area_um2,1043.59
 tre_cellmgr,core_area_um2,12615.8
 tre_cellmgr,die_area_um2,12932.6
 tre_cellmgr,excepted_endpoints,0
 tre_cellmgr,exceptions,2
-tre_cellmgr,hold_slack_ns,0.016191
+tre_cellmgr,hold_slack_ns,0.016028
 tre_cellmgr,period_ns,1.0667
-tre_cellmgr,power_mw,27.3756
-tre_cellmgr,setup_slack_ns,0.098577
+tre_cellmgr,power_mw,27.3463
+tre_cellmgr,setup_slack_ns,0.134368
 tre_cellmgr,synth_cells,5470
 tre_cellmgr,timed_endpoints,6362
-tre_cellmgr,wire_length_um,77880.2
+tre_cellmgr,wire_length_um,79083.9
+tre_cellmgr_eco,bench_cycles,5438
+tre_cellmgr_eco,bench_inorder_cycles_per_segment,4
+tre_cellmgr_eco,bench_release_latency_cycles,8
+tre_cellmgr_eco,bench_walk_inorder_cycles_per_segment,4
+tre_cellmgr_eco,cell_area_um2,1043.99
+tre_cellmgr_eco,core_area_um2,12615.8
+tre_cellmgr_eco,die_area_um2,12932.6
+tre_cellmgr_eco,excepted_endpoints,0
+tre_cellmgr_eco,exceptions,2
+tre_cellmgr_eco,hold_slack_ns,0.0153
+tre_cellmgr_eco,period_ns,1.0667
+tre_cellmgr_eco,power_mw,27.3465
+tre_cellmgr_eco,setup_slack_ns,0.07272
+tre_cellmgr_eco,synth_cells,5545
+tre_cellmgr_eco,timed_endpoints,6362
+tre_cellmgr_eco,wire_length_um,79509.1
 tre_lane,bench_cycles,5438
 tre_lane,bench_inorder_cycles_per_segment,4
 tre_lane,bench_release_latency_cycles,8
 tre_lane,bench_walk_inorder_cycles_per_segment,4
-tre_lane,cell_area_um2,3453.59
+tre_lane,cell_area_um2,3264.99
 tre_lane,core_area_um2,15459.5
 tre_lane,die_area_um2,15778.8
 tre_lane,excepted_endpoints,0
 tre_lane,exceptions,2
-tre_lane,hold_slack_ns,0.01317
+tre_lane,hold_slack_ns,0.017458
 tre_lane,period_ns,1.0667
-tre_lane,power_mw,44.5122
-tre_lane,setup_slack_ns,0.03766
+tre_lane,power_mw,44.4974
+tre_lane,setup_slack_ns,0.059335
 tre_lane,synth_cells,16438
 tre_lane,timed_endpoints,19277
-tre_lane,wire_length_um,207741
+tre_lane,wire_length_um,229431

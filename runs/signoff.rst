@@ -1,6 +1,107 @@
 Whole sign-off of every level
 =============================
 
+The runs below are those of ``make signoff RECORD=1`` (every group of
+``signoff run`` in the modes ``func`` and ``shift`` at SS, TT and FF, with
+``--record``, which wrote ``runs/signoff.csv``), each level alone with 14
+jobs, in clean checkouts beside the locked limits and the build folder. The
+partitions ran at commit ``9584018``. The top and the ECO revision ran at
+commit ``46e1059``, which changed only the top's clock trunk script, so the
+partitions' layouts and GDS are the same in both; the top's ``levels`` check
+reads the partitions' runs on those GDS. The ECO manager ran at commit
+``b8fb662`` (documents only since ``820182f``); its frozen check compared the
+ECO layout with the base's DEF: 38 cells added, 36 removed, none moved or
+resized, 169 nets routed anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (SS)
+     - Hold (FF)
+     - IR drop (share)
+     - Power
+     - Clock latency, skew, port skew
+     - Mutants (all, control)
+     - Coverage (lines, branches)
+   * - ``tre_lane``
+     - SIGNOFF PASS
+     - +59.3 ps
+     - +17.5 ps
+     - 0.240% (0.4%)
+     - 44.5 mW
+     - 221 ps, 26.6 ps, 11.3 ps
+     - 90%, 80%
+     - 99.8%, 99.7%
+   * - ``tre_cellmgr``
+     - SIGNOFF PASS
+     - +134.4 ps
+     - +16.0 ps
+     - 0.185% (0.4%)
+     - 27.3 mW
+     - 169 ps, 13.6 ps, 8.6 ps
+     - 96.7%, 95%
+     - 100%, 100%
+   * - ``tre``
+     - SIGNOFF PASS
+     - +135.4 ps
+     - +12.7 ps
+     - 1.01% (1.6%)
+     - 212.9 mW (partitions included)
+     - 382 ps, 39.7 ps, 20.5 ps
+     - 100%, 90%
+     - 99.7%, 99.6%
+   * - ``tre_cellmgr`` (ECO)
+     - SIGNOFF PASS, frozen included
+     - +72.7 ps
+     - +15.3 ps
+     - 0.185% (0.4%)
+     - 27.3 mW
+     - 170 ps, 14.0 ps, 8.5 ps
+     - 96.7%, 95%
+     - 100%, 100%
+   * - ``tre`` (ECO)
+     - not finished at this commit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Excerpts of the last lines of each run::
+
+  SIGNOFF PASS tre_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tre_cellmgr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  drc          3 of 3 items passed, 2303 s
+          note: the deck ran on 221 of the die's 1102 windows; --seed draws others
+  PASS  levels       2 of 2 items passed, 0 s
+  SIGNOFF PASS tre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS tre_cellmgr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The top is timed by the partitions' Liberty views, so its slack leaves out
+paths inside them; the project's flat timing across the levels (``make
+flat-timing``) read setup +48.0 ps and hold +12.7 ps on the same layouts.
+Paths through an SRAM rest on the kit's typical-only views, derated by 10%,
+and are estimates. ``antenna`` is not applicable in ASAP7.
+
+Failures on the way to these runs: the lane's first two whole runs failed in
+``electrical`` (Liberty's 320 ps slew limit, at 322 ps and then 392 ps on nets
+that ``test_mode`` drives; run record Hold cells and the top's clock plan),
+and the top's first run at ``9584018`` failed in ``parasitics`` (twelve clock
+trunk nets named as their buffers read as partly extracted) and in ``slack``
+by 1.6 ps at two lane outputs, whose clock came early for want of those
+parasitics. The top's run at ``46e1059`` failed only on its stale pending
+row for M7.W.2, which the next commit removed::
+
+  fail pending/rule/M7.W.2: nothing fails under the pending row tre:drc:rule/M7.W.2: remove the row
+
+
+Earlier whole runs
+------------------
+
 Every level was run through every group of ``signoff run``, in the modes
 ``func`` and ``shift`` at SS, TT and FF, with ``--record``, which wrote
 ``runs/signoff.csv``. The partitions ran first, each alone with four jobs, in

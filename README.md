@@ -11,79 +11,99 @@ hardened reassembly lanes `tre_lane` and one hardened cell manager
 
 ![Routed top level](runs/tre_routed_small.png)
 
-The picture shows the routed top (four lanes and the manager as hardened
-blocks, the top's own cells in the north strip, the space north of the manager
-and the channels), from the routed top of commit `e72cbbf`.
+The picture shows the routed top of commit `46e1059`: the four lanes and the
+manager as hardened blocks, the top's own cells in the north strip and north
+of the manager, and the channels. Two revisions are built: the base, and the
+ECO revision of the next stepping, whose cell manager grants returns to the
+fullest lane queue (Interface document, section Cell manager).
 
 ## Status
 
-Every level is routed to GDS with its hand-off views, and the RTL is frozen at
-commit `4f02696`. In a whole `signoff run`, the lane and the manager give
-SIGNOFF PASS. The top passes every check but drc, where the deck finds its M7
-power straps (1.088 um) wider than the largest M7 width of 0.64 um, so the
-engine is not signed off. That miss stands in `signoff/pending`, and
-`runs/signoff.rst` has the runs and their excerpts. The own checks
-(`make checks-routed CHECK_STAGE=final`) pass on the routed design.
+The base revision is signed off: `make signoff` gives SIGNOFF PASS at
+`tre_lane`, `tre_cellmgr` and `tre`, and the own checks pass on the routed
+design (`make checks-routed CHECK_STAGE=final`: flat timing, SLVT share,
+utilization, channels, scan shift through all 65 chains and the reset X
+check). The RTL is frozen at commit `4f02696`. The top's M7 straps are now
+within the deck's widths, and its drc passes. The ECO revision's manager is
+built by a scripted stage on the base manager's routed database, proved
+equal to the patched RTL, passes its own checks (`make checks-eco`) and gives
+SIGNOFF PASS; the ECO top's whole run had not finished. The release
+bars (`signoff run --release`) have not been run.
 
-| Target (specification) | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | 1.0667 ns | setup slack: lane +37.7 ps, manager +98.6 ps, top +43.0 ps (top timed by the partitions' views); flat across the levels +31.3 ps | sign-off `slack`; `make flat-timing` |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | lane +13.2 ps, manager +16.2 ps, top +13.4 ps (FF); flat +13.3 ps | sign-off `slack`; `make flat-timing` |
-| Port budgets (descriptor 530, release 480, grant 430, return 400 ps) | as stated | met in both modes at SS, TT and FF | sign-off `slack` at the top |
-| In-order release latency | 11 cycles | 8 cycles | testbench run `full_rate` |
-| In-order throughput per lane | 4 cycles per segment | 4.000 | testbench run `workload` |
-| SLVT share of cells, each level | 32% | lane 0.9%, manager 0.3%, top 4.3% | `make slvt-share CHECK_STAGE=final` |
-| Starting utilization, lane / manager | 54% / 52% | 54.9% / 52.1% | `make utilization-LEVEL` |
-| Channels between partitions | 12 um | 11.02 um | `make channels` |
-| Static IR drop | 0.4% a partition, 1.6% at the top | lane 0.205%, manager 0.186%, top 1.19% (bump pads on M9) | sign-off `ir` |
-| Coverage, lines and branches | 90% | top 99.7% / 99.6%, lane 99.8% / 99.7%, manager 100% | sign-off `coverage` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 18, lane 26 / 16, manager 27 / 18 | sign-off `mutants` |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, manager PASS, top FAIL in drc only (rule M7.W.2, 210 markers) | `signoff run signoff/LEVEL.toml` |
+| Target (specification) | Limit | Base | ECO revision | Source |
+| --- | --- | --- | --- | --- |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | 1.0667 ns | setup slack: lane +59.3 ps, manager +134.4 ps, top +135.4 ps (top timed by the partitions' views); flat across the levels +48.0 ps | manager +72.7 ps, top not finished | sign-off `slack`; `make flat-timing` |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | lane +17.5 ps, manager +16.0 ps, top +12.7 ps (FF); flat +12.7 ps | manager +15.3 ps, top not finished | sign-off `slack`; `make flat-timing` |
+| Port budgets (descriptor 530, release 480, grant 430, return 400 ps) | as stated | met in both modes at SS, TT and FF | top run not finished | sign-off `slack` at the top |
+| In-order release latency | 11 cycles | 8 cycles | 8 cycles | testbench run `full_rate` |
+| In-order throughput per lane | 4 cycles per segment | 4.000 | 4.000 | testbench run `workload` |
+| SLVT share of cells, each level | 32% | lane 1.2%, manager 1.2%, top 3.0% | manager as base plus 38 LVT cells | `make slvt-share CHECK_STAGE=final` |
+| Starting utilization, lane / manager | 54% / 52% | 54.9% / 52.1% | as base | `make utilization-LEVEL` |
+| Channels between partitions | 12 um | 11.02 um | as base | `make channels` |
+| Static IR drop, per rail | 0.4% a partition, 1.6% at the top | lane 0.240%, manager 0.185%, top 1.01% VDD, 0.94% VSS (bump pads on M9) | manager 0.185%; top run not finished | sign-off `ir` |
+| Coverage, lines and branches | 90% | top 99.7% / 99.6%, lane 99.8% / 99.7%, manager 100% / 100% | as base on the ECO RTL | sign-off `coverage` |
+| Mutants caught, all modules / control | 85% / 70% | top 100% / 90%, lane 90% / 80%, manager 96.7% / 95% | manager 96.7% / 95%, drawn on the patched manager | sign-off `mutants` |
+| ECO size, instances added or moved | 2% of the manager's | none | 38 of 6,605 (0.58%) | `make eco-size` |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, manager PASS, top PASS | manager PASS (frozen check included); top run not finished | `make signoff` |
 
-Partition figures come from their whole sign-off runs of commit `ecee6c8`,
-the top's from its whole run of commit `0a8fe2b` on the layout that
-`make final-tre` built from commit `e72cbbf`'s flow, and the own checks from
-the same layouts. SRAM timing rests on
-the kit's typical-only SRAM views, derated by 10%, so paths through an SRAM
-are estimates.
+Base figures come from the whole sign-off runs of `make signoff RECORD=1`:
+the partitions' at commit `9584018`, the top's at commit `820182f`, which
+differ from the partitions' only in the top's clock trunk script and the
+pending list, so the partitions' layouts are the same in both. The own
+checks ran on the same layouts. ECO figures: the ECO manager's whole run of `make signoff` at commit `b8fb662`, and its own checks (`make checks-eco`) on the same layout; the ECO top's whole run was still going when this was written.
 
-Cell counts: lane 16,438 at synthesis (`WALK_CONTEXTS` = 3) and 23,057 placed
-after the tree, repair and 4,235 hold buffers; manager 5,470 and 6,830; top's
-own logic 12,985 and 28,844 placed with the partitions' boundary hold
-buffers.
+Cell counts at synthesis and placed: lane 16,438 and 20,802 (with 1,793 hold
+cells), manager 5,470 and 6,601 (176), top's own logic 12,985 and 24,921
+(2,275), so 114,730 placed over the engine against the specification's about
+118,000. The Plan document, section Sizing, explains the counts by unit, and
+section Repair and hold cells the hold cells by class. SRAM timing rests on
+the kit's typical-only SRAM views, derated by 10%, and SRAM power for IR on
+the specification's per-macro estimates, so those figures are estimates.
 
 The run table in `runs/runs.rst` gives WNS, TNS, hold, overflow, DRC and area
-for each run that decided something, and `runs/` keeps a record of each, the
-layout pictures of every level and excerpts of the sign-off reports.
+for each run that decided something, `runs/signoff.rst` the whole sign-off
+runs with short excerpts, and `runs/` a record of each run, the layout
+pictures of every level and `runs/signoff.csv`.
 
 ## Open items
 
-- The top's M7 power straps break the deck's largest M7 width (0.64 um). They
-  were widened to 1.088 um to bring the top's static drop from 7.2% to 1.19%.
-  The next grid keeps M7 within 0.64 um with more straps, and the drop and
-  the deck must then be taken again.
-- The ECO revision of the manager (the return arbiter by fill count) is not
-  started.
-- The top's tree balances its flops to each partition's latest register, so
-  its latency is about 50 ps longer than needed, and 5% OCV on about 500 ps
-  of tree costs the top about 4,600 hold buffers. A tree balanced to the
-  partitions' mean latency has not been tried.
-- The timeout scan has no guaranteed context cycle while heavy list traffic
-  runs in its lane. The Interface document bounds its pace only on an
-  otherwise idle lane, so a slot could wait longer than the timeout under
-  that load.
-- Four of the top's drawn mutants survive within the bar: the merger's
-  round-robin order against a configuration reply (the Interface document
-  leaves that order free), the manager's neighbor buffer at 8,191 held
-  pointers, the wrap of `time_now` after 65,536 coarse steps, and the
-  manager's SRAM enable in test mode.
+- The timeout scan has no bound on a flush at the rated load. With an
+  in-order segment every four cycles on every lane, a started flush waits for
+  the lane's release output, which serves the intake first, and over an
+  8,000-cycle load slots were flushed 8,102 to 8,145 cycles after their timers
+  expired (a scratch run that looks inside the design). A slot visit itself
+  waits at most 10 cycles. The fix, a share of the release output for
+  flushes, is a functional change of the frozen RTL that needs its own review
+  and a new cycle trace (design review table, finding 22).
+- The ECO revision: the ECO top's whole sign-off (`signoff run signoff/tre.toml -D rev=eco`) had not finished when this was written, so the ECO revision is signed off at the manager only. The release (`signoff run --release` at every
+  level of both revisions) has not been run.
+- The testbench allows twelve runs, so the ECO's two checks (the customer's
+  case and the tie-break) run at the end of `overlap` in the patched bench. A
+  return queue full of eight pointers is not reachable with legal traffic at
+  the ports; the customer's case is shown by the grant order instead.
+- The Interface document states that in the ECO revision a queue with fewer
+  pointers can wait without bound while other lanes return one pointer a
+  cycle between them. Whether the lanes can sustain that at the ports was not
+  shown; the most seen was a wait of 12 cycles.
+- Two control mutants in the lane's walker survive within the bar (a stuck
+  `!done` in the move load and an inverted `part_held`).
+- The top's own register-to-register hold cells grew from 395 to 844 with the
+  new tree, in skid buffers whose two registers sit behind different clock
+  gates.
+- The flow reads two versions of the kit's SIMPLE RVT Liberty at FF, and the
+  later one's delays win; sign-off reads its own.
+- The top's Liberty views leave out the reset ports' bounds, which the view
+  writer drops, and the hand-off SDC sources the sign-off command's helper
+  for its port budgets (Integration document).
+- The ECO's frozen exceptions name two repair buffers of the base manager
+  (`rebuffer344`, `rebuffer345`), which a rebuilt base with another repair
+  would rename.
+- The SRAMs have no layout in the kit, so the decks take them as black boxes,
+  and drc checks 221 of the top's 1,102 windows, as the sign-off command
+  draws them.
 - The cell counts come out below the specification's estimates for the lane
   and the manager and above it for the top's own logic. The counts are
   estimates, and no logic is added or removed to reach them.
-- The SRAMs have no layout in the kit, so the decks take them as black boxes,
-  and drc checks 36 windows of each die, as the sign-off command does.
-- The top has no LEF or Liberty view of its own; its hand-off is the GDS,
-  netlist, SPEF and constraints.
 
 ## Layout of the repository
 
@@ -92,10 +112,11 @@ layout pictures of every level and excerpts of the sign-off reports.
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | The self-checking top-level testbench and its reference model |
 | `model/` | Murphi models of the slot messages and of the lane's pipeline (`make model`, outside CI) |
-| `constraints/` | SDC for the modes `func` and `shift` (and `flow` for placement) at each level |
+| `constraints/` | SDC for the modes `func` and `shift` (and `flow` for placement) at each level; the repair stages load `func` and `shift` together |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, fill, GDS and view scripts, one folder per level |
 | `scripts/` | Own checks: floorplan and scan rules, utilization, channels, SLVT share, flat timing, scan shift and the reset X check |
-| `tests/` | Project tests: scan and X-check benches, and the cycle trace of port and link-bank activity |
+| `tests/` | Project tests: scan and X-check benches, the cycle trace bench, and in `tests/cases/` the test inputs that the project writes (the frozen cycle trace); no test input is taken from elsewhere, so there is no `tests/fixtures/` |
+| `eco/` | The ECO revision's RTL patch and the make rules that apply it to a copy |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | Plan, Interface, Integration, Protocol models and the design review table |
 | `runs/` | Run table, run records and layout pictures |
@@ -114,9 +135,13 @@ installed (`$FLOW_HOME/platforms/asap7`).
     make place-tre_lane        # synthesis, floorplan, scan and global placement of one level
     make final-tre_lane        # clock tree, routing, fill and GDS of one level
     make views-tre_lane        # a partition's LEF, Liberty (SS, TT, FF), SPEF, netlist and SDC
-    make final-tre             # the top, on the partitions' views and GDS
+    make final-tre views-tre   # the top, on the partitions' views and GDS, and its own views
+    make final-tre_cellmgr_eco views-tre_cellmgr_eco   # the manager's ECO on its routed base
+    make final-tre_eco views-tre_eco                   # the top with the ECO manager
     make checks-routed CHECK_STAGE=final   # the own checks on the routed design
-    make signoff               # every level rebuilt to GDS, signed off, and the own checks
+    make checks-eco            # ECO size, scan shift, X check and equivalence of the ECO manager
+    make hold-cells            # hold cells of each routed level by endpoint class
+    make signoff               # both revisions rebuilt to GDS and views, signed off, and the own checks
     make model                 # both model checks (installs rumur where missing)
     make trace-check           # the cycle trace against the frozen RTL's
 
