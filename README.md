@@ -41,7 +41,7 @@ bars (`signoff run --release`) have not been run.
 | Starting utilization, lane / manager | 54% / 52% | 54.9% / 52.1% | as base | `make utilization-LEVEL` |
 | Channels between partitions | 12 um | 11.02 um | as base | `make channels` |
 | Static IR drop, per rail | 0.4% a partition, 1.6% at the top | lane 0.240%, manager 0.185%, top 1.01% VDD, 0.94% VSS (bump pads on M9) | manager 0.185%; top run not finished | sign-off `ir` |
-| Coverage, lines and branches | 90% | top 99.7% / 99.6%, lane 99.8% / 99.7%, manager 100% / 100% | as base on the ECO RTL | sign-off `coverage` |
+| Coverage, lines and branches | 90% | top 99.7% / 99.6%, lane 99.8% / 99.7%, manager 100% / 100% | manager 100% / 100% on the patched RTL | sign-off `coverage` |
 | Mutants caught, all modules / control | 85% / 70% | top 100% / 90%, lane 90% / 80%, manager 96.7% / 95% | manager 96.7% / 95%, drawn on the patched manager | sign-off `mutants` |
 | ECO size, instances added or moved | 2% of the manager's | none | 38 of 6,605 (0.58%) | `make eco-size` |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, manager PASS, top PASS | manager PASS (frozen check included); top run not finished | `make signoff` |
