@@ -122,13 +122,13 @@ test-flat-timing: scripts/flat_timing.sh scripts/flat_timing.tcl scripts/flat_ti
 # would only dilute the share.
 SLVT_LIMIT_PCT := 32
 
-slvt-share: scripts/slvt_share.py
+slvt-share: scripts/slvt_share.py scripts/def_sections.py
 	@python3 scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_def,$(level))) \
 	  --limit $(SLVT_LIMIT_PCT) --copies tre_lane=4 tre_cellmgr=1 tre=1 --report build/checks/slvt/$(CHECK_STAGE).txt
 
 SLVT_TEST_LEVEL ?= tre_lane
 
-test-slvt-share: scripts/slvt_share.py scripts/slvt_share_test.py $(call check_inputs,$(call check_def,$(SLVT_TEST_LEVEL)))
+test-slvt-share: scripts/slvt_share.py scripts/def_sections.py scripts/slvt_share_test.py $(call check_inputs,$(call check_def,$(SLVT_TEST_LEVEL)))
 	@python3 scripts/slvt_share_test.py $(SLVT_TEST_LEVEL) $(call check_def,$(SLVT_TEST_LEVEL)) build/checks/slvt_test
 
 # Starting utilization of each partition, at its floorplan, and the
@@ -195,11 +195,11 @@ ECO_XCHECK_LANE ?= build/tre_lane/final/final.v
 
 .PHONY: eco-size test-eco-size scan-shift-tre_cellmgr_eco x-check-tre_cellmgr_eco checks-eco
 
-eco-size: scripts/eco_size.py
+eco-size: scripts/eco_size.py scripts/def_sections.py
 	@mkdir -p $(ECO_CHECK_DIR)
 	@python3 scripts/eco_size.py $(ECO_BASE_DEF) $(ECO_DEF) --limit $(ECO_SIZE_LIMIT) --report $(ECO_CHECK_DIR)/eco_size.txt
 
-test-eco-size: scripts/eco_size.py scripts/eco_size_test.py
+test-eco-size: scripts/eco_size.py scripts/def_sections.py scripts/eco_size_test.py
 	@python3 scripts/eco_size_test.py $(ECO_BASE_DEF) $(ECO_DEF) $(ECO_CHECK_DIR)/eco_size_test --limit $(ECO_SIZE_LIMIT)
 
 scan-shift-tre_cellmgr_eco: $(SCAN_SOURCES)

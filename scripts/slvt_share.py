@@ -7,14 +7,14 @@ import re
 import sys
 import time
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_sections import Unreadable, statements  # noqa: E402
+
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 MACRO = re.compile(r"^(fakeram\w*|tre_lane|tre_cellmgr)$")
 FLAVOURS = ("R", "L", "SL")
-
-
-class Unreadable(Exception):
-    pass
 
 
 def progress(message):
@@ -24,47 +24,19 @@ def progress(message):
 def count_def(path):
     """Masters of the COMPONENTS section, counted by kind and flavour."""
     counts = {"R": 0, "L": 0, "SL": 0, "physical": 0, "macro": 0}
-    declared = None
-    seen = 0
-    section = False
-    statement = ""
-    try:
-        handle = open(path, encoding="ascii", errors="strict")
-    except OSError as error:
-        raise Unreadable(f"{path}: {error}")
-    with handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            if not section:
-                match = re.match(r"^COMPONENTS (\d+) ;$", text)
-                if match:
-                    declared = int(match.group(1))
-                    section = True
-                continue
-            if text == "END COMPONENTS":
-                break
-            statement += " " + text
-            if not text.endswith(";"):
-                continue
-            words = statement.split()
-            statement = ""
-            if len(words) < 3 or words[0] != "-":
-                raise Unreadable(f"{path}:{number}: cannot read component '{' '.join(words[:4])}'")
-            master = words[2]
-            seen += 1
-            if MACRO.match(master):
-                counts["macro"] += 1
-            elif PHYSICAL.match(master):
-                counts["physical"] += 1
-            else:
-                match = CELL.match(master)
-                if not match:
-                    raise Unreadable(f"{path}:{number}: master {master} has no known threshold flavour")
-                counts[match.group(2)] += 1
+    for words in statements(path, "COMPONENTS"):
+        if len(words) < 3:
+            raise Unreadable(f"{path}: cannot read component '{' '.join(words)}'")
+        master = words[2]
+        if MACRO.match(master):
+            counts["macro"] += 1
+        elif PHYSICAL.match(master):
+            counts["physical"] += 1
         else:
-            raise Unreadable(f"{path}: no complete COMPONENTS section")
-    if declared != seen:
-        raise Unreadable(f"{path}: COMPONENTS declares {declared}, found {seen}")
+            match = CELL.match(master)
+            if not match:
+                raise Unreadable(f"{path}: master {master} has no known threshold flavour")
+            counts[match.group(2)] += 1
     return counts
 
 
