@@ -1190,6 +1190,7 @@
     time_now_wrap();
     flush_bound_under_load();
     close_range(PROBE_K, 1, 4'hF);
+    timeout_high_byte();
     check_registers(READ_EXACT);
   endtask
 
@@ -1631,6 +1632,7 @@
       for (int w = 4; w < 12; w++)
         segment(walk_slot[w], walk_base[w] + 32'(100 + 20 * (60 + 10 * (w / LANES)) + 5), 60);
       wait_quiet(64);
+      third_walker_return(walk_slot[0], walk_base[0], walk_slot[4], walk_base[4], walk_slot[8], walk_base[8]);
 
       // fill each head gap, then flush the lists with a close
       note("filling the head gaps of the walked slots");
@@ -1646,6 +1648,7 @@
     end
     close_range(64, 32, 4'hF);
     close_range(PROBE_K, 1, 4'hF);
+    walker_handles_last_bank();
     check_registers(READ_EXACT);
   endtask
 
@@ -1808,6 +1811,7 @@
     wait_quiet(80);
     cfg_read(REG_LANE_BASE + LANE_PASSED, READ_EXACT);
     cfg_read(REG_LANE_BASE + 16 + LANE_PASSED, READ_EXACT);
+    second_walker_without_entry(a_slot, b_slot);
     close_slot(a_slot, 80);
     close_slot(b_slot, 80);
     close_slot(a2_slot);
@@ -1875,3 +1879,5 @@
   endtask
 
   `include "tre_tb_limits.svh"
+  `include "tre_tb_walker_cases.svh"
+  `include "tre_tb_corner_cases.svh"
