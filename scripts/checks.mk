@@ -96,8 +96,10 @@ FLAT_SETTINGS = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LA
   FLAT_CELLMGR_NETLIST=$(FLAT_CELLMGR_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
   FLAT_CELLMGR_SPEF=$(FLAT_CELLMGR_SPEF) FLAT_CLOCKS=$(FLAT_CLOCKS)
 
+FLAT_DIR ?= build/checks/flat_timing
+
 flat-timing: scripts/flat_timing.sh scripts/flat_timing.tcl $(FLAT_SDC_FILES)
-	@bash scripts/flat_timing.sh build/checks/flat_timing "$(FLAT_CORNERS)" "$(FLAT_MODES)" $(FLAT_SETTINGS)
+	@bash scripts/flat_timing.sh $(FLAT_DIR) "$(FLAT_CORNERS)" "$(FLAT_MODES)" $(FLAT_SETTINGS)
 
 # One session: FLAT_CORNER, FLAT_MODE and FLAT_REPORT_DIR come from the
 # caller
@@ -184,7 +186,8 @@ CI_TARGETS += scan-shift-tre_lane test-scan-shift x-check test-x-check test-slvt
 
 # ECO revision of the manager: the instances that it adds and moves against
 # the limit of the Plan (section ECO revision), the scan shift through its
-# chains, and the reset X check of the routed top with its netlist in place
+# chains, the reset X check and the flat timing of the routed top with its
+# netlist in place
 ECO_CHECK_DIR := build/tre_cellmgr_eco/checks
 ECO_BASE_DEF := build/tre_cellmgr/final/final.def
 ECO_DEF := build/tre_cellmgr_eco/final/final.def
@@ -193,7 +196,7 @@ ECO_SIZE_LIMIT := 0.02
 ECO_XCHECK_TOP ?= build/tre/final/final.v
 ECO_XCHECK_LANE ?= build/tre_lane/final/final.v
 
-.PHONY: eco-size test-eco-size scan-shift-tre_cellmgr_eco x-check-tre_cellmgr_eco checks-eco
+.PHONY: eco-size test-eco-size scan-shift-tre_cellmgr_eco x-check-tre_cellmgr_eco flat-timing-eco checks-eco
 
 eco-size: scripts/eco_size.py scripts/def_sections.py
 	@mkdir -p $(ECO_CHECK_DIR)
@@ -208,8 +211,15 @@ scan-shift-tre_cellmgr_eco: $(SCAN_SOURCES)
 x-check-tre_cellmgr_eco: $(XCHECK_SOURCES)
 	@bash scripts/x_check.sh $(ECO_CHECK_DIR)/xcheck --netlists $(ECO_XCHECK_TOP) $(ECO_XCHECK_LANE) $(ECO_NETLIST)
 
+# Flat timing of the routed top with the ECO manager's netlist and
+# parasitics in place of the base manager's
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing CHECK_STAGE=final FLAT_DIR=$(ECO_CHECK_DIR)/flat_timing \
+	  FLAT_CELLMGR_NETLIST=$(ECO_NETLIST) FLAT_CELLMGR_SPEF=build/tre_cellmgr_eco/views/tre_cellmgr.spef
+
 checks-eco:
 	@bash scripts/checks_summary.sh $(ECO_CHECK_DIR)/summary eco_size=eco-size test_eco_size=test-eco-size \
+	  flat_timing_eco=flat-timing-eco \
 	  scan_shift_tre_cellmgr_eco=scan-shift-tre_cellmgr_eco x_check_tre_cellmgr_eco=x-check-tre_cellmgr_eco \
 	  equivalence_tre_cellmgr_eco=eq-final-tre_cellmgr_eco
 
