@@ -1,6 +1,49 @@
 Own checks on the routed design
 ===============================
 
+``make signoff RELEASE=1`` at commit 7101606 ran every own check after the
+release runs, on the layouts that it had built: ``make checks-routed
+CHECK_STAGE=final`` on the base revision and ``make checks-eco`` on the ECO
+manager. Every check passed, with the same figures as at commit 1751bfd
+below.
+
+::
+
+  check                    exit     time  verdict line
+  flat_timing              PASS     46 s  flat-timing: PASS (worst setup 70.3 ps, hold 10.7 ps) in 45 s
+  slvt_share               PASS      9 s  slvt-share: PASS (tre_lane 1.8%, tre_cellmgr 1.2%, tre 3.4%) in 8 s
+  utilization_tre_lane     PASS     17 s  PASS utilization 55.0% of 15459.5 um2 core, target 54% +/- 2%
+  utilization_tre_cellmgr  PASS     10 s  PASS utilization 52.1% of 12615.8 um2 core, target 52% +/- 2%
+  channels                 PASS     38 s  PASS channels widest channel between partitions 11.02 um of 4, at most 12.0
+  scan_shift_tre_lane      PASS      4 s  scan-shift: PASS, 12 chains
+  scan_shift_tre_cellmgr   PASS      4 s  scan-shift: PASS, 8 chains
+  scan_shift_tre           PASS     12 s  scan-shift: PASS, 65 chains
+  x_check                  PASS      7 s  x-check: PASS, 29 controls clean for 461 cycles after reset
+
+  eco_size                 PASS      8 s  eco-size: PASS in 6 s
+  test_eco_size            PASS     36 s  test-eco-size: 6 cases as expected, 0 missed, in 35 s
+  scan_shift_tre_cellmgr_eco PASS      3 s  scan-shift: PASS, 8 chains
+  x_check_tre_cellmgr_eco  PASS      8 s  x-check: PASS, 29 controls clean for 461 cycles after reset
+  equivalence_tre_cellmgr_eco PASS      6 s  eq: tre_cellmgr_eco placed netlist passed
+
+``make checks-eco`` at that commit had no flat timing. Commit 883a0f2 added
+``make flat-timing-eco`` to it, which times the routed top flat with the ECO
+manager's netlist and parasitics in place of the base manager's. Run on the
+same layouts, it gave::
+
+  corner mode  setup_wns    setup_tns  fails   hold_wns     hold_tns  fails
+  ss  func         42.3          0.0      0       28.9          0.0      0  PASS, parasitics spef, 25 s
+  ss  shift       610.8          0.0      0       28.9          0.0      0  PASS, parasitics spef, 23 s
+  ff  func        295.1          0.0      0       10.7          0.0      0  PASS, parasitics spef, 23 s
+  ff  shift       849.0          0.0      0       10.7          0.0      0  PASS, parasitics spef, 23 s
+  flat-timing: PASS (worst setup 42.3 ps, hold 10.7 ps) in 94 s
+
+The ECO size check again counted 38 instances added, none moved and 35
+removed, 0.58% of the manager's 6,605 instances against 2%.
+
+Runs at commit 1751bfd
+----------------------
+
 ``make signoff RECORD=1`` at commit 1751bfd ran every own check after the
 sign-off, on the same layouts: ``make checks-routed CHECK_STAGE=final`` on the
 base revision and ``make checks-eco`` on the ECO manager. Every check passed.

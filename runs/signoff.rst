@@ -89,16 +89,106 @@ setup +70.3 ps and hold +10.7 ps on the same layouts. Paths through an SRAM rest
 typical-only views, derated by 10%, and are estimates. ``antenna`` is not
 applicable in ASAP7.
 
-The release bars (``make signoff RELEASE=1``) were then started at commit
-``b3351f3`` on the same layouts, with ten jobs. Their record check compares
-every figure with ``runs/signoff.csv``. The partitions passed::
+Release bars
+------------
+
+``make signoff RELEASE=1`` ran at commit ``7101606`` in a clean checkout
+beside the locked limits, with ten jobs. That commit changed only how the
+lane's grid script calls the flow library, so the make target laid out every
+level again from the committed scripts, and then ran ``signoff run --release``
+at every level of both revisions and the own checks. Every figure equals the
+recorded one, and the record check compared each with ``runs/signoff.csv``::
 
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS tre_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS tre_cellmgr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 4186 s
+          note: the deck ran on 221 of the die's 1102 windows; --seed draws others
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS tre: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  frozen       5 of 5 items passed, 138 s
+          note: placement: frozen.except allows 35 changes
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS tre_cellmgr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 3191 s
+          note: the deck ran on 221 of the die's 1102 windows; --seed draws others
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS tre_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  signoff: every level of both revisions and every own check passed
 
-The base top's and both ECO levels' release runs had not finished when this
-was written.
+The tops' ``drc`` took 4,186 s and 3,191 s against 1,910 s in the recording
+run, on the same 221 windows, because other runs shared the machine. The own
+checks that followed are in ``checks_routed.rst``.
+
+Testbench cases after the release
+---------------------------------
+
+Commit ``4d206a2`` added testbench cases for the mutants that had survived,
+and changed nothing that the layouts read. The function checks (``design``,
+``bench``, ``gatesim``, ``coverage`` and ``mutants``) ran again on it at every
+level of both revisions, with ``--only`` and four jobs, on the layouts of the
+release run. The release bars were not run again at that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Function checks
+     - Mutants (all, control)
+     - Coverage (lines, branches)
+     - Survivors
+   * - ``tre_lane``
+     - PASS
+     - 100%, 95% (93.3%, 80% before)
+     - 99.8%, 99.7%
+     - ``late_reserve`` in the free list
+   * - ``tre_cellmgr``
+     - PASS
+     - 96.7%, 95%
+     - 100%, 100%
+     - ``head_bank == tail_bank`` in ``write_go``, ``test_mode`` into a
+       return-queue clock gate
+   * - ``tre``
+     - PASS
+     - 100%, 90%
+     - 99.7%, 99.6%
+     - two in the walker, argued equivalent
+   * - ``tre_cellmgr`` (ECO)
+     - PASS
+     - 96.7%, 95%
+     - 100%, 100%
+     - as the base manager
+   * - ``tre`` (ECO)
+     - PASS
+     - 100%, 90%
+     - 99.7%, 99.6%
+     - as the base top
+
+The recorded bench figures did not change. The testbench README (Mutants)
+gives the case that catches each former survivor and the reason for each
+that remains.
+
+Excerpts::
+
+  PASS  mutants      2 of 2 items passed, 911 s
+          note: survivor 108 (control): rtl/tre_lane_freelist.sv:76: u_freelist.late_reserve stuck at 0 in '!late_reserve', in the logic of u_freelist.walk_token
+  figures: bench_inorder_cycles_per_segment=4 bench_cycles=5438 bench_release_latency_cycles=8 bench_timeout_flush_margin_cycles=6602 bench_walk_inorder_cycles_per_segment=4
+  SIGNOFF PARTIAL tre_lane (not signed off): 4 passed; not run: lock, gatesim, ...
+  PASS  gatesim      24 of 24 items passed, 541 s
+  SIGNOFF PARTIAL tre_lane (not signed off): 2 passed; not run: lock, bench, coverage, mutants, ...
+  PASS  gatesim      24 of 24 items passed, 821 s
+  PASS  mutants      2 of 2 items passed, 1318 s
+  SIGNOFF PARTIAL tre (not signed off): 5 passed; not run: lock, size, ...
+  PASS  gatesim      24 of 24 items passed, 277 s
+  SIGNOFF PARTIAL tre_cellmgr (not signed off): 2 passed; not run: lock, bench, coverage, mutants, ...
+  PASS  mutants      2 of 2 items passed, 628 s
+  SIGNOFF PARTIAL tre_cellmgr_eco (not signed off): 5 passed; not run: lock, size, ...
+  PASS  mutants      2 of 2 items passed, 1262 s
+  SIGNOFF PARTIAL tre_eco (not signed off): 5 passed; not run: lock, size, ...
+
+The lane's and the manager's ``gatesim`` ran apart from their other function
+checks. SIGNOFF PARTIAL is the verdict of any run with ``--only``.
 
 Failures on the way to these runs: the lane's first whole run on the new RTL
 failed ``ir`` at 0.473% on VDD (run record Lane drop at a row's end), and the

@@ -19,21 +19,25 @@ fullest lane queue (Interface document, section Cell manager).
 
 ## Status
 
-Both revisions are signed off at every level: one `make signoff RECORD=1` at
-commit `1751bfd` gave SIGNOFF PASS at `tre_lane`, `tre_cellmgr` and `tre` of
-the base revision and at `tre_cellmgr` and `tre` of the ECO revision, and the
-own checks passed on both (`make checks-routed CHECK_STAGE=final` and
-`make checks-eco`). That run wrote `runs/signoff.csv`. The release bars
-(`make signoff RELEASE=1`, which runs `signoff run --release` at every level
-and compares with that record) have passed at the two partitions of the base
-revision so far, so release 1.0 is not made. The RTL changed once after its freeze, to bound the timeout flush under
-load (commit `dc8cc08`, Design review document, finding 22), and every
-level was rebuilt from it.
+Both revisions are signed off at every level and pass the release bars, so
+this is release 1.0. One `make signoff RECORD=1` at commit `1751bfd` gave
+SIGNOFF PASS at `tre_lane`, `tre_cellmgr` and `tre` of the base revision and
+at `tre_cellmgr` and `tre` of the ECO revision, and wrote `runs/signoff.csv`.
+Then `make signoff RELEASE=1` at commit `7101606` laid out every level again
+from the committed scripts, gave SIGNOFF PASS under `signoff run --release`
+at all five, with every figure equal to the recorded one, and ran the own
+checks on both revisions (`make checks-routed CHECK_STAGE=final` and
+`make checks-eco`), which passed. Commit `4d206a2` then added testbench cases
+for surviving mutants. The function checks ran again on it at every level and
+passed, and the release bars were not run again there (`runs/signoff.rst`,
+Testbench cases after the release). The RTL changed once after its freeze,
+to bound the timeout flush under load (commit `dc8cc08`, Design review
+document, finding 22), and every level was rebuilt from it.
 
 | Target (specification) | Limit | Base | ECO revision | Source |
 | --- | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | 1.0667 ns | setup slack: lane +66.8 ps, manager +134.4 ps, top +97.6 ps (top timed by the partitions' views); flat across the levels +70.3 ps | manager +72.7 ps, top +97.6 ps; flat +42.3 ps | sign-off `slack`; `make flat-timing` |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | lane +13.8 ps, manager +16.0 ps, top +12.0 ps (FF); flat +10.7 ps | manager +15.3 ps, top +12.0 ps; flat +10.7 ps | sign-off `slack`; `make flat-timing` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | 1.0667 ns | setup slack: lane +66.8 ps, manager +134.4 ps, top +97.6 ps (top timed by the partitions' views); flat across the levels +70.3 ps | manager +72.7 ps, top +97.6 ps; flat +42.3 ps | sign-off `slack`; `make flat-timing`, `make flat-timing-eco` |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | lane +13.8 ps, manager +16.0 ps, top +12.0 ps (FF); flat +10.7 ps | manager +15.3 ps, top +12.0 ps; flat +10.7 ps | sign-off `slack`; `make flat-timing`, `make flat-timing-eco` |
 | Port budgets (descriptor 530, release 480, grant 430, return 400 ps) | as stated | met in both modes at SS, TT and FF | met | sign-off `slack` at the top |
 | In-order release latency | 11 cycles | 8 cycles | 8 cycles | testbench run `full_rate` |
 | In-order throughput per lane | 4 cycles per segment | 4.000 | 4.000 | testbench run `workload` |
@@ -42,14 +46,16 @@ level was rebuilt from it.
 | Starting utilization, lane / manager | 54% / 52% | 55.0% / 52.1% | as base | `make utilization-LEVEL` |
 | Channels between partitions | 12 um | 11.02 um | as base | `make channels` |
 | Static IR drop, per rail | 0.4% a partition, 1.6% at the top | lane 0.185%, manager 0.185%, top 1.01% VDD (bump pads on M9) | manager 0.185%, top 1.01% VDD | sign-off `ir` |
-| Coverage, lines and branches | 90% | top 99.7% / 99.6%, lane 99.8% / 99.7%, manager 100% / 100% | manager 100% / 100% on the patched RTL, top 99.7% / 99.6% | sign-off `coverage` |
-| Mutants caught, all modules / control | 85% / 70% | top 100% / 90%, lane 93.3% / 80%, manager 96.7% / 95% | manager 96.7% / 95%, top 100% / 90%, drawn on the patched RTL | sign-off `mutants` |
+| Coverage, lines and branches | 90% | top 99.7% / 99.6%, lane 99.8% / 99.7%, manager 100% / 100% | manager 100% / 100% on the patched RTL, top 99.7% / 99.6% | sign-off `coverage` at `4d206a2` |
+| Mutants caught, all modules / control | 85% / 70% | top 100% / 90%, lane 100% / 95%, manager 96.7% / 95% | manager 96.7% / 95%, top 100% / 90%, drawn on the patched RTL | sign-off `mutants` at `4d206a2` |
 | ECO size, instances added or moved | 2% of the manager's | none | 38 of 6,605 (0.58%) | `make eco-size` |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, manager PASS, top PASS | manager PASS (frozen check included), top PASS | `make signoff RECORD=1` |
+| Sign-off | SIGNOFF PASS at every level, and under the release bars | lane PASS, manager PASS, top PASS, each also under `--release` | manager PASS (frozen check included), top PASS, each also under `--release` | `make signoff RECORD=1` at `1751bfd`, `make signoff RELEASE=1` at `7101606` |
 
-All figures come from that run and its own checks on the same layouts,
-except the ECO revision's flat timing, which `make flat-timing` gave
-afterwards on the same layouts with the ECO manager's netlist and parasitics.
+The layout figures come from the release run at `7101606` and its own
+checks, and equal those of the recording run. The ECO revision's flat timing
+comes from `make flat-timing-eco` (part of `make checks-eco` since commit
+`883a0f2`) on the same layouts. Mutant and coverage figures come from the
+function checks at `4d206a2`.
 
 Cell counts at synthesis and placed: lane 16,671 and 21,702 (with 2,427 hold
 cells), manager 5,470 and 6,601 (176), top's own logic 12,985 and 23,871
@@ -66,20 +72,27 @@ pictures of every level and `runs/signoff.csv`.
 
 ## Open items
 
-- Release 1.0: the release bars (`make signoff RELEASE=1`) need whole runs
-  of their own after the recording run, because the sign-off command refuses
-  `--record` with `--release`. Started at commit `b3351f3` on the recorded
-  layouts, they gave SIGNOFF PASS at `tre_lane` and `tre_cellmgr` (the record
-  check compared all 19 figures of each); the base top and both ECO levels
-  had not finished when this was written. Nothing is pending.
 - The lane's sign-off clock skew is 44.3 ps, against 26.6 ps on the layout
   before the timeout change and the tree builder's own bound of 30 ps.
   Sign-off sets no bound on it, and port skew is 20.0 ps against 53.3 ps.
-- Six of the lane's 90 drawn mutants survive within the bars (93.3% and 80%
-  of control): `time_local[13]` inverted in the timeout compare, an inverted
-  trimmer bank-enable term in the handle arbiter, and four control mutants in
-  the walker (`take_reserved` and `pend_release` stuck, `!ret_pending` stuck)
-  and the free list (`late_reserve` stuck). None has a test of its own yet.
+- Five mutants survive within the bars, and the testbench README (Mutants)
+  gives the reason for each: the free list's `late_reserve` stuck in the lane
+  (a cycle that the bench does not reach), two in the manager (no difference
+  that the Interface document defines at the ports, or one only in scan
+  capture), and two in the walker at the top, argued equivalent from the RTL
+  but not proved. The lane's five other survivors of the sign-off at
+  `1751bfd` are caught by cases added at commit `4d206a2`.
+- Two of the new cases depend on timing that the ports do not show. The
+  third walker's return case reaches the mutant's cycle only at some depths,
+  and the last-bank case relies on the lane's last-in first-out free list
+  and on walks going to the first idle walker, so after a change there both
+  can pass without reaching their condition. The high-byte timeout case
+  covers only a limit that wraps. The bench's wait for a quiet engine does
+  not wait for a walk that ends on a dropped duplicate, since nothing shows
+  at the ports.
+- Raising `test_mode` while a lane's return queue in the manager holds eight
+  pointers overwrites the queue's head, since the open clock gate writes the
+  idle port into it. Test mode is not a functional mode, and no run does it.
 - The flush bound under load (Interface document, Slots) leaves out a walk or
   a full free-list queue that holds an entry's link bank, and is loose: the
   testbench's worst first TIMEOUT part left 967 cycles after the time step,
@@ -101,10 +114,6 @@ pictures of every level and `runs/signoff.csv`.
   46.3 ps (28.1 ps in `func` at SS), against 39.7 ps and 20.5 ps on the
   layouts before the timeout change. Both are within the sign-off command's
   bounds, and the cause was not looked into.
-- `make checks-eco` runs no flat timing. The ECO revision's flat timing
-  (+42.3 ps setup, +10.7 ps hold) was run afterwards by hand with the ECO
-  manager's netlist and parasitics (run record Own checks on the routed
-  design).
 - Hold cells rose with the rebuilt layouts, to 12,286 over the engine from
   9,623: the lane's to 2,427 (from 1,793) and the top's to 2,402 (from
   2,275), 1,014 of them between the top's own registers, most in skid
