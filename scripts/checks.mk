@@ -223,6 +223,16 @@ checks-eco:
 	  scan_shift_tre_cellmgr_eco=scan-shift-tre_cellmgr_eco x_check_tre_cellmgr_eco=x-check-tre_cellmgr_eco \
 	  equivalence_tre_cellmgr_eco=eq-final-tre_cellmgr_eco
 
+# Clock arrival of every sink of a routed level at SS, grouped by the cell
+# that drives it, a report beside the sign-off and no check of its own
+.PHONY: $(addprefix clock-arrivals-,$(CHECK_LEVELS))
+$(addprefix clock-arrivals-,$(CHECK_LEVELS)): clock-arrivals-%: scripts/clock_arrivals.tcl
+	@mkdir -p build/checks
+	@echo "clock-arrivals: $*"
+	@$(call stage_env,$*,func) SPEF_FILE=build/$*/final/final.spef ARRIVAL_REPORT=build/checks/clock_arrivals_$*.rpt \
+	  $(call run_layout,scripts/clock_arrivals.tcl,build/checks/clock_arrivals_$*.log)
+	@head -n 1 build/checks/clock_arrivals_$*.rpt | sed 's/^/  /'
+
 # Hold cells of a routed level by endpoint class, a report beside the
 # sign-off and no check of its own
 .PHONY: hold-cells $(addprefix hold-cells-,$(CHECK_LEVELS))
