@@ -522,7 +522,8 @@ The whole sign-off runs, the release bars among them, are recorded in
 ``signoff_partitions_first.rst`` and ``signoff.rst``, and the own checks on the routed design in
 ``checks_routed.rst``. The runs of commits 8c2605c to 1751bfd, on the lane's
 RTL after the timeout change, are recorded in ``timeout_scan_load.rst``,
-``lane_grid_ir.rst`` and ``top_lvs_short.rst``. The closure runs of commits 33d6740 to 820182f are
+``lane_grid_ir.rst`` and ``top_lvs_short.rst``, and the clock arrivals of the
+released layouts in ``clock_arrivals.rst``. The closure runs of commits 33d6740 to 820182f are
 recorded in ``hold_cells_clock.rst``, ``top_grid.rst``,
 ``flat_timing_unconstrained.rst`` and ``eco_manager.rst``; "Flow of 33d6740
 built again" is the earlier flow run on this machine as the reference for

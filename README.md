@@ -73,8 +73,11 @@ pictures of every level and `runs/signoff.csv`.
 ## Open items
 
 - The lane's sign-off clock skew is 44.3 ps, against 26.6 ps on the layout
-  before the timeout change and the tree builder's own bound of 30 ps.
-  Sign-off sets no bound on it, and port skew is 20.0 ps against 53.3 ps.
+  before the timeout change. Its earliest and latest registers are behind
+  two walker clock gates whose branches the tree builder does not balance,
+  and both gates are SLVT cells (run record Clock arrivals of the lane and
+  the top). Sign-off sets no bound on it, and port skew is 20.0 ps against
+  53.3 ps.
 - Five mutants survive within the bars, and the testbench README (Mutants)
   gives the reason for each: the free list's `late_reserve` stuck in the lane
   (a cycle that the bench does not reach), two in the manager (no difference
@@ -113,7 +116,11 @@ pictures of every level and `runs/signoff.csv`.
 - The top's clock skew at sign-off is 91.2 ps and its port-register skew
   46.3 ps (28.1 ps in `func` at SS), against 39.7 ps and 20.5 ps on the
   layouts before the timeout change. Both are within the sign-off command's
-  bounds, and the cause was not looked into.
+  bounds. The 128 latest registers are lane 0's descriptor buffer in the
+  distributor, 60 ps after the other lanes', because the tree builder drives
+  their clock gate from a leaf 79 um south of it over an unbuffered wire (run
+  record Clock arrivals of the lane and the top). Tapping that gate from the
+  north trunk would change the released layout, so it was not done.
 - Hold cells rose with the rebuilt layouts, to 12,286 over the engine from
   9,623: the lane's to 2,427 (from 1,793) and the top's to 2,402 (from
   2,275), 1,014 of them between the top's own registers, most in skid
