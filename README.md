@@ -125,7 +125,10 @@ pictures of every level and `runs/signoff.csv`.
   9,623: the lane's to 2,427 (from 1,793) and the top's to 2,402 (from
   2,275), 1,014 of them between the top's own registers, most in skid
   buffers whose two registers are behind different clock gates. The cause of
-  the rise was not found.
+  the rise was not found. In the lane, the register-to-register class rose
+  most (286 to 731), together with the skew between its gated branches (run
+  record Clock arrivals of the lane and the top); whether that skew causes
+  the rise was not measured.
 - The flow reads two versions of the kit's SIMPLE RVT Liberty at FF, and the
   later one's delays win; sign-off reads its own.
 - The top's Liberty views leave out the reset ports' bounds, which the view
