@@ -80,7 +80,8 @@ pictures of every level and `runs/signoff.csv`.
   53.3 ps.
 - Five mutants survive within the bars, and the testbench README (Mutants)
   gives the reason for each: the free list's `late_reserve` stuck in the lane
-  (a cycle that the bench does not reach), two in the manager (no difference
+  (a cycle that the bench does not reach, and a case tried for it was not
+  kept), two in the manager (no difference
   that the Interface document defines at the ports, or one only in scan
   capture), and two in the walker at the top, argued equivalent from the RTL
   but not proved. The lane's five other survivors of the sign-off at
