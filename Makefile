@@ -290,7 +290,9 @@ trace-record:
 # to GDS, the hand-off views, the sign-off of each level (partitions
 # first, since the top's run reads theirs, and the base revision before
 # the ECO revision), then the project's own checks on the routed design of
-# each revision. RECORD=1 renews runs/signoff.csv. RELEASE=1 applies the
+# each revision. Before each level's run, make builds every file under build/
+# that its configuration, the files that this includes and its design file
+# name, so that a file added to a configuration is built with it. RECORD=1 renews runs/signoff.csv. RELEASE=1 applies the
 # release bars, under which any open item fails, and compares the figures
 # with that record, so it runs after a recording run and never with one. A
 # failing level does not stop the others; the target fails at the end if any
@@ -311,6 +313,8 @@ signoff: layout-all
 	  level=$${run%%:*}; rev=$${run#*:}; \
 	  out=build/signoff/$$level$$([ $$rev = base ] || echo _$$rev); \
 	  echo "signoff: $$level, $$rev revision, in $$out"; \
+	  inputs=$$(python3 scripts/signoff_inputs.py signoff/$$level.toml rev=$$rev) && \
+	    $(MAKE) BLOCK_VIEWS=views $$inputs || { failed="$$failed $$level:$$rev:inputs"; continue; }; \
 	  signoff run signoff/$$level.toml $$([ $$rev = base ] || echo -D rev=$$rev) -j $(SIGNOFF_CORES) --out $$out \
 	    $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release) \
 	    || failed="$$failed $$level:$$rev"; \
