@@ -53,14 +53,15 @@ proc read_libraries {{corners SS} {scenes 0}} {
     set corner_libs($corner) {}
 
     # Read the cells' views ahead of the SRAMs', since the first library
-    # read sets the time unit (ps).
+    # read sets the time unit (ps). Take only the first file that a pattern
+    # matches, because the kit holds two SIMPLE RVT views at FF and a second
+    # read would replace the delays of the one that sign-off reads (211120).
     foreach tag $vt_tags {
       foreach group {AO INVBUF OA SIMPLE SEQ} {
         set pattern $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*
-        foreach lib [lsort [glob $pattern]] {
-          read_liberty {*}$option $lib
-          lappend corner_libs($corner) $lib
-        }
+        set lib [lindex [lsort [glob $pattern]] 0]
+        read_liberty {*}$option $lib
+        lappend corner_libs($corner) $lib
       }
     }
 
