@@ -582,17 +582,39 @@ Clock trees
 ~~~~~~~~~~~
 
 Each partition's ``core_clk`` tree is built after placement from LVT buffers
-(BUFx4, BUFx8 and BUFx12f, with a BUFx12f at the root), in clusters of 16 sinks
-no wider than 20 um, and with skew bounded to 30 ps. Clock wires are priced on
+(BUFx4, BUFx8 and BUFx12f in the manager, BUFx4 and BUFx8 in the lane, with a
+BUFx12f at the root), in clusters of 16 sinks no wider than 20 um, and with
+skew bounded to 30 ps. Clock wires are priced on
 M5, whose resistance is well under the platform's clock estimate. Without the
 bound on width, one leaf of the lane gathered two groups of flops 24 um apart
 and reached 62 ps of clock slew at TT. The SRAM clock pins are taken off
 the root before the build, so that the builder puts them on no tree of their
-own. Each SRAM is then driven by a copy of the leaf buffer of registers nearest
-its clock pin, fed from that buffer's own input. A bank therefore sees the
-latency of the flops around it, and its pin and wire load no leaf of registers
-(on a shared leaf the clock pins behind it reached 79 ps of slew at TT, against
-the 60 ps that sign-off allows).
+own. In the manager each SRAM is then driven by a copy of the leaf buffer of
+registers nearest its clock pin, fed from that buffer's own input, so that a
+bank sees the latency of the flops around it and its pin and wire load no leaf
+of registers (on a shared leaf the clock pins behind it reached 79 ps of slew
+at TT, against the 60 ps that sign-off allows). In the lane the copy is a
+BUFx8 beside the buffer that drives that leaf, fed from that buffer's input,
+so that each SRAM is clocked about one level ahead of its registers (section
+Repair and hold cells gives the reason).
+
+The lane's 38 clock gates are moved to the centre of the registers that they
+drive before the build, and the builder may size them within LVT only. After
+the build, a step measures each gate's registers on global routes, midway
+between SS and FF, against the tree's own registers, and gives each gate that
+is off by more than 3 ps the LVT size that brings it nearest. A BUFx2 delay
+buffer may go ahead of a gate that is early by more than half a buffer's
+delay, and the gates and buffers are then kept through the repairs. Only
+where a gate is still more than 6 ps late on the largest LVT cell (ICGx8DC)
+may it take ICGx8DC in SLVT. One gate is SLVT in the current layout, the scan
+unit's context gate (``u_scan.u_ctx_gate``, 125 registers of the slot
+context). Its registers came 8.1 ps after the tree's own before the step and
+still more than 6 ps after them on ICGx8DC in LVT, and 1.0 ps after them in
+SLVT on the step's last global route. The gate hangs on a tree net of four
+loads and 89 um, which the builder leaves it. Before these steps the builder left the lane's
+earliest and latest registers behind two walker gates, both SLVT, and
+sign-off read 44.3 ps of clock skew (run record Lane clock gates, SRAM
+clocks and hold cells).
 
 The insertion delay that the top balances its own port registers to is the mean
 latency from the partition's ``clk`` pin to its register clock pins, as the
@@ -698,17 +720,23 @@ the tree follow each other. The chain keeps its flops and ports, and the
 leaves follow in the order of their flops' mean place in the old chain. A
 shift between two flops on one leaf sees no skew, so only the steps between
 leaves can need a hold cell (the lane's 12 chains went from 3,121 leaf runs to
-1,105, the top's from 3,011 to 397).
+1,105, the top's from 3,011 to 397). Leaves under one buffer or gate of the
+tree also follow each other, from the root down, because a step between two
+branches carries the 5% derate on the whole clock path below the point where
+they part. Between two leaves of one buffer that costs about 3 ps at FF,
+between the first branches of the tree about 10 ps, and the scan input's
+hold, the 8 ps uncertainty and the 10 ps margin leave a clock-to-output of
+about 32 ps little room for it.
 
-The SRAM inputs need about 55 ps of hold at FF after the 10% derate. Their
-clock pins hang on copies of the nearest leaf buffer, so they see the
-latency of the flops around them. Clocking them a buffer earlier would take
-part of that hold, but it costs the same time on every SRAM input's setup, and
-the link banks' write data has the least setup slack in the lane (+35 ps at SS
-after the tree, against +70 ps on the walk loop's address path). A 20 ps
-earlier SRAM clock at SS would take about 12 ps of hold at FF, one HB1xp67 a
-pin, and leave the write data within the 10 ps setup margin. The SRAM clock
-therefore stays at its leaf.
+The SRAM inputs need about 55 ps of hold at FF after the 10% derate. In the
+manager the SRAM clock pins hang on copies of the nearest leaf buffer, so
+they see the latency of the flops around them. In the lane they hang one
+level higher, on a BUFx8 beside the buffer that drives the nearest leaf, and
+come 3 to 28 ps ahead of the registers' mean at SS. That takes part of the
+hold, and costs the same time on every SRAM input's setup, which the lane can
+spare: its SRAM inputs keep +103.7 ps of setup at SS, and the SRAM pins that
+need a hold cell fell from 481 to 236. An HB1xp67 at an SRAM pin delays up to
+90 ps, so a pin that lacks a few ps still takes a whole cell.
 
 The hold cells of each routed level, by what their chain serves, are below.
 A chain counts once: by its SRAM, port, partition or scan input end, or else
@@ -736,6 +764,12 @@ about 1,250 served. At the top, more register-to-register paths than before
 need a cell, most of them in the two-entry skid buffers of the merger's
 capture stage, the register file's reply and the distributor's input (Q to a
 multiplexer to D), whose two registers sit behind different clock gates.
+
+The lane built with its gates balanced, its SRAMs clocked a level ahead and
+its chains ordered by branch has 979 hold cells in 20,222 placed cells (273
+at SRAM pins, 291 at ports, 66 at scan inputs, 349 register to register; run
+record Lane clock gates, SRAM clocks and hold cells). Its figures below are
+those of the release layout.
 
 The lane's RTL change for finding 22, its finer M5 grid (run record Lane
 drop at a row's end) and the partitions' new abstracts (run record Top short

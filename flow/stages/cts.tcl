@@ -101,18 +101,30 @@ foreach entry $sram_clock_pins {
   }
   if {$best eq "NULL"} { error "no leaf buffer of registers under $root_name for [$pin getName /]" }
 
-  # Copy it beside the original, on the same input net
-  set copy [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+  # Copy it beside the original, on the same input net. Where the level
+  # asks for it, copy the buffer that drives the leaf instead, so that the
+  # SRAM is clocked about a level ahead of its registers. A level may also
+  # name the cell of the copy.
+  set tap $best
+  if {[info exists clock_sram_above_leaf] && $clock_sram_above_leaf} {
+    set parent [net_driver [[signal_pin $best 0] getNet]]
+    if {$parent ne "NULL" && [regexp {^BUF} [[$parent getMaster] getName]]} { set tap $parent }
+  }
+  set master [$tap getMaster]
+  if {[info exists clock_sram_driver]} {
+    set master [[ord::get_db] findMaster $clock_sram_driver]
+  }
+  set copy [odb::dbInst_create $block $master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [signal_pin $copy 0] connect [[signal_pin $best 0] getNet]
+  [signal_pin $copy 0] connect [[signal_pin $tap 0] getNet]
   [signal_pin $copy 1] connect $net
   $pin connect $net
-  lassign [inst_center $best] x y
+  lassign [inst_center $tap] x y
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
-  flow_note [format "SRAM clock %s from %s, a copy of %s %.1f um away" [$pin getName /] [$copy getName] \
-    [$best getName] [um $best_distance]]
+  flow_note [format "SRAM clock %s from %s, a copy of %s, nearest leaf %s %.1f um away" [$pin getName /] \
+    [$copy getName] [$tap getName] [$best getName] [um $best_distance]]
   incr index
 }
 if {$index} {

@@ -52,6 +52,13 @@ while {[set added [buffer_clusters $scan_enable 24 $level]] > 0} {
   incr level
 }
 
+# Keep the tree's buffers at their size. Left free, the clock tree stage
+# sized them down to BUFx2 and BUFx3, and the first level's inputs then
+# reached 322 ps of slew at SS.
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_l* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Leave the net from the pin to the top of the tree to repair, which
 # buffers its wires across the die. Held, it reached 347 ps of slew at SS
 # in the lane, over the 320 ps limit.

@@ -3,8 +3,13 @@
 # Reorder each chain after the tree is built, so that flops on one leaf
 # net of the tree follow each other. A shift between two flops of one
 # leaf sees no skew and needs no hold cell; only the steps between leaves
-# do. Each chain keeps its flops, its ports and its rough course: the
-# leaves follow in the order of their flops' mean place in the old chain.
+# do. Each chain keeps its flops, its ports and its rough course. Leaves
+# that share a buffer or gate of the tree follow each other too, from the
+# root down, and at each level the branches follow in the order of their
+# flops' mean place in the old chain. A step between two branches carries
+# the 5% derate on their whole clock path below the point where they
+# part, so between two leaves of one buffer it costs about 3 ps at FF and
+# between the tree's first branches about 10 ps.
 set block [ord::get_db_block]
 
 proc scan_loads {net} {
@@ -53,6 +58,55 @@ proc walk_chain {start} {
       error "chain at [$start getName] ends at [$net getName] without its output buffer"
     }
   }
+}
+
+# Cells of the tree above a clock net, from the root down to its driver
+proc clock_ancestry {net} {
+  set cells {}
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { break }
+    set cells [linsert $cells 0 [$driver getName]]
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+# Order leaf groups {ancestry sum count members} branch by branch below
+# the tree cell at depth, each branch by its flops' mean place
+proc order_branches {groups depth} {
+  set branches [dict create]
+  foreach group $groups {
+    dict lappend branches [lindex $group 0 $depth] $group
+  }
+  set ranked {}
+  dict for {cell members} $branches {
+    set sum 0
+    set count 0
+    foreach member $members {
+      incr sum [lindex $member 1]
+      incr count [lindex $member 2]
+    }
+    lappend ranked [list [expr {double($sum) / $count}] $cell $members]
+  }
+  set order {}
+  foreach branch [lsort -real -index 0 $ranked] {
+    lassign $branch mean cell members
+    if {[llength $members] == 1 || $cell eq ""} {
+      lappend order {*}$members
+    } else {
+      lappend order {*}[order_branches $members [expr {$depth + 1}]]
+    }
+  }
+  return $order
 }
 
 # Drop buffers that drive nothing once the scan inputs have moved
@@ -104,11 +158,11 @@ foreach {clock spec} $scan_domains {
     dict for {leaf members} $groups {
       set sum 0
       foreach member $members { incr sum [lindex $member 0] }
-      lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+      lappend ranked [list [clock_ancestry [$block findNet $leaf]] $sum [llength $members] $members]
     }
     set order {}
-    foreach group [lsort -real -index 0 $ranked] {
-      foreach member [lsort -integer -index 0 [lindex $group 1]] {
+    foreach group [order_branches $ranked 0] {
+      foreach member [lsort -integer -index 0 [lindex $group 3]] {
         lappend order [lindex $member 1]
       }
     }
