@@ -335,3 +335,4 @@ CI_TARGETS += $(addprefix bench-,$(LEVELS)) \
 ci: $(CI_TARGETS)
 
 include flow/eco.mk
+include flow/views.mk

@@ -49,16 +49,28 @@ from the files of the current build.
    * - Liberty
      - ``build/tre/views/tre_ss.lib``, ``tre_tt.lib``, ``tre_ff.lib``
      - Cell ``tre`` in libraries ``tre_ss`` (0.63 V, 100 C), ``tre_tt``
-       (0.70 V, 25 C) and ``tre_ff`` (0.77 V, 0 C)
+       (0.70 V, 25 C) and ``tre_ff`` (0.77 V, 0 C), in ``func`` mode
+   * - Liberty, shift
+     - ``build/tre/views/tre_shift_ss.lib``, ``tre_shift_ff.lib``
+     - Cell ``tre`` in libraries ``tre_shift_ss`` and ``tre_shift_ff``, in
+       ``shift`` mode
    * - Netlist
      - ``build/tre/views/tre.v``
      - Module ``tre``: the top's own cells and the five partition instances
    * - SPEF
+     - ``build/tre/views/tre_rcx.spef``
+     - Parasitics of the top's nets, extracted as sign-off extracts them
+   * - SPEF, layout
      - ``build/tre/views/tre.spef``
-     - Parasitics of the top's nets
+     - Parasitics of the top's nets from the router's extraction, which the
+       Liberty views are written with
    * - SDC
+     - ``build/tre/views/tre_MODE_CORNER.sdc``
+     - The engine's constraints with plain port budgets, one file for each
+       mode (``func``, ``shift``) and corner (``ss``, ``tt``, ``ff``)
+   * - SDC, source
      - ``build/tre/views/tre.sdc``
-     - The engine's constraints for the modes ``func`` and ``shift``
+     - The project's constraints, from which the plain files are written
 
 **GDS.** The standard cells are taken from the kit's GDS. The kit has no layout
 of its SRAMs, so the 40 SRAMs inside the partitions stay as black boxes with
@@ -71,19 +83,24 @@ too, so your router reaches a signal pin from outside the outline at the edge
 it touches, and your bumps reach the M9 straps from above.
 
 **Liberty.** Each corner's view is written from the routed top in a separate
-session, with the extracted parasitics, the partitions' views at the same
+session, with the router's parasitics, the partitions' views at the same
 corner and the ``func`` constraints. The constraints are read without the
 port drivers, which would count the driver's delay into each arc, and without
 the OCV derates, so you apply your derates to the engine as to any other
 block. Each port has a register next to its pin, so each input has setup and
-hold arcs and each output a clock-to-output arc against its clock. The
-views hold no arcs on ``scan_en`` and ``test_mode``, which ``func`` mode holds
-low, and you time shift with the SDC in ``shift`` mode. The SDC bounds the
-wires from ``rst_n`` and ``tb_rst_n`` to the first stage of their
-synchronizers, and the views leave that bound out, so both resets appear with
-ordinary setup and hold arcs against their clocks. They are asynchronous at the
-pins (section Resets), and you can time them as the SDC does. The clock arcs
-are described in section Clocks.
+hold arcs and each output a clock-to-output arc against its clock, the scan
+ports included. ``scan_en`` and ``test_mode`` have no arcs in either mode,
+because each mode holds them constant. The clock arcs are described in section
+Clocks.
+
+The ``shift`` views are written in the same way from the ``shift`` constraints,
+at SS and FF, with the partitions' ``shift`` views. Load them instead of the
+functional views when you time scan shift (section Scan and test). They differ
+from the functional views where ``test_mode`` changes the paths. Both resets
+then bypass their synchronizers, so their setup arcs grow (at SS, ``rst_n``
+from -98.0 to 176.6 ps and ``tb_rst_n`` from 47.0 to 621.7 ps), and the scan
+inputs' setup arcs change by up to 7.6 ps. Neither view carries the bound on
+the reset wires (section Port timing).
 
 **Netlist and SPEF.** ``tre.v`` defines the top only. The lanes ``u_lane0`` to
 ``u_lane3`` are instances of ``tre_lane`` and the manager ``u_cellmgr`` of
@@ -91,15 +108,86 @@ are described in section Clocks.
 gate-level simulation or flat timing you read all three netlists, the kit's
 models of ``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeram_256x128``,
 and each SPEF on its instances (for example ``read_spef -path u_lane0``).
-The SPEF files are extracted with the kit's single set of extraction rules,
-which serves all corners.
 
-**SDC.** ``tre.sdc`` takes its mode from ``SDC_MODE`` (``func`` by default,
-or ``shift``). It counts the port budgets from the mean clock arrival at the
-engine's registers, through a reference pin that the sign-off command's SDC
-library (``sdc.tcl``) finds once the clock tree is propagated, so your timer
-must read that library. The engine's sign-off adds the port drivers and the
-derates of section Port timing from a separate file, which is not a view.
+Each level comes with two SPEF files of the same routed layout, both extracted
+with the kit's single set of extraction rules, which serves all corners.
+``LEVEL_rcx.spef`` is extracted by OpenROAD from the routed DEF, with the
+platform's via resistances, as sign-off extracts it, and you should time with
+this one. ``LEVEL.spef`` comes from the router's own extraction. The layout
+stages and the Liberty views use it, and it reads 14 to 19% more capacitance
+per net on average, which moved the lane's port slacks by up to 9.3 ps against
+sign-off's (run record Hand-off views).
+
+**SDC.** Each ``tre_MODE_CORNER.sdc`` holds the engine's constraints for one
+mode and corner as plain SDC, which any timer reads. It is written by
+``flow/stages/handoff_sdc.tcl`` from the routed views and the project's
+constraints, and its first lines name its sources. The port budgets count from
+the clock arrival at the engine's registers, which differs by corner. The
+project's constraints (``tre.sdc``) place each budget against a reference
+register that the sign-off command's SDC library picks next to the mean
+arrival, and the plain file adds that register's arrival to each budget
+instead. An input's ``-max`` delay is its budget plus the register's late
+arrival and its ``-min`` delay the early arrival. An output's delays are the
+budget less the same arrivals. The file also holds the port drivers and
+derates of section Port timing, because the arrivals are taken under them,
+and the numbers hold only with them. ``tre.sdc`` stays in the views as the
+source, with the reasons for each exception, and needs the sign-off command's
+library.
+
+The reference arrivals of the top's ``core_clk`` budgets are the following,
+from the views of the run record Hand-off views. The ``tb_clk`` budgets count
+from a register that the clock reaches at 110.5 ps (early) and 126.6 ps
+(late) at SS.
+
+==========  ====================  ============================
+Corner      Mean of registers     Reference register, early
+            (ps)                  and late (ps)
+==========  ====================  ============================
+SS          404.5                 376.4, 432.6
+TT          304.7                 283.2, 326.3
+FF          248.1                 230.4, 265.9
+==========  ====================  ============================
+
+These are the arrivals with the port driver on ``clk`` and 5% OCV, so they
+lie above the mean latency of section Clocks, which the Liberty views give
+without either.
+
+Timing from the views
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` times every level of both revisions in OpenSTA from
+the hand-off views alone (netlist, ``LEVEL_rcx.spef``, the kit's and SRAMs'
+Liberty, the partitions' Liberty views for the top and the plain SDC of each
+mode and corner). It compares each port's worst setup and hold slack with
+that of the level's sign-off run and fails on a difference over 1 ps or a
+port that only one of them times. A port's slack is that of its own check for
+an output, and for an input the worst among the endpoints whose worst path
+starts there, which is how sign-off lists its paths. The ports that neither
+times (``scan_en`` and ``test_mode`` under case analysis, and the lane's
+unread descriptor bits) are not compared. Name another sign-off run with
+``HANDOFF_REFERENCE_SUFFIX`` (for example ``_slack`` for
+``build/signoff/LEVEL_slack``).
+
+=================  ==================  =====================================
+Level              Ports compared      Largest difference, 2 modes x 3
+                                       corners
+=================  ==================  =====================================
+Lane               361                 0.001 ps
+Manager, base      186 to 187          0.001 ps
+Manager, ECO       186                 0.001 ps
+Top, base          498                 0.001 ps
+Top, ECO           498                 0.001 ps
+=================  ==================  =====================================
+
+The figures come from the run record Hand-off views. Note that OpenSTA and
+OpenROAD lose the clock behind every clock gate in ``shift`` mode if they
+read the kit's sequential cells as they are. The gate's first fall arc from
+``CLK`` to ``GCLK`` holds the condition ``(ENA) + (!ENA * SE)``, which is
+true once ``test_mode`` drives ``SE`` high, and the timer then drops the
+gate's unconditional arc, the only one that passes the rising clock. The
+check reads copies of those files without that condition
+(``build/handoff/liberty``), as sign-off does, and you must do the same or
+your ``shift`` timing misses every gated register.
 
 Partitions
 ~~~~~~~~~~
@@ -107,11 +195,13 @@ Partitions
 The partitions' views are those that the top's build reads. You need their
 netlists, SPEF and Liberty views for flat timing and simulation of the engine.
 Each folder holds ``LEVEL.lef``, ``LEVEL_ss.lib``, ``LEVEL_tt.lib``,
-``LEVEL_ff.lib``, ``LEVEL.v``, ``LEVEL.spef`` and ``LEVEL.sdc``, and the
-GDS is ``build/LEVEL/final/final.gds``. Their abstracts block M1 to M3, M4
-and M5 but for a window at each edge pin, and two of every three M6 tracks
-(the two under the top's first free track at the south edge among them),
-which leaves the top its M6 share. Their supply pins are their M6 straps. The
+``LEVEL_ff.lib``, ``LEVEL_shift_ss.lib``, ``LEVEL_shift_ff.lib``, ``LEVEL.v``,
+``LEVEL_rcx.spef``, ``LEVEL.spef``, the plain ``LEVEL_MODE_CORNER.sdc`` and
+``LEVEL.sdc``, as for the top, and the GDS is ``build/LEVEL/final/final.gds``.
+The top's own build and sign-off read the functional Liberty views only.
+Their abstracts block M1 to M3, M4 and M5 but for a window at each edge pin,
+and two of every three M6 tracks (the two under the top's first free track at
+the south edge among them), which leaves the top its M6 share. Their supply pins are their M6 straps. The
 figures are those of the current views (outline and pins from the LEF, clock
 insertion from the log of each Liberty view).
 
@@ -152,8 +242,8 @@ the fullest lane queue (the Interface document, section Cell manager). Its
 manager is the base manager's routed layout with the change made in place, and
 it keeps the module name ``tre_cellmgr``, the outline, the pins and the scan
 chains. The ECO top is the base top's routed layout. Only its GDS, which takes
-in the ECO manager's GDS, and its Liberty views, which are written against the
-ECO manager's views, are built anew.
+in the ECO manager's GDS, and its Liberty views, parasitics and plain SDC,
+which are written against the ECO manager's views, are built anew.
 
 .. code-block:: sh
 
@@ -170,6 +260,11 @@ ECO manager's views, are built anew.
      - ``build/tre_eco/final/final.gds``
    * - Liberty
      - ``build/tre_eco/views/tre_ss.lib``, ``tre_tt.lib``, ``tre_ff.lib``
+   * - Liberty, shift
+     - ``build/tre_eco/views/tre_shift_ss.lib``, ``tre_shift_ff.lib``
+   * - SPEF and plain SDC
+     - ``build/tre_eco/views/tre_rcx.spef``, ``tre_MODE_CORNER.sdc``, written
+       from the base top's layout against the ECO manager's views
    * - LEF, netlist, SPEF, SDC
      - ``build/tre_eco/views/tre.lef``, ``tre.v``, ``tre.spef``, ``tre.sdc``,
        copies of the base top's
@@ -376,8 +471,30 @@ Resets in ``shift``    ``rst_n``, ``tb_rst_n``, each against its clock      5 ns
 =====================  ===================================================  ==================
 
 In ``func`` mode the resets are asynchronous, and the engine bounds the wire
-from each reset pin to its synchronizer to one core period (1,066.7 ps) on its
-side. ``scan_en`` and ``test_mode`` are held low in ``func`` mode.
+from each reset pin to the first stage of its synchronizer to one core period
+(1,066.7 ps) on its side, with no hold check. ``scan_en`` and ``test_mode``
+are held low in ``func`` mode.
+
+The plain SDC of each ``func`` corner applies that bound as a
+``set_max_delay -ignore_clock_latency`` from the port to the stage's ``D``
+pin and a ``set_false_path -hold``, so you keep it whenever you time the
+engine from its netlist (section Timing from the views). The Liberty views
+cannot bound a path to an inner pin, and show each reset instead with setup
+and hold arcs against its clock. When you time the chip on the Liberty views,
+add ``set_false_path -hold`` to each reset pin of the engine instance, since
+the hold arc (up to 255 ps for ``rst_n`` at SS) guards a synchronizer input
+that needs none, and bound your own wire to the pin with
+``set_max_delay -ignore_clock_latency`` as for any asynchronous input. The
+engine sets no limit on your side. Its own side takes the following, with the
+port driver, 5% OCV and the first stage's setup, from the run record Hand-off
+views.
+
+===============  ==========  ==========  ==========  =======================
+Reset            SS (ps)     TT (ps)     FF (ps)     Bound, engine side (ps)
+===============  ==========  ==========  ==========  =======================
+``rst_n``        220.4       142.3       100.1       1,066.7
+``tb_rst_n``     96.8        64.0        47.3        1,066.7
+===============  ==========  ==========  ==========  =======================
 
 The engine is timed with each input driven by a ``BUFx4_ASAP7_75t_R`` and
 each output loading 5 fF, with 5% OCV on cells and wires. A larger load needs
@@ -493,6 +610,14 @@ During scan test ``test_mode`` is high. It opens every clock gate, holds the
 SRAM chip enables low and lets the resets bypass their synchronizers. Scan
 therefore does not reach the SRAM contents. ``scan_en`` is high while shifting
 and low for capture. In functional operation both are held low.
+
+To time scan shift on the chip, load the engine's ``shift`` Liberty views
+(``tre_shift_ss.lib`` and ``tre_shift_ff.lib``) in place of the functional
+ones and drive both clocks at 100 MHz. To time the engine itself in shift,
+use its netlist with ``tre_shift_CORNER.sdc``. Both hold ``scan_en`` and
+``test_mode`` high, as sign-off does, so neither times the switch of
+``scan_en`` between shift and capture. The ``shift`` views are written at the
+slow and fast corners only.
 
 Estimates
 ---------
