@@ -54,8 +54,8 @@ proc read_libraries {{corners SS} {scenes 0}} {
 
     # Read the cells' views ahead of the SRAMs', since the first library
     # read sets the time unit (ps). Take only the first file that a pattern
-    # matches, because the kit holds two SIMPLE RVT views at FF and a second
-    # read would replace the delays of the one that sign-off reads (211120).
+    # matches: the kit's SIMPLE RVT view at FF has two names (211120 is a
+    # link to 250407), and one read is enough.
     foreach tag $vt_tags {
       foreach group {AO INVBUF OA SIMPLE SEQ} {
         set pattern $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*

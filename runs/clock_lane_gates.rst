@@ -14,14 +14,14 @@ flow, and each layout was signed off with ``--only timing`` and
 Causes
 ------
 
-The first layout (``lane_t1``) was built with the library fix below and
+The first layout (``lane_t1``) was built with the library change below and
 showed the two faults after it.
 
-The flow read both of the kit's SIMPLE RVT views at FF (``211120`` and
-``250407``), and the later one's delays won, while sign-off reads only
-``211120``. Hold repair at FF therefore worked on other cell delays than
-sign-off times. The flow library now reads the first file of each pattern in
-sorted order, the one that sign-off reads. No other script reads both.
+The flow's pattern for the SIMPLE RVT cells at FF matches two files
+(``211120`` and ``250407``), and it read both. In the installed kit the
+``211120`` file, which sign-off reads, is a link to ``250407``, so both reads
+loaded the same library and no delay changed. The flow library now reads the
+first file of each pattern in sorted order, once. No other script reads both.
 
 The clock tree stage sized the scan enable tree's buffers down from BUFx4 to
 BUFx2 and BUFx3. Their nets were held, but the cells were not, and sign-off
