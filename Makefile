@@ -45,9 +45,12 @@ endif
 
 # The top's own steps after its tree, and the partitions' layout that its
 # GDS takes in
-CLOCK_STEPS_tre := flow/tre/clock_trunk_cut.tcl flow/tre/clock_trunk.tcl flow/tre/clock_balance.tcl \
-  flow/tre/scan_enable.tcl
+CLOCK_STEPS_tre := flow/tre/clock_trunk_cut.tcl flow/tre/clock_trunk.tcl flow/stages/clock_taps.tcl \
+  flow/stages/clock_trim.tcl flow/tre/clock_balance.tcl flow/tre/scan_enable.tcl
 BLOCK_GDS_tre := $(foreach p,$(PARTITIONS),build/$(p)/final/final.gds)
+
+# The top's own steps on its routed tree
+ROUTED_STEPS_tre := flow/stages/clock_routed.tcl
 
 # Environment of a layout stage of level $(1) in SDC mode $(2), with the
 # SDC files $(3) if given
@@ -149,7 +152,8 @@ define route_rules
 $(call stage_rules,$(1),cts/6_cts,cts,build/$(1)/place/5_place.def flow/$(1)/clock.tcl $(STAGES)/scan_reorder.tcl $(CLOCK_STEPS_$(1)),flow)
 $(call stage_rules,$(1),route/7_route,route,build/$(1)/cts/6_cts.def flow/$(1)/clock.tcl $(STAGES)/detail_route.tcl,flow)
 build/$(1)/route/7_route.spef: build/$(1)/route/7_route.odb
-$(call stage_rules,$(1),route/7_repair,route_repair,build/$(1)/route/7_route.def flow/$(1)/clock.tcl $(STAGES)/detail_route.tcl,flow)
+$(call stage_rules,$(1),route/7_repair,route_repair,build/$(1)/route/7_route.def flow/$(1)/clock.tcl $(STAGES)/detail_route.tcl \
+  $(ROUTED_STEPS_$(1)),flow)
 $(call stage_rules,$(1),final/final,fill,build/$(1)/route/7_repair.def flow/$(1)/clock.tcl,flow)
 build/$(1)/final/final.v build/$(1)/final/final.spef build/$(1)/final/vias.txt: build/$(1)/final/final.odb
 

@@ -696,6 +696,54 @@ Hold cells at the top           4,568             2,275
 Port budgets count from the mean arrival of each level's own port registers,
 so the offsets show in the boundary's hold repair, not in the budgets.
 
+Two more steps run on the built tree ahead of the balance, each by query and
+not by name, so that another level can list them as well. The first splits
+every clock net whose buffer has sinks over 50 um both north and south of it.
+Such a buffer stands in a channel between two partitions, and the router can
+reach one side through the other side's strip: on the release layout it led
+lane 0's distributor gate round lane 0, about 250 um of wire for 92 um of
+distance, so the gate's stage took 91.7 ps at SS against 29.5 ps for lane 1's
+gate and its 128 registers came 60 ps after the others. The side with fewer
+sinks goes to a copy of the buffer placed beside it, sized from the tree's
+buffers so that those sinks keep their arrival. The step then moves any clock
+gate or register whose wire is over five times its peers' median and over
+50 um, or whose stage is 25 ps over their median, to a buffer of the same
+tree and gating within 20 um, if it then arrives within 10 ps of its arrival
+before, or else to a sized copy of its driver. The second step delays each
+largest subtree whose registers all arrive over 15 ps before the mean of the
+top's registers, with one sized buffer at a time at its input. East and west
+sinks need no split, since the strips route along the die.
+
+Both steps read the placement estimate, which misjudges single leaves by up
+to 20 ps once they are routed, and the builder itself expects routing to add
+about 27 ps to its 23 ps of skew. A last step therefore runs on the routed
+tree, at the start of the repair on extracted wires. It sizes up the leaves
+within 3 ps of the latest register where that brings them earlier, and then
+brings every leaf whose registers arrive over 34 ps before the latest to
+about 2 ps above that floor, by a smaller leaf buffer where one lands there or
+else by a sized buffer at the leaf's input. The constraints are then read
+again, so that the port budgets count from the new mean. The floor of 34 ps
+leaves room for the 3 ps by which sign-off, at its worst RC, reads the
+registers wider than the flow's extraction. The figures below are sign-off's,
+on the partitions' routed views (run record Clock gates and hold cells of the
+top).
+
+==============================  ==================  ==================  ==================
+Figure                          Release layout      Steps after build   With routed step
+==============================  ==================  ==================  ==================
+Clock skew                      91.2 ps             51.4 ps             37.0 ps
+Port-register skew              46.3 ps             25.4 ps             14.5 ps
+Top registers, mean at SS       404.5 ps            393.8 ps            398.3 ps
+Top registers, range at SS      372.0 to 465.1      368.4 to 419.8      383.4 to 420.3
+Setup and hold slack            +97.6, +12.0 ps     +101.6, +12.5 ps    +80.0, +6.4 ps
+Hold cells at the top           2,402               1,975               595
+==============================  ==================  ==================  ==================
+
+You should read the clock skew and port skew from sign-off and not from the
+placement estimate. Sign-off's clock skew is the spread of the top's own
+registers at SS, and its port skew the largest offset of a port register from
+their mean at SS.
+
 Repair and hold cells
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -782,7 +830,23 @@ placed cells. Both counts rose from the layouts before: the lane's by about
 700, where on its extracted wires 163 endpoints missed hold by up to 6.4 ps
 at FF and the routed repair placed 1,468 cells to bring them to the 10 ps
 margin, and the top's by about 900, most of them between its own registers.
-The cause of these rises was not found.
+The cause of the lane's rise was not found.
+
+At the top, 423 of the rise were on lane 0's distributor buffer, whose main
+gate the router reached round lane 0 (section Top clock tree). Most of the
+rest were placed by the repair on extracted wires for ends that already met
+the 10 ps margin: on the layout with the clock steps after the build, 22
+register-to-register ends were under the margin at FF before that repair and
+none at SS, and the repair placed 1,412 cells, after which the register ends
+held +30 to +80 ps at FF. The top's hold repair therefore pads only the ends
+that miss the margin (``hold_pad_met_ends`` in the top's settings), and the
+margin is unchanged. With the clock steps of section Top clock tree and this
+setting, the top has 595 hold cells in 23,305 placed cells (466 at ports,
+16 at partition pins, 54 at scan inputs, 59 register to register). The
+ends that still miss are mostly the register file's reply buffer, whose gate
+and the stage gate part near the tree's root, eight and seven levels above
+the registers, so CRPR gives back little of the OCV on their branches. The
+partitions keep the padding, so their layouts are unchanged.
 
 Floorplan
 ---------

@@ -184,7 +184,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 proc repair_hold {margin args} {
   global hold_cells
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $margin {*}$args
+  repair_timing -hold -hold_margin $margin {*}[hold_repair_options] {*}$args
   set_dont_use $hold_cells
 }
 
@@ -442,9 +442,12 @@ proc set_layout_rules {} {
   }
 }
 
-# Options of the tree builder that the layout tool adds to OpenROAD's;
-# the tool's hook file replaces this
+# Options of the tree builder and of hold repair that the layout tool
+# adds to OpenROAD's; the tool's hook file replaces these
 proc clock_tree_options {} {
+  return {}
+}
+proc hold_repair_options {} {
   return {}
 }
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {

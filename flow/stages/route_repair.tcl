@@ -40,6 +40,18 @@ proc repair_design_unheld {} {
 }
 
 global_route -start_incremental
+
+# Run the level's own steps on the routed tree
+if {[info exists routed_tree_scripts]} {
+  foreach script $routed_tree_scripts {
+    source $script
+  }
+
+  # Read the constraints again, so that port budgets count from the new
+  # mean arrival
+  read_scene_constraints
+}
+
 repair_design_unheld
 if {[sta::worst_slack -max] < 0} { repair_timing -setup -setup_margin 0 }
 repair_hold $hold_margin -max_buffer_percent 30

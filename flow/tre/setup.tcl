@@ -30,6 +30,9 @@ set place_density 0.60
 set setup_margin 10
 set hold_margin 10
 
+# Pad no end that already meets the hold margin
+set hold_pad_met_ends 0
+
 # Scan
 set scan_domains {clk {8 scan_in scan_out 56} tb_clk {1 scan_in scan_out 64}}
 set scan_chain_limit 600
