@@ -71,3 +71,5 @@ eq-placed-$(1): $$(PLACED_NETLIST_$(1)) $$(SYNTH_NETLIST_$(1)) tools/eqcheck/run
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call level_rules,$(level))))
+
+include tools/mutant_proofs.mk
