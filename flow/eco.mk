@@ -3,6 +3,7 @@
 ECO_DESIGN := tre_cellmgr
 ECO_BUILD := build/tre_cellmgr_eco
 ECO_BASE := build/$(ECO_DESIGN)/final
+ECO_FROZEN_EXCEPT := $(ECO_BUILD)/eco/frozen_except.toml
 ECO_BASE_ARBITER := rtl/tre_cellmgr_retarb.sv
 ECO_NEW_ARBITER := build/eco/src/rtl/tre_cellmgr_retarb.sv
 ECO_SETTINGS := flow/$(ECO_DESIGN)/setup.tcl flow/$(ECO_DESIGN)/clock.tcl flow/$(ECO_DESIGN)/eco.tcl
@@ -22,7 +23,8 @@ $(ECO_BUILD)/route/7_repair.stamp: $(ECO_BASE)/final.odb $(ECO_BUILD)/eco/base/r
     $(SYNTH_SDC_$(ECO_DESIGN)) FORCE
 	$(call write_stamp,$(filter-out FORCE,$^))
 
-$(ECO_BUILD)/route/7_repair.odb $(ECO_BUILD)/route/7_repair.def &: $(ECO_BUILD)/route/7_repair.stamp
+# The stage also writes the removed cells as the sign-off's frozen exceptions
+$(ECO_BUILD)/route/7_repair.odb $(ECO_BUILD)/route/7_repair.def $(ECO_FROZEN_EXCEPT) &: $(ECO_BUILD)/route/7_repair.stamp
 	@echo "layout: $(ECO_DESIGN) ECO on $(ECO_BASE)/final.odb"
 	@mkdir -p $(ECO_BUILD)/route
 	@start=$$(date +%s); \

@@ -7,10 +7,12 @@
 # includes and its design file name, one a line, for make to build before the
 # sign-off of that level starts. Reports of other levels' sign-off runs
 # (build/signoff/) are left out, since the sign-off loop itself writes them in
-# its order. A configuration that can't be read, or a $name without a value,
-# stops the script with exit 1.
+# its order. An included file under build/ that is not built yet is printed
+# without being read. A configuration that can't be read, or a $name without
+# a value, stops the script with exit 1.
 
 import json
+import os
 import re
 import sys
 import tomllib
@@ -66,6 +68,9 @@ documents = []
 pending = [sys.argv[1]]
 while pending:
     path = pending.pop(0)
+    # List a built include that is missing, and read it once it is built
+    if path != sys.argv[1] and path.startswith("build/") and not os.path.exists(path):
+        continue
     document = top if path == sys.argv[1] else load(path)
     documents.append(document)
     include = document.get("include", [])

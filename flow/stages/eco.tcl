@@ -14,6 +14,7 @@ set_layout_rules
 set block [ord::get_db_block]
 set eco_dir $build_dir/eco
 file mkdir $eco_dir $build_dir/route
+file delete -force $eco_dir/frozen_except.toml
 flow_note "loaded the base database $::env(ECO_BASE_DB)"
 
 # Write the cells and ports for the planner, names as the database holds them
@@ -357,3 +358,17 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
 }
 flow_note "every check meets its margin on the extracted wires"
 save_stage route 7_repair
+
+# Write the removed cells as the sign-off's frozen exceptions. The new cells
+# need none, because each was created under a name that the base lacks.
+# TOML's basic strings escape as JSON's do.
+set channel [open $eco_dir/frozen_except.toml w]
+puts $channel "# Base cells that the ECO removed"
+puts $channel "\[frozen\]"
+puts $channel "except = \["
+foreach name [lsort -dictionary $removed] {
+  puts $channel "  [json_string $name],"
+}
+puts $channel "\]"
+close $channel
+flow_note "wrote [llength $removed] frozen exceptions to $eco_dir/frozen_except.toml"
