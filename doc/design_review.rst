@@ -325,3 +325,16 @@ tried on the design by the test named.
        and runs the own checks on both.
      - ``make signoff``
      - see the README's table
+   * - 26
+     - Release 1.0's ``make signoff RELEASE=1`` from a fresh clone with an
+       empty build folder failed at the ECO manager: its configuration reads
+       the patched manager's synthesis netlist, which only the own checks
+       after the sign-off loop built. The release run at ``7101606`` had read
+       a netlist left from an earlier build.
+     - high
+     - ``make signoff`` builds every file under ``build/`` that a level's
+       configuration, its includes and its design file name before that
+       level's run (commit ``1d14360``).
+     - ``make signoff RELEASE=1`` in a fresh clone with a new, empty build
+       folder (run record Sign-off from a clean checkout)
+     - SIGNOFF PASS (release) at all five levels, own checks passed

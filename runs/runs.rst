@@ -512,6 +512,66 @@ capacity still has free tracks), and DRC counts the router's markers.
      - none
      - 0
      - 79,336 (with partitions)
+   * - Clean checkout, ECO manager
+     - 5a1710c
+     - tre_cellmgr (ECO)
+     - GDS, SIGNOFF FAIL (no synthesis netlist)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - Clean checkout, lane
+     - 1d14360
+     - tre_lane
+     - GDS, SIGNOFF PASS (release)
+     - +66.8
+     - 0
+     - +13.8
+     - none
+     - 0
+     - 8,910 (with SRAMs)
+   * - Clean checkout, manager
+     - 1d14360
+     - tre_cellmgr
+     - GDS, SIGNOFF PASS (release)
+     - +134.4
+     - 0
+     - +16.0
+     - none
+     - 0
+     - 6,662 (with SRAMs)
+   * - Clean checkout, top
+     - 1d14360
+     - tre
+     - GDS, SIGNOFF PASS (release)
+     - +97.6
+     - 0
+     - +12.0
+     - none
+     - 0
+     - 79,336 (with partitions)
+   * - Clean checkout, ECO manager
+     - 1d14360
+     - tre_cellmgr (ECO)
+     - GDS, SIGNOFF PASS (release)
+     - +72.7
+     - 0
+     - +15.3
+     - none
+     - 0
+     - 6,662 (with SRAMs)
+   * - Clean checkout, ECO top
+     - 1d14360
+     - tre (ECO)
+     - GDS, SIGNOFF PASS (release)
+     - +97.6
+     - 0
+     - +12.0
+     - none
+     - 0
+     - 79,336 (with partitions)
 
 The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst``,
 ``place_lane_closure.rst``, ``route_manager_first.rst``, ``cts_lane_scan_enable.rst`` and
@@ -519,7 +579,8 @@ The records of these runs are in this folder: ``place_first.rst``, ``place_manag
 tree that commit 5cb6943 then recorded, with the frozen RTL.
 
 The whole sign-off runs, the release bars among them, are recorded in
-``signoff_partitions_first.rst`` and ``signoff.rst``, and the own checks on the routed design in
+``signoff_partitions_first.rst`` and ``signoff.rst``, the clean-checkout
+runs of ``5a1710c`` and ``1d14360`` in ``signoff_clean_checkout.rst``, and the own checks on the routed design in
 ``checks_routed.rst``. The runs of commits 8c2605c to 1751bfd, on the lane's
 RTL after the timeout change, are recorded in ``timeout_scan_load.rst``,
 ``lane_grid_ir.rst`` and ``top_lvs_short.rst``, and the clock arrivals of the

@@ -92,8 +92,13 @@ applicable in ASAP7.
 Release bars
 ------------
 
-``make signoff RELEASE=1`` ran at commit ``7101606`` in a clean checkout
-beside the locked limits, with ten jobs. That commit changed only how the
+``make signoff RELEASE=1`` ran at commit ``7101606`` in a fresh clone beside
+the locked limits, with ten jobs, but with a build folder that still held an
+earlier build. The ECO manager's sign-off read the patched manager's
+synthesis netlist from that earlier build, since no rule of the target built
+it before the sign-off loop. A later run from a fresh clone with an empty
+build folder failed there, and release 1.0.1 below is the first that builds
+and signs off from a clean checkout. That commit changed only how the
 lane's grid script calls the flow library, so the make target laid out every
 level again from the committed scripts, and then ran ``signoff run --release``
 at every level of both revisions and the own checks. Every figure equals the
@@ -120,6 +125,42 @@ recorded one, and the record check compared each with ``runs/signoff.csv``::
 The tops' ``drc`` took 4,186 s and 3,191 s against 1,910 s in the recording
 run, on the same 221 windows, because other runs shared the machine. The own
 checks that followed are in ``checks_routed.rst``.
+
+Release 1.0.1 from a clean checkout
+-----------------------------------
+
+``make -j10 signoff RELEASE=1`` at commit ``1d14360`` ran in a fresh clone
+(``git clone`` of the repository into a new folder beside the locked limits
+and testbench) with ``build/`` a new, empty folder, not a link to an earlier
+build. Every level was synthesized, laid out and signed off from the
+committed files. Before each level's run, the target built the files that its
+configuration names, so the ECO manager's synthesis netlist was made before
+its sign-off started::
+
+  signoff: tre_cellmgr, eco revision, in build/signoff/tre_cellmgr_eco
+  stamp: build/tre_cellmgr_eco/synth/inputs.stamp changed
+  synth: tre_cellmgr ECO revision into build/tre_cellmgr_eco/synth
+
+The last lines of each level::
+
+  SIGNOFF PASS tre_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tre_cellmgr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  levels       2 of 2 items passed, 0 s
+  SIGNOFF PASS tre: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  frozen       5 of 5 items passed, 85 s
+  SIGNOFF PASS tre_cellmgr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS tre_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  flat_timing              PASS     45 s  flat-timing: PASS (worst setup 70.3 ps, hold 10.7 ps) in 44 s
+  checks: PASS in 134 s
+  flat_timing_eco          PASS     40 s  flat-timing: PASS (worst setup 42.3 ps, hold 10.7 ps) in 38 s
+  checks: PASS in 94 s
+  signoff: every level of both revisions and every own check passed
+
+Every figure equals the recorded one, as the release bars compare them. The
+run record Sign-off from a clean checkout gives the failure that led to this
+run. The whole run took 3 h 18 min. The tops' ``drc`` took 4,234 s and
+3,998 s, and the partitions' 1,086 s (lane), 674 s (manager) and 617 s (ECO
+manager), with other layout runs on the machine.
 
 Testbench cases after the release
 ---------------------------------

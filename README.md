@@ -19,20 +19,32 @@ fullest lane queue (Interface document, section Cell manager).
 
 ## Status
 
-Both revisions are signed off at every level and pass the release bars, so
-this is release 1.0. One `make signoff RECORD=1` at commit `1751bfd` gave
-SIGNOFF PASS at `tre_lane`, `tre_cellmgr` and `tre` of the base revision and
-at `tre_cellmgr` and `tre` of the ECO revision, and wrote `runs/signoff.csv`.
-Then `make signoff RELEASE=1` at commit `7101606` laid out every level again
-from the committed scripts, gave SIGNOFF PASS under `signoff run --release`
-at all five, with every figure equal to the recorded one, and ran the own
-checks on both revisions (`make checks-routed CHECK_STAGE=final` and
-`make checks-eco`), which passed. Commit `4d206a2` then added testbench cases
-for surviving mutants. The function checks ran again on it at every level and
-passed, and the release bars were not run again there (`runs/signoff.rst`,
-Testbench cases after the release). The RTL changed once after its freeze,
-to bound the timeout flush under load (commit `dc8cc08`, Design review
-document, finding 22), and every level was rebuilt from it.
+Both revisions are signed off at every level and pass the release bars from
+a clean checkout, so this is release 1.0.1. One `make signoff RECORD=1` at
+commit `1751bfd` gave SIGNOFF PASS at `tre_lane`, `tre_cellmgr` and `tre` of
+the base revision and at `tre_cellmgr` and `tre` of the ECO revision, and
+wrote `runs/signoff.csv`. Release 1.0 then ran `make signoff RELEASE=1` at
+commit `7101606`, but in a build folder that still held an earlier build.
+From a fresh clone with an empty build folder, that target failed at the ECO
+manager, whose configuration reads a synthesis netlist that only the own
+checks after the sign-off loop built (run record Sign-off from a clean
+checkout). Commit `1d14360` makes `make signoff` build every file that a
+level's configuration names before that level's run. Release 1.0.1 is the
+first release that builds and signs off from a clean checkout: one
+`make -j10 signoff RELEASE=1` at `1d14360`, in a fresh clone with a new,
+empty build folder beside the locked limits and testbench, laid out every
+level, gave SIGNOFF PASS under `signoff run --release` at all five levels
+with every figure equal to the recorded one, and passed the own checks on
+both revisions (`make checks-routed CHECK_STAGE=final` and
+`make checks-eco`). Its figures are those of release 1.0. The RTL changed
+once after its freeze, to bound the timeout flush under load (commit
+`dc8cc08`, Design review document, finding 22), and every level was rebuilt
+from it.
+
+The commits after `1d14360` carry work towards release 1.1 that changes the
+layouts (clock trees, hold repair, hand-off views, the ECO's frozen
+exceptions). Main after `1d14360` is therefore not signed off, and the table
+below gives release 1.0.1.
 
 | Target (specification) | Limit | Base | ECO revision | Source |
 | --- | --- | --- | --- | --- |
@@ -49,13 +61,17 @@ document, finding 22), and every level was rebuilt from it.
 | Coverage, lines and branches | 90% | top 99.7% / 99.6%, lane 99.8% / 99.7%, manager 100% / 100% | manager 100% / 100% on the patched RTL, top 99.7% / 99.6% | sign-off `coverage` at `4d206a2` |
 | Mutants caught, all modules / control | 85% / 70% | top 100% / 90%, lane 100% / 95%, manager 96.7% / 95% | manager 96.7% / 95%, top 100% / 90%, drawn on the patched RTL | sign-off `mutants` at `4d206a2` |
 | ECO size, instances added or moved | 2% of the manager's | none | 38 of 6,605 (0.58%) | `make eco-size` |
-| Sign-off | SIGNOFF PASS at every level, and under the release bars | lane PASS, manager PASS, top PASS, each also under `--release` | manager PASS (frozen check included), top PASS, each also under `--release` | `make signoff RECORD=1` at `1751bfd`, `make signoff RELEASE=1` at `7101606` |
+| Sign-off | SIGNOFF PASS at every level, and under the release bars | lane PASS, manager PASS, top PASS, each also under `--release` | manager PASS (frozen check included), top PASS, each also under `--release` | `make signoff RECORD=1` at `1751bfd`, `make signoff RELEASE=1` from a clean checkout at `1d14360` |
 
-The layout figures come from the release run at `7101606` and its own
-checks, and equal those of the recording run. The ECO revision's flat timing
-comes from `make flat-timing-eco` (part of `make checks-eco` since commit
-`883a0f2`) on the same layouts. Mutant and coverage figures come from the
-function checks at `4d206a2`.
+The layout figures come from the clean-checkout release run at `1d14360` and
+its own checks, and equal those of the recording run. Mutant and coverage
+figures come from the function checks at `4d206a2`, and the clean-checkout
+run drew the same figures. Sign-off's power figure is mostly SRAM: the power
+check adds the specification's per-macro estimates to the SRAM Liberty's own
+power, so the lane's 44.4 mW holds 42.2 mW of macros, and its logic takes
+0.86 mW of clock, 0.83 mW of sequential and 0.52 mW of combinational power.
+Leakage, 1.17 mW, is counted within these groups. The top's 212.2 mW
+includes its partitions.
 
 Cell counts at synthesis and placed: lane 16,671 and 21,702 (with 2,427 hold
 cells), manager 5,470 and 6,601 (176), top's own logic 12,985 and 23,871
