@@ -149,6 +149,22 @@ if {[info exists after_tree_scripts]} {
   }
 }
 
+# Hold each port's net to its one buffer. The setup repair removes
+# buffers, and at the top it took out desc_in_valid's, which then fed two
+# gates straight from the port. The scan chains are ordered by now, since
+# their order moves the scan ports' loads.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} { continue }
+  if {![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} { continue }
+  $net setDoNotTouch 1
+  incr held_ports
+}
+flow_note "held $held_ports port nets to their buffers"
+
 # Repair slew and load, then setup and hold at both corners. Hold keeps a
 # margin, since hold inside a block reads a few ps worse in flat timing.
 # Slew and load keep a tenth of their limits, since the extracted wires

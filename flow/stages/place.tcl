@@ -72,21 +72,6 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
-# Hold each port's net to its one buffer. The setup repair after the
-# clock tree removes buffers, and at the top it took out desc_in_valid's,
-# which then fed two gates straight from the port.
-set held_ports 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1} { continue }
-  if {![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} { continue }
-  $net setDoNotTouch 1
-  incr held_ports
-}
-flow_note "held $held_ports port nets to their buffers"
-
 # Add the spare cells for a later ECO
 if {[info exists spare_module_pattern]} {
   source $flow_dir/stages/spares.tcl
