@@ -27,7 +27,8 @@ $(SYNTH_NETLIST_tre_cellmgr_eco): $(ECO_SYNTH_DIR)/inputs.stamp
 	@$(call design_list,tre_cellmgr_eco,inc) > $(ECO_SYNTH_DIR)/include.txt
 	@{ $(GATESYN) tools/synth.tcl tre_cellmgr $(ECO_SYNTH_DIR) $(ECO_SYNTH_DIR)/sources.txt \
 	     $(ECO_SYNTH_DIR)/include.txt $(SYNTH_EFFORT) $(SYNTH_THREADS) \
-	     $(addprefix -keep ,$(SYNTH_KEEP_tre_cellmgr)) 2>&1; \
+	     $(addprefix -keep ,$(SYNTH_KEEP_tre_cellmgr)) $(addprefix -gate_cell ,$(SYNTH_GATE_CELLS_tre_cellmgr)) \
+	     $(if $(SYNTH_GATE_CELLS_tre_cellmgr),-gate_min_bits $(SYNTH_GATE_MIN_BITS)) 2>&1; \
 	   echo $$? > $(ECO_SYNTH_DIR)/status; } | tee $(ECO_SYNTH_DIR)/synth.log
 	@test "$$(cat $(ECO_SYNTH_DIR)/status)" = 0 && test -s $@ || \
 	  { echo "synth: tre_cellmgr ECO revision failed, see $(ECO_SYNTH_DIR)/synth.log"; rm -f $@; exit 1; }

@@ -3,10 +3,14 @@
 lassign $argv level out_dir source_list include_list effort threads
 set black_boxes {}
 set kept_modules {}
+set gate_cells {}
+set gate_min_bits 0
 foreach {option name} [lrange $argv 6 end] {
   switch -- $option {
     -blackbox { lappend black_boxes $name }
     -keep { lappend kept_modules $name }
+    -gate_cell { lappend gate_cells $name }
+    -gate_min_bits { set gate_min_bits $name }
     default { error "unknown option $option" }
   }
 }
@@ -47,9 +51,12 @@ puts $channel [join $libraries "\n"]
 close $channel
 
 # Keep the platform's bars on the smallest cells, and map every flop to DFFHQN,
-# which has a scan twin (SDFH). ICG is barred from inference only: the clock-gate
-# wrapper instantiates it.
+# which has a scan twin (SDFH). ICG is barred from inference except for the
+# level's own gate cells, and the clock-gate wrapper instantiates its cell anyway.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+if {[llength $gate_cells]} {
+  unset_dont_use $gate_cells
+}
 
 # Read the design; the partitions stay black boxes at the top
 progress "$level: reading [llength [lines $source_list]] sources"
@@ -68,6 +75,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_thread_count $threads
+
+# Gate the clock of registers that load on an enable, where no RTL gate
+# clocks them already. The test pin of each inferred gate is tied low here
+# and taken to scan_en when the flops become scan flops.
+if {[llength $gate_cells]} {
+  set_clock_gating -cells $gate_cells -min_bits $gate_min_bits -not_behind_gates
+  progress "$level: clock gates inferred on [join $gate_cells {, }], at least $gate_min_bits bits each"
+}
 
 # Read the functional constraints
 set SDC_MODE func

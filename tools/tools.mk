@@ -10,6 +10,16 @@ EQ_WALL_S ?= 3600
 SYNTH_LEVELS := tre_lane tre_cellmgr tre
 SYNTH_BLACK_BOXES_tre := tre_lane tre_cellmgr
 SYNTH_KEEP_tre_cellmgr := tre_cellmgr_retarb
+
+# Clock gates inferred from register enables, in the lane only. ICGx3 has
+# the clock pin of ICGx1 and drives twice the registers, so fewer gates
+# load the tree. A gate's clock pin loads its leaf as much as four or five
+# flops do, so fewer than 4 bits keep their multiplexer. The manager takes
+# none, because its tree came out with twice as many BUFx12f buffers and
+# cost more than its gates saved.
+SYNTH_GATE_CELLS_tre_lane := ICGx3_ASAP7_75t_L
+SYNTH_GATE_MIN_BITS := 4
+
 EQ_CLOCKS_tre := clk tb_clk
 EQ_CLOCKS_tre_lane := clk
 EQ_CLOCKS_tre_cellmgr := clk
@@ -55,7 +65,9 @@ $$(SYNTH_NETLIST_$(1)): designs/$(1).json $$(shell $$(call design_list,$(1),file
 	@$$(call design_list,$(1),inc) > build/$(1)/synth/include.txt
 	@{ $(GATESYN) tools/synth.tcl $(1) build/$(1)/synth build/$(1)/synth/sources.txt \
 	     build/$(1)/synth/include.txt $(SYNTH_EFFORT) $(SYNTH_THREADS) \
-	     $(addprefix -blackbox ,$(SYNTH_BLACK_BOXES_$(1))) $(addprefix -keep ,$(SYNTH_KEEP_$(1))) 2>&1; \
+	     $(addprefix -blackbox ,$(SYNTH_BLACK_BOXES_$(1))) $(addprefix -keep ,$(SYNTH_KEEP_$(1))) \
+	     $(addprefix -gate_cell ,$(SYNTH_GATE_CELLS_$(1))) \
+	     $(if $(SYNTH_GATE_CELLS_$(1)),-gate_min_bits $(SYNTH_GATE_MIN_BITS)) 2>&1; \
 	   echo $$$$? > build/$(1)/synth/status; } | tee build/$(1)/synth/synth.log
 	@test "$$$$(cat build/$(1)/synth/status)" = 0 && test -s $$@ || { echo "synth: $(1) failed, see build/$(1)/synth/synth.log"; rm -f $$@; exit 1; }
 
