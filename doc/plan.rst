@@ -325,9 +325,15 @@ Every flop is a scan flop without an asynchronous reset, because ASAP7 has no
 scan flop with one. Every reset is therefore synchronous and enters through a
 two-stage reset synchronizer in its own domain. The core reset reaches each
 partition through a register in the top. ``test_mode`` forces every clock gate
-open, holds the SRAM chip enables low, and lets ``rst_n`` and ``tb_rst_n``
-bypass their synchronizers so that scan controls them. The clock gates are
-ASAP7 ICG cells whose test enable is ``scan_en``.
+of the RTL open, holds the SRAM chip enables low, and lets ``rst_n`` and
+``tb_rst_n`` bypass their synchronizers so that scan controls them. The RTL's
+clock gates are ASAP7 ICG cells whose test enable is ``scan_en`` or
+``test_mode``.
+
+In the lane, synthesis also turns the enables of registers that no RTL gate
+clocks into clock gates (run record Logic power and clock-gating gaps).
+Their test enable is ``scan_en`` alone, which the scan swap connects, so in
+capture they follow their enable as the multiplexers that they replace did.
 
 Only the time base crosses between the clocks. Each of the 48 bits of the
 ``tb_clk`` capture register has its own two-stage synchronizer into
@@ -598,8 +604,9 @@ BUFx8 beside the buffer that drives that leaf, fed from that buffer's input,
 so that each SRAM is clocked about one level ahead of its registers (section
 Repair and hold cells gives the reason).
 
-The lane's 38 clock gates are moved to the centre of the registers that they
-drive before the build, and the builder may size them within LVT only. After
+The lane's 47 clock gates (38 of the RTL and 9 that synthesis infers) are
+moved to the centre of the registers that they drive before the build, and
+the builder may size them within LVT only. After
 the build, a step measures each gate's registers on global routes, midway
 between SS and FF, against the tree's own registers, and gives each gate that
 is off by more than 3 ps the LVT size that brings it nearest. A BUFx2 delay

@@ -726,6 +726,23 @@ if {![info exists port_net(scan_en)]} {
   if {$missing} { lappend tree_faults "$missing scan flops not on the scan_en tree" }
   if {$widest > $scan_enable_fanout} { lappend tree_faults "a scan_en tree net drives $widest loads" }
 }
+
+# Check that every clock gate's test pin is driven, and by no tie cell, so
+# that the gate opens in shift
+set tied {}
+foreach {inst master} [array get component_master] {
+  if {![string match ICG* $master]} { continue }
+  if {![info exists net_of($inst,SE)]} {
+    lappend tied $inst
+  } elseif {![info exists driver($net_of($inst,SE))]} {
+    if {![info exists port_net(scan_en)] || $net_of($inst,SE) ne $port_net(scan_en)} { lappend tied $inst }
+  } elseif {[string match TIE* $component_master([lindex $driver($net_of($inst,SE)) 0])]} {
+    lappend tied $inst
+  }
+}
+if {[llength $tied]} {
+  lappend tree_faults "[llength $tied] clock gates with a tied or open test pin, such as [lindex [lsort $tied] 0]"
+}
 verdict scan_enable [expr {![llength $tree_faults]}] \
   [expr {[llength $tree_faults] ? [join $tree_faults "; "] : "buffer tree, largest fanout $widest"}]
 

@@ -112,6 +112,15 @@ if {![regsub {( - \S+ [^;]*?)\( \S+ SI \)} $broken {\1} broken]} { error "no SI 
 spill $work/scan.def $broken
 expect_failure "scan chain cut" scan_chains $settings_file $floorplan_def $work/scan.def
 
+# Tie the test pin of a clock gate low
+if {![regexp {\n\s*- (\S+) ICG\S+ } $placed_text -> gate] || ![regexp {\n\s*- (\S+) TIELO\S+ } $placed_text -> tie]} {
+  error "no clock gate or tie cell in $placed_def"
+}
+set broken [string map [list "( $gate SE )" ""] $placed_text]
+set broken [string map [list "( $tie L )" "( $tie L ) ( $gate SE )"] $broken]
+spill $work/gate_tied.def $broken
+expect_failure "clock gate test pin tied low" scan_enable $settings_file $floorplan_def $work/gate_tied.def
+
 # Let the level route one layer higher than planned
 set settings_text [slurp $settings_file]
 if {![regexp {set max_layer M(\d)} $settings_text -> top_layer]} { error "no max_layer in $settings_file" }

@@ -58,6 +58,30 @@ if {[llength $refused]} {
 }
 flow_note "swapped $swapped flops for scan flops"
 
+# Take the test pin of every clock gate that synthesis inferred from an
+# enable, which it ties low, to scan enable. Shift would otherwise stop at
+# each gate whose enable is low. test_mode is left out, because in capture
+# the gate must follow its enable as the multiplexer that it replaces did.
+set inferred 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL"} { error "clock gate [$inst getName] has no net on its test pin" }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || ![string match TIE* [[$driver getMaster] getName]]} { continue }
+  if {![string match TIELO* [[$driver getMaster] getName]]} {
+    error "clock gate [$inst getName] has its test pin tied high"
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr inferred
+}
+flow_note "took the test pins of $inferred inferred clock gates to scan_en"
+
 # Keep placement repairs off scan enable, which gets its own tree later
 $scan_enable setDoNotTouch 1
 
