@@ -338,3 +338,98 @@ tried on the design by the test named.
      - ``make signoff RELEASE=1`` in a fresh clone with a new, empty build
        folder (run record Sign-off from a clean checkout)
      - SIGNOFF PASS (release) at all five levels, own checks passed
+   * - 27
+     - The top's clock skew at sign-off was 91.2 ps and its port-register skew
+       46.3 ps: lane 0's distributor gate hung on a channel buffer with one
+       sink far north and one far south, and the router led that wire about
+       250 um round lane 0, so its 128 registers came 60 ps late.
+     - medium
+     - After the tree, such nets are split and out-of-line sinks moved, early
+       subtrees are delayed, and on the routed wires the latest leaves are
+       sized up and the earliest raised (run record Clock gates and hold cells
+       of the top).
+     - ``signoff run signoff/tre.toml --only timing`` on commit ``051784e``'s
+       build
+     - open: skew 42.8 ps, latency 410.3 ps, against 40 ps and 404 ps
+   * - 28
+     - The lane's clock skew was 44.3 ps against the builder's 30 ps bound,
+       with both ends behind walker clock gates that the builder does not
+       balance, 21 of 38 gates SLVT.
+     - medium
+     - The gates move to their registers before the build, stay in LVT but one
+       (Plan document, section Clock trees, gives its reason), and a step
+       after the build balances their branches.
+     - ``signoff run signoff/tre_lane.toml --only timing`` on commit
+       ``051784e``'s build
+     - 25.8 ps, port skew 8.9 ps
+   * - 29
+     - The engine's hold cells rose from 9,623 to 12,286 with the rebuilt
+       layouts, for causes not found.
+     - medium
+     - The lane's SRAMs are clocked a level ahead, its scan order keeps the
+       leaves of one branch together, and the top's hold repair pads only ends
+       that miss its margin.
+     - ``make hold-cells`` on commit ``051784e``'s build
+     - 4,622 over the engine (lane 979, manager 233, top 473)
+   * - 30
+     - Sign-off's power figure is mostly SRAM: 42.2 of the lane's 44.4 mW,
+       since the check adds the specification's per-macro estimates to the
+       SRAM Liberty's power.
+     - low
+     - The README and the run record Logic power and clock-gating gaps give
+       the logic's groups apart, and the lane's synthesis infers clock gates
+       from register enables.
+     - ``signoff run --only power`` of each level
+     - open: the engine's logic 17.51 mW against 17.43 mW before the inferred
+       gates, which take 0.14 mW from each lane
+   * - 31
+     - The hand-off SDC sourced the sign-off command's SDC library, the
+       Liberty views had no shift-mode arcs, and the reset bounds were lost in
+       the views.
+     - medium
+     - Each level's views hold plain-number SDC for both modes and three
+       corners, shift-mode Liberty at SS and FF, and the reset bound in the
+       plain SDC (Integration document, Port timing).
+     - ``make handoff-check``, ``make test-handoff-check`` (run record Hand-
+       off views)
+     - lane and manager of release 1.0.1 within 0.001 ps; a budget moved by 5
+       ps fails
+   * - 32
+     - The flow was said to read two versions of the SIMPLE RVT Liberty at FF,
+       with the later one's delays winning.
+     - low
+     - Not a fault: in the installed kit the 211120 file is a link to 250407,
+       so one library was read twice. The flow now reads each file once.
+     - reading the kit's files
+     - no delay changed
+   * - 33
+     - The ECO's frozen exceptions named two repair buffers of the base
+       manager, which a rebuilt base would rename.
+     - medium
+     - The ECO stage writes the cells that it removed as the exceptions, and
+       the configuration includes that file.
+     - ``signoff run signoff/tre_cellmgr.toml -D rev=eco --only
+       frozen,equiv,size`` (run record Frozen exceptions of the manager ECO
+       from the ECO stage)
+     - passes with 35 names; a list short of one or with one too many fails
+   * - 34
+     - Two walker mutants of the top's draw survive, argued equivalent from
+       the RTL but not proved.
+     - low
+     - Each is a patch that ``make mutant-proofs`` tries to prove equivalent
+       at the lane's ports, and ``make test-mutant-proofs`` runs the same job
+       on a killed mutant.
+     - ``make mutant-proofs``, ``make test-mutant-proofs`` (run record
+       Equivalence proofs of the walker's surviving mutants)
+     - open: both proofs gave no answer in about 2,340 s; the killed mutant
+       differs
+   * - 35
+     - On the top built with the new clock flow, the setup repair after the
+       tree removed desc_in_valid's port buffer, and the port fed two gates
+       directly.
+     - medium
+     - The clock tree stage holds each port net that reaches one buffer before
+       its repairs.
+     - ``signoff run signoff/tre.toml --only timing`` (electrical) on commit
+       ``051784e``'s build
+     - electrical passes

@@ -293,7 +293,7 @@ Sign-off ``size``, ``structure``, ``crossings``                PASS
 Sign-off ``gatesim``                                           PASS, 24 of 24 items
 =============================================================  ========================================
 
-The lane was built through routing and views from commit ``3bca248``, once
+The lane was built through routing and views from commit ``9310fe5``, once
 with inference and once without, both on three threads, and each was timed
 and its power taken by the sign-off's ``timing`` and ``power`` groups alone.
 

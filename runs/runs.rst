@@ -572,6 +572,126 @@ capacity still has free tracks), and DRC counts the router's markers.
      - none
      - 0
      - 79,336 (with partitions)
+   * - Lane gated branches, first build
+     - 1d14360 with the lane flow
+     - tre_lane
+     - GDS, sign-off timing (electrical failed)
+     - +62.5
+     - 0
+     - +13.9
+     - not read
+     - not run
+     - not read
+   * - Lane gated branches, SRAM clock above the leaf
+     - 1d14360 with the lane flow
+     - tre_lane
+     - GDS, sign-off timing
+     - +71.8
+     - 0
+     - +15.8
+     - not read
+     - not run
+     - not read
+   * - Top clock steps, first build
+     - 1d14360 with the top flow
+     - tre
+     - GDS, sign-off timing
+     - +101.6
+     - 0
+     - +12.5
+     - not read
+     - not run
+     - not read
+   * - Top clock steps on routed leaves
+     - 1d14360 with the top flow
+     - tre
+     - GDS, sign-off timing
+     - +81.8
+     - 0
+     - +3.0
+     - not read
+     - not run
+     - not read
+   * - Top clock steps, constraints read again
+     - 1d14360 with the top flow
+     - tre
+     - GDS, sign-off timing
+     - +80.0
+     - 0
+     - +6.4
+     - not read
+     - not run
+     - not read
+   * - Integrated flow, top
+     - cc485a4
+     - tre
+     - GDS, sign-off timing (electrical failed: port buffer)
+     - not read
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+   * - Integrated flow, lane
+     - 051784e
+     - tre_lane
+     - GDS, sign-off timing
+     - +71.8
+     - 0
+     - +15.8
+     - not read
+     - not run
+     - not read
+   * - Integrated flow, manager
+     - 051784e
+     - tre_cellmgr
+     - GDS, sign-off timing
+     - +139.8
+     - 0
+     - +17.0
+     - not read
+     - not run
+     - not read
+   * - Integrated flow, top
+     - 051784e
+     - tre
+     - GDS, sign-off timing
+     - +105.0
+     - 0
+     - +6.6
+     - not read
+     - not run
+     - not read
+   * - Integrated flow, ECO manager
+     - 051784e
+     - tre_cellmgr (ECO)
+     - GDS, sign-off timing
+     - +60.5
+     - 0
+     - +17.0
+     - not read
+     - not run
+     - not read
+   * - Integrated flow, ECO top
+     - 051784e
+     - tre (ECO)
+     - GDS, sign-off timing
+     - +105.0
+     - 0
+     - +6.6
+     - not read
+     - not run
+     - not read
+   * - Lane with inferred clock gates
+     - 9310fe5 with the inference
+     - tre_lane
+     - GDS, sign-off timing
+     - +45.2
+     - 0
+     - +14.1
+     - not read
+     - not run
+     - not read
 
 The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst``,
 ``place_lane_closure.rst``, ``route_manager_first.rst``, ``cts_lane_scan_enable.rst`` and
@@ -594,3 +714,10 @@ The top's rows are recorded in ``route_top_first.rst`` and were run on the
 working tree that commit e72cbbf recorded. Each was built on the
 partitions' views of that time, which changed between the first and the second
 run, and their LEFs once more before the third.
+
+The rows after release 1.0.1 were timed with sign-off's timing groups alone
+(``--only timing``, or ``slack``, ``clocks`` and ``electrical``), so
+overflow, DRC and area were not read. The lane's rows are recorded
+in ``clock_lane_gates.rst``, the top's in ``clock_top_gates.rst``, the
+integrated flow's in the README (section Towards release 1.1), and the
+inferred clock gates in ``power_logic.rst``.

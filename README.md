@@ -42,9 +42,9 @@ once after its freeze, to bound the timeout flush under load (commit
 from it.
 
 The commits after `1d14360` carry work towards release 1.1 that changes the
-layouts (clock trees, hold repair, hand-off views, the ECO's frozen
-exceptions). Main after `1d14360` is therefore not signed off, and the table
-below gives release 1.0.1.
+layouts, so main after `1d14360` is not signed off, and the table below gives
+release 1.0.1. The section Towards release 1.1 gives what has been measured
+on main so far.
 
 | Target (specification) | Limit | Base | ECO revision | Source |
 | --- | --- | --- | --- | --- |
@@ -86,21 +86,67 @@ for each run that decided something, `runs/signoff.rst` the whole sign-off
 runs with short excerpts, and `runs/` a record of each run, the layout
 pictures of every level and `runs/signoff.csv`.
 
+### Towards release 1.1
+
+Main after release 1.0.1 balances the lane's gated clock branches and clocks
+its SRAMs a level ahead of its registers (run record Lane clock gates, SRAM
+clocks and hold cells), splits and balances the top's clock tree and pads
+only the top's ends that miss the hold margin (run record Clock gates and
+hold cells of the top), holds every port net to its buffer through the
+repairs, writes hand-off views that a plain timer reads alone (run record
+Hand-off views), derives the ECO's frozen exceptions from the ECO stage (run
+record Frozen exceptions of the manager ECO from the ECO stage), and lets
+synthesis infer clock gates in the lane (run record Logic power and
+clock-gating gaps). All five levels of commit `051784e`, the last before the
+inferred gates, were laid out with `make layout-all` and measured with
+`signoff run --only timing` and `--only power` on each level,
+`make hold-cells` and `make flat-timing`. No whole sign-off, DRC, LVS, IR
+or function check ran on that build, and the inferred gates were measured on
+a lane build of their own only.
+
+| Figure | Release 1.0.1 | Commit `051784e` | Target |
+| --- | --- | --- | --- |
+| Lane clock skew / port skew / latency (SS) | 44.3 / 20.0 / 226.8 ps | 25.8 / 8.9 / 242.1 ps | skew 30 ps |
+| Manager clock skew / port skew / latency | 13.6 / 8.6 / 169.4 ps | 15.1 / 10.4 / 170.3 ps | |
+| Top clock skew / port skew / latency | 91.2 / 46.3 / 404.5 ps | 42.8 / 15.3 / 410.3 ps | 40 / 21 / 404 ps |
+| Setup, lane / manager / top | +66.8 / +134.4 / +97.6 ps | +71.8 / +139.8 / +105.0 ps | +30 ps |
+| Hold, lane / manager / top | +13.8 / +16.0 / +12.0 ps | +15.8 / +17.0 / +6.6 ps | 0 ps |
+| ECO manager / ECO top, setup and hold | +72.7 / +15.3, +97.6 / +12.0 ps | +60.5 / +17.0, +105.0 / +6.6 ps | |
+| Flat timing, base and ECO, setup / hold | +70.3 / +10.7, +42.3 / +10.7 ps | +65.7 / +10.2, +40.2 / +10.2 ps | +30 / 0 ps |
+| Hold cells, lane / manager / top / engine | 2,427 / 176 / 2,402 / 12,286 | 979 / 233 / 473 / 4,622 | below 9,623 |
+| Placed cells, lane / manager / top / engine | 21,702 / 6,601 / 23,871 / 117,280 | 20,222 / 6,679 / 22,069 / 109,636 | about 118,000 (estimate) |
+| Logic power (clock + sequential + combinational), lane / manager / top / engine | 2.215 / 1.479 / 7.094 / 17.43 mW | 2.178 / 1.489 / 7.309 / 17.51 mW | below release 1.0 |
+
+On commit `051784e` the top's clock skew misses its target of 40 ps, since
+the lane's latency rose by 15 ps and the top's tree was balanced on release
+1.0's partitions, where it reached 37.0 ps, and the top's latency is 410.3 ps
+against 404 ps. The top's clock power rose from 1.797 to 2.109 mW with the
+buffers of its new clock steps, so the engine's logic power is 0.08 mW above
+release 1.0's. The lane's inferred clock gates, measured on a lane build of
+commit `9310fe5`'s flow with and without them, take its logic power from
+2.178 to 2.038 mW (0.56 mW over four lanes) and its setup from +71.8 to
++45.2 ps. Release 1.1 needs the top balanced again on the new lanes, a
+recording and a release run of both revisions, and the README's table
+renewed.
+
 ## Open items
 
-- The lane's sign-off clock skew is 44.3 ps, against 26.6 ps on the layout
+- Release 1.0.1's lane clock skew is 44.3 ps, against 26.6 ps on the layout
   before the timeout change. Its earliest and latest registers are behind
   two walker clock gates whose branches the tree builder does not balance,
   and both gates are SLVT cells (run record Clock arrivals of the lane and
-  the top). Sign-off sets no bound on it, and port skew is 20.0 ps against
-  53.3 ps.
+  the top). Sign-off sets no bound on it. Main's flow balances the gated
+  branches, to 25.8 ps (section Towards release 1.1), and its lane latency
+  rose from 226.8 to 242.1 ps, for a cause not yet measured.
 - Five mutants survive within the bars, and the testbench README (Mutants)
   gives the reason for each: the free list's `late_reserve` stuck in the lane
   (a cycle that the bench does not reach, and a case tried for it was not
   kept), two in the manager (no difference
   that the Interface document defines at the ports, or one only in scan
   capture), and two in the walker at the top, argued equivalent from the RTL
-  but not proved. The lane's five other survivors of the sign-off at
+  but not proved. A proof of each at the lane's ports, with the test controls
+  held low, gave no answer within its budget (run record Equivalence proofs
+  of the walker's surviving mutants). The lane's five other survivors of the sign-off at
   `1751bfd` are caught by cases added at commit `4d206a2`.
 - Two of the new cases depend on timing that the ports do not show. The
   third walker's return case reaches the mutant's cycle only at some depths,
@@ -130,30 +176,39 @@ pictures of every level and `runs/signoff.csv`.
   pointers can wait without bound while other lanes return one pointer a
   cycle between them. Whether the lanes can sustain that at the ports was not
   shown; the most seen was a wait of 12 cycles.
-- The top's clock skew at sign-off is 91.2 ps and its port-register skew
-  46.3 ps (28.1 ps in `func` at SS), against 39.7 ps and 20.5 ps on the
-  layouts before the timeout change. Both are within the sign-off command's
-  bounds. The 128 latest registers are lane 0's descriptor buffer in the
-  distributor, 60 ps after the other lanes', because the tree builder drives
-  their clock gate from a leaf 79 um south of it over an unbuffered wire (run
-  record Clock arrivals of the lane and the top). Tapping that gate from the
-  north trunk would change the released layout, so it was not done.
-- Hold cells rose with the rebuilt layouts, to 12,286 over the engine from
-  9,623: the lane's to 2,427 (from 1,793) and the top's to 2,402 (from
-  2,275), 1,014 of them between the top's own registers, most in skid
-  buffers whose two registers are behind different clock gates. The cause of
-  the rise was not found. In the lane, the register-to-register class rose
-  most (286 to 731), together with the skew between its gated branches (run
-  record Clock arrivals of the lane and the top); whether that skew causes
-  the rise was not measured.
-- The flow reads two versions of the kit's SIMPLE RVT Liberty at FF, and the
-  later one's delays win; sign-off reads its own.
-- The top's Liberty views leave out the reset ports' bounds, which the view
-  writer drops, and the hand-off SDC sources the sign-off command's helper
-  for its port budgets (Integration document).
-- The ECO's frozen exceptions name two repair buffers of the base manager
-  (`rebuffer344`, `rebuffer345`), which a rebuilt base with another repair
-  would rename.
+- Release 1.0.1's top clock skew at sign-off is 91.2 ps and its
+  port-register skew 46.3 ps (28.1 ps in `func` at SS), both within the
+  sign-off command's bounds. The 128 latest registers are lane 0's
+  descriptor buffer, whose clock gate hangs on a channel buffer whose wire
+  the router led round lane 0 (run record Clock gates and hold cells of the
+  top). Main's flow splits such nets and balances the routed leaves, to
+  37.0 ps on release 1.0's partitions and 42.8 ps on main's own lanes, whose
+  latency rose, against the target of 40 ps, and the top's latency is then
+  410.3 ps against 404 ps.
+- Release 1.0.1 has 12,286 hold cells over the engine, against 9,623 on
+  the layouts before the timeout change. In the lane they came from SRAM
+  clocks 15 to 30 ps behind their registers and from the 5% derate on scan
+  steps between branches of the tree, and at the top from lane 0's late
+  clock gate and from hold repair padding ends that met the margin. Main's
+  flow removes these causes (4,622 on commit `051784e`: lane 979, manager 233, top 473), and the top's hold slack at
+  sign-off is then +6.6 ps against the flow's own +10 ps margin.
+- The hand-off SDC of each level now gives its port budgets as numbers, and
+  the plain timer matched sign-off's port slacks within 0.001 ps on release
+  1.0.1's lane and manager (run record Hand-off views). The Liberty views
+  cannot hold the reset ports' bound. The plain SDC applies it, and the
+  Integration document (Port timing) tells you how to bound the reset wires
+  on the Liberty views, which was not tried at chip level. The views'
+  timing of the partitions still comes from the router's extraction, which
+  reads 14 to 19% more capacitance than sign-off's.
+- The ECO's frozen exceptions are the base cells that the ECO stage removed,
+  by name, as it writes them at each run, so they follow a rebuilt base's
+  repair (run record Frozen exceptions of the manager ECO from the ECO
+  stage). A base whose repair gives the arbiter's two inverters other names
+  than `rebuffer344` and `rebuffer345` was not tried.
+- Each layout stage reads the database of the stage before it, but its make
+  stamp follows that stage's DEF, so a mark that only the database holds,
+  such as a held net, does not make the next stage run again in an existing
+  build folder. A clean build is not affected.
 - The SRAMs have no layout in the kit, so the decks take them as black boxes,
   and drc checks 221 of the top's 1,102 windows, as the sign-off command
   draws them.
@@ -171,7 +226,7 @@ pictures of every level and `runs/signoff.csv`.
 | `constraints/` | SDC for the modes `func` and `shift` (and `flow` for placement) at each level; the repair stages load `func` and `shift` together |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, fill, GDS and view scripts, one folder per level |
 | `scripts/` | Own checks: floorplan and scan rules, utilization, channels, SLVT share, flat timing, scan shift and the reset X check |
-| `tests/` | Project tests: scan and X-check benches, the cycle trace bench, and in `tests/cases/` the test inputs that the project writes (the frozen cycle trace); no test input is taken from elsewhere, so there is no `tests/fixtures/` |
+| `tests/` | Project tests: scan and X-check benches, the cycle trace bench, and in `tests/cases/` the test inputs that the project writes (the frozen cycle trace and the patches of surviving mutants); no test input is taken from elsewhere, so there is no `tests/fixtures/` |
 | `eco/` | The ECO revision's RTL patch and the make rules that apply it to a copy |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | Plan, Interface, Integration, Protocol models and the design review table |
@@ -201,6 +256,9 @@ installed (`$FLOW_HOME/platforms/asap7`).
     make signoff RELEASE=1     # the same under the release bars, compared with that record
     make model                 # both model checks (installs rumur where missing)
     make trace-check           # the cycle trace against the frozen RTL's
+    make handoff-check         # each level's port slacks from the hand-off views alone, against sign-off's
+    make mutant-proofs         # equivalence of each surviving walker mutant with the lane
+    make test-mutant-proofs    # the same proof on a killed mutant, which must differ
 
 The test command, which CI runs on every change (about 20 minutes on 15
 cores):
