@@ -101,8 +101,9 @@ endef
 
 # Plain constraints of level $(1) in mode $(4) at corner $(5), and the
 # worst paths that the plain timer finds with them. The constraints are
-# written in a session with the layout database, since the helper leaves
-# the macros out of the mean only where it can tell them.
+# written in a session with the layout database, since the sign-off
+# command's SDC helper leaves the macros out of the mean only where it can
+# tell them.
 define handoff_sdc_rules
 build/$(1)/handoff/$(4)_$(5).stamp: $(3)/$(2).v $(3)/$(2)_rcx.spef $$(HANDOFF_SDC_FILES_$(1)) $(STAGES)/handoff_sdc.tcl \
     $(call handoff_block_lefs,$(1)) \

@@ -68,8 +68,9 @@ Mean arrival
 ------------
 
 The remaining 0.16 to 0.52 ps came from a different reference register.
-OpenSTA alone cannot tell the SRAMs from registers, so the helper counted 4,456
-clock pins on the lane, where sign-off counts 4,447 register sinks, and its
+OpenSTA alone cannot tell the SRAMs from registers, so the sign-off
+command's SDC helper counted 4,456 clock pins on the lane, where sign-off
+counts 4,447 register sinks, and its
 mean was 226.87 ps against sign-off's 226.80 ps. The constraints are now
 written in OpenROAD with the cells' and partitions' LEF, and each file picks
 sign-off's reference register (``gen_walker[1].u_walker.stop_top_less[8]`` at
