@@ -45,12 +45,12 @@ endif
 
 # The top's own steps after its tree, and the partitions' layout that its
 # GDS takes in
-CLOCK_STEPS_tre := flow/tre/clock_trunk_cut.tcl flow/tre/clock_trunk.tcl flow/stages/clock_taps.tcl \
+CLOCK_STEPS_tre := flow/tre/clock_trunk_cut.tcl flow/tre/clock_trunk.tcl flow/stages/clock_pins.tcl flow/stages/clock_taps.tcl \
   flow/stages/clock_trim.tcl flow/tre/clock_balance.tcl flow/tre/scan_enable.tcl
 BLOCK_GDS_tre := $(foreach p,$(PARTITIONS),build/$(p)/final/final.gds)
 
 # The top's own steps on its routed tree
-ROUTED_STEPS_tre := flow/stages/clock_routed.tcl
+ROUTED_STEPS_tre := flow/stages/clock_pins.tcl flow/stages/clock_routed.tcl
 
 # Environment of a layout stage of level $(1) in SDC mode $(2), with the
 # SDC files $(3) if given

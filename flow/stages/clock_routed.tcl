@@ -4,25 +4,9 @@
 # are routed, so the leaves are judged here on the extracted wires. The
 # timer prices the changed nets alone and keeps the extracted parasitics of
 # the rest.
+source $flow_dir/stages/clock_pins.tcl
 set block [ord::get_db_block]
 set routed_scene [expr {[info exists clock_routed_scene] ? $clock_routed_scene : "func_SS"}]
-
-proc routed_arrival {pin} {
-  global routed_scene
-  with_output_to_variable text [list report_arrival -scene $routed_scene -digits 3 $pin]
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at $pin in scene $routed_scene"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc routed_input {inst} {
-  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { return $iterm }
-  }
-  return NULL
-}
 
 proc routed_range {clock} {
   global routed_scene
@@ -65,7 +49,7 @@ foreach clock $clock_trim_clocks {
     set best [list $high $original]
     foreach size $clock_buffers {
       $inst swapMaster [[ord::get_db] findMaster $size]
-      set trial [routed_arrival $high_pin]
+      set trial [clock_pin_arrival $high_pin $routed_scene]
       if {$trial < [lindex $best 0] - 0.5} { set best [list $trial $size] }
     }
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
@@ -85,7 +69,7 @@ foreach clock $clock_trim_clocks {
   set index 0
   set delayed 0
   dict for {name entry} $leaves {
-    set arrival [routed_arrival [lindex $entry 1]]
+    set arrival [clock_pin_arrival [lindex $entry 1] $routed_scene]
     set probe [lindex $entry 1]
     if {$arrival >= $floor} { continue }
     set inst [$block findInst $name]
@@ -99,7 +83,7 @@ foreach clock $clock_trim_clocks {
       set best ""
       foreach size $clock_buffers {
         $inst swapMaster [[ord::get_db] findMaster $size]
-        set trial [routed_arrival $probe]
+        set trial [clock_pin_arrival $probe $routed_scene]
         if {$trial >= $floor && $trial <= $latest && ($best eq "" || abs($trial - $aim) < abs([lindex $best 0] - $aim))} {
           set best [list $trial $size]
         }
@@ -114,7 +98,7 @@ foreach clock $clock_trim_clocks {
       $inst swapMaster [[ord::get_db] findMaster $original]
     }
 
-    set input [routed_input $inst]
+    set input [clock_input $inst]
     set load_pin "$name/[[$input getMTerm] getName]"
     lassign [$inst getLocation] x y
     set added 0
@@ -129,7 +113,7 @@ foreach clock $clock_trim_clocks {
       set best ""
       foreach size [lsort -unique [concat $clock_delay_buffer $clock_buffers]] {
         $buffer_inst swapMaster [[ord::get_db] findMaster $size]
-        set trial [routed_arrival $probe]
+        set trial [clock_pin_arrival $probe $routed_scene]
         if {$trial > $latest} {
           set score [expr {2000.0 + $trial}]
         } elseif {$trial >= $floor} {
@@ -142,7 +126,7 @@ foreach clock $clock_trim_clocks {
       $buffer_inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
       set_dont_touch [get_cells [get_full_name $buffer]]
       set now [lindex $best 2]
-      set load_pin "[$buffer_inst getName]/[[[routed_input $buffer_inst] getMTerm] getName]"
+      set load_pin "[$buffer_inst getName]/[[[clock_input $buffer_inst] getMTerm] getName]"
       incr added
     }
     flow_note [format "clock routed: %s, earliest register %.1f to %.1f ps, %d buffers" $name $arrival $now $added]

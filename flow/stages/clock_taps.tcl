@@ -9,18 +9,14 @@
 # of line with its peers' is then moved to a buffer of its own tree and
 # gating nearby whose output arrives with it, or else to a copy of its
 # driver. Each copy is sized so that its sinks keep their arrival.
+source $flow_dir/stages/clock_pins.tcl
 set block [ord::get_db_block]
 set tap_scene [expr {[info exists clock_tap_scene] ? $clock_tap_scene : "func_SS"}]
 estimate_parasitics -placement
 
 proc tap_arrival {pin} {
   global tap_scene tap_arrivals
-  if {[info exists tap_arrivals($pin)]} { return $tap_arrivals($pin) }
-  with_output_to_variable text [list report_arrival -scene $tap_scene -digits 3 $pin]
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at $pin in scene $tap_scene"
-  }
-  set tap_arrivals($pin) [expr {($early + $late) / 2.0}]
+  if {![info exists tap_arrivals($pin)]} { set tap_arrivals($pin) [clock_pin_arrival $pin $tap_scene] }
   return $tap_arrivals($pin)
 }
 
@@ -54,14 +50,6 @@ proc output_term {inst} {
 proc net_driver_term {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-
-proc clock_input {inst} {
-  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { return $iterm }
   }
   return NULL
 }

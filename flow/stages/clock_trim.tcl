@@ -5,25 +5,9 @@
 # registers all arrive over clock_trim_limit before the mean of the
 # clock's registers is delayed at its input, one sized buffer at a time,
 # while its latest register is early by over half a buffer.
+source $flow_dir/stages/clock_pins.tcl
 set block [ord::get_db_block]
 set trim_scene [expr {[info exists clock_trim_scene] ? $clock_trim_scene : "func_SS"}]
-
-proc trim_arrival {pin} {
-  global trim_scene
-  with_output_to_variable text [list report_arrival -scene $trim_scene -digits 3 $pin]
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at $pin in scene $trim_scene"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc trim_input {inst} {
-  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { return $iterm }
-  }
-  return NULL
-}
 
 # Drivers of a clock pin up to the port, nearest first
 proc trim_chain {iterm} {
@@ -36,7 +20,7 @@ proc trim_chain {iterm} {
     }
     if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} { break }
     lappend chain $driver
-    set input [trim_input $driver]
+    set input [clock_input $driver]
     if {$input eq "NULL"} { break }
     set net [$input getNet]
   }
@@ -90,7 +74,7 @@ foreach entry $early {
   lassign [trim_subtrees $clock] target latest parent
   lassign [dict get $latest $name] arrival probe
   set inst [$block findInst $name]
-  set input [trim_input $inst]
+  set input [clock_input $inst]
   set input_pin "[$inst getName]/[[$input getMTerm] getName]"
   lassign [$inst getLocation] x y
   set step $clock_delay_step
@@ -109,7 +93,7 @@ foreach entry $early {
     foreach size [lsort -unique [concat $clock_delay_buffer $clock_buffers]] {
       $buffer_inst swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
-      set trial [expr {$target - [trim_arrival $probe]}]
+      set trial [expr {$target - [clock_pin_arrival $probe $trim_scene]}]
       if {$best eq "" || abs($trial) < abs([lindex $best 0])} { set best [list $trial $size] }
     }
     $buffer_inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
@@ -118,7 +102,7 @@ foreach entry $early {
 
     # Take the buffer out again where no size brings the subtree closer
     if {abs($gap) >= abs($last)} {
-      set buffer_net [[trim_input $buffer_inst] getNet]
+      set buffer_net [[clock_input $buffer_inst] getNet]
       set inserted_net [$input getNet]
       $input disconnect
       $input connect $buffer_net
