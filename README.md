@@ -127,7 +127,9 @@ commit `9310fe5`'s flow with and without them, take its logic power from
 2.178 to 2.038 mW (0.56 mW over four lanes) and its setup from +71.8 to
 +45.2 ps. Release 1.1 needs the top balanced again on the new lanes, a
 recording and a release run of both revisions, and the README's table
-renewed.
+renewed. Its open targets and the undecided mutant proofs stand in
+`signoff/pending` with their figures, so a release run of main would fail
+until they are met or removed.
 
 ## Open items
 
