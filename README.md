@@ -128,8 +128,8 @@ commit `9310fe5`'s flow with and without them, take its logic power from
 +45.2 ps. Release 1.1 needs the top balanced again on the new lanes, a
 recording and a release run of both revisions, and the README's table
 renewed. Its open targets and the undecided mutant proofs stand in
-`signoff/pending` with their figures, so a release run of main would fail
-until they are met or removed.
+`signoff/pending` with their figures, and must be cleared before the
+release run.
 
 ## Open items
 
