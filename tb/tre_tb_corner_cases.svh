@@ -92,3 +92,148 @@
     close_slot(fill_slot);
     wait_quiet(64, 8000);
   endtask
+
+  // ---------------------------------------------------------------------
+  // Segments half the sequence space from expected
+
+  // A byte at expected + 2^31 or beyond counts as before expected. Each case
+  // runs on its own slot of every lane, and the model gives the releases.
+  task automatic half_space_cases();
+    note("segments half the sequence space from expected");
+    for (int lane = 0; lane < LANES; lane++) begin
+      int        slot;
+      bit [31:0] x;
+
+      // far segment among held entries, then the gap fill
+      slot = slot_of(lane, 245);
+      x    = rng.next();
+      open_slot(slot, x);
+      segment(slot, x + 500, 16);
+      segment(slot, x + 32'h8000_0000, 16);
+      segment(slot, x, 10);
+      close_slot(slot);
+
+      // old bytes behind an entry just short of half the space
+      slot = slot_of(lane, 246);
+      x    = rng.next();
+      open_slot(slot, x);
+      segment(slot, x + 32'h7FFF_FFF0, 1);
+      segment(slot, x - 16, 16);
+      segment(slot, x, 4);
+      close_slot(slot);
+
+      // a segment across expected + 2^31 into an empty list keeps 12 bytes
+      slot = slot_of(lane, 247);
+      x    = rng.next();
+      open_slot(slot, x);
+      segment(slot, x + 32'h7FFF_FFF4, 16);
+      segment(slot, x, 10);
+      close_slot(slot);
+    end
+    wait_quiet(64);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Timeouts against changes of TIMEOUT and time_now
+
+  int reset_steps;
+
+  function automatic int time_now();
+    return (model.time_base.step_cycles.size() - reset_steps) % 65536;
+  endfunction
+
+  // one held entry in every slot, 50 bytes past expected
+  task automatic hold_one_everywhere();
+    for (int k = 0; k < SLOTS / LANES; k++)
+      for (int lane = 0; lane < LANES; lane++)
+        segment(slot_of(lane, k), next_seq[slot_of(lane, k)] + 50, 50);
+    wait_quiet(64);
+    model.retire(cycle, 1);
+  endtask
+
+  // flush every slot with TIMEOUT 1 once a step has passed, and move on expected
+  task automatic flush_everywhere();
+    cfg_write(REG_TIMEOUT, 1);
+    wait_flushed(2 * 256 * 4 + 1200);
+    foreach (next_seq[i])
+      next_seq[i] += 100;
+    wait_quiet(64);
+  endtask
+
+  // The scan must compare TIMEOUT with the difference of time_now and the
+  // timer, not with time_now itself. With every slot held, the scan visits
+  // a held slot whenever time_now or TIMEOUT changes.
+  task automatic timeout_against_time_now(int limit);
+    longint timeouts_before;
+    note($sformatf("TIMEOUT %0d after a core reset, timers one step below it", limit));
+    watchdog_cycles += 40000;
+    core_reset_pulse(0, 0);
+    wait_ready();
+    reset_steps = model.time_base.step_cycles.size();
+    cfg_write(REG_TIMEOUT, limit);
+    step_time(limit - 1);
+    for (int k = 0; k < SLOTS / LANES; k++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        next_seq[slot_of(lane, k)] = rng.next();
+        open_slot(slot_of(lane, k), next_seq[slot_of(lane, k)]);
+      end
+    hold_one_everywhere();
+    $display("time_now at %0d, timers at %0d, TIMEOUT %0d", time_now(), time_now(), limit);
+
+    // no slot may flush before time_now reaches 2 x limit - 1
+    timeouts_before = model.reason_tally[REASON_TIMEOUT];
+    step_time(1);
+    cycles(256 * 4 + 100);
+    step_time(limit - 2);
+    cycles(200);
+    if (model.reason_tally[REASON_TIMEOUT] != timeouts_before)
+      miss($sformatf("%0d slots flushed with TIMEOUT %0d before time_now reached %0d",
+                     model.reason_tally[REASON_TIMEOUT] - timeouts_before, limit, 2 * limit - 1));
+    step_time(1);
+    wait_flushed(256 * 4 + 1200);
+    foreach (next_seq[i])
+      next_seq[i] += 100;
+    wait_quiet(64);
+
+    note("TIMEOUT written to time_now + 1 over timers at time_now");
+    hold_one_everywhere();
+    timeouts_before = model.reason_tally[REASON_TIMEOUT];
+    cfg_write(REG_TIMEOUT, time_now() + 1);
+    cycles(300);
+    step_time(1);
+    cycles(256 * 4 + 100);
+    $display("time_now at %0d, timers one step below, TIMEOUT %0d", time_now(), time_now());
+    if (model.reason_tally[REASON_TIMEOUT] != timeouts_before)
+      miss($sformatf("%0d slots flushed one step after their timers with TIMEOUT %0d",
+                     model.reason_tally[REASON_TIMEOUT] - timeouts_before, time_now()));
+    flush_everywhere();
+  endtask
+
+  // Every slot holds an entry loaded at the present time_now, which stays,
+  // so no TIMEOUT may flush one. TIMEOUT goes to 0 and back to 3, then
+  // through 0 to 1 and from 0xFFFF, 0x8000 and 0x7FFF to 3.
+  task automatic timeout_writes_without_step(int toggles);
+    bit [31:0] pairs[5][2];
+    longint    timeouts_before;
+    note($sformatf("TIMEOUT written %0d times over timers at time_now", 2 * toggles));
+    pairs = '{'{3, 0}, '{1, 0}, '{3, 16'hFFFF}, '{3, 16'h8000}, '{3, 16'h7FFF}};
+    cfg_write(REG_TIMEOUT, 3);
+    hold_one_everywhere();
+    timeouts_before = model.reason_tally[REASON_TIMEOUT];
+    for (int i = 0; i < toggles; i++) begin
+      int which;
+      which = i < toggles - 4 ? 0 : toggles - i;
+      cfg_write(REG_TIMEOUT, pairs[which][1]);
+      cycles(rng.range(50, 600));
+      cfg_write(REG_TIMEOUT, pairs[which][0]);
+      cycles(rng.range(50, 200));
+    end
+    cycles(100);
+    if (model.reason_tally[REASON_TIMEOUT] != timeouts_before)
+      miss($sformatf("%0d slots flushed on TIMEOUT writes with no step of time_now since their timers",
+                     model.reason_tally[REASON_TIMEOUT] - timeouts_before));
+    step_time(1);
+    flush_everywhere();
+    close_range(0, SLOTS / LANES, 4'hF);
+    wait_quiet(64);
+  endtask

@@ -52,6 +52,9 @@ package tre_tb_pkg;
   localparam int LANE_ENTRIES   = 1024;
   localparam int POINTERS       = 8192;
 
+  localparam longint HALF_SPACE = 64'h8000_0000;
+  localparam longint TIME_SPAN  = 64'h1_0000;
+
   // pointer states as the bench sees them
   localparam byte PTR_FREE     = 0;
   localparam byte PTR_POOL     = 1;
@@ -354,9 +357,12 @@ package tre_tb_pkg;
     list_before = s.entries.size() > 0;
     needs_list  = list_before || head > 0;
 
-    // cut off released and held bytes
+    // cut off released and held bytes. Bytes from expected + 2^31 on count
+    // as before expected, so a segment that starts after expected ends there.
     if (start < 0)
       start = 0;
+    else if (stop > HALF_SPACE)
+      stop = HALF_SPACE;
     if (start < stop) begin
       low.push_back(start);
       high.push_back(stop);
@@ -585,18 +591,6 @@ package tre_tb_pkg;
       values.push_back(settled(addr, cycle));
       foreach (list[i])
         if (list[i].cycle + 4 > cycle && list[i].cycle < cycle)
-          values.push_back(list[i].value);
-      return values;
-    endfunction
-
-    // every value in effect at some time in a window
-    function word_q_t window(int addr, longint first, longint last);
-      write_t  list[$];
-      word_q_t values;
-      list = history[addr];
-      values.push_back(settled(addr, first));
-      foreach (list[i])
-        if (list[i].cycle + 4 > first && list[i].cycle <= last)
           values.push_back(list[i].value);
       return values;
     endfunction
@@ -1035,17 +1029,43 @@ package tre_tb_pkg;
       result = c;
     endfunction
 
+    // The scan compares the TIMEOUT in force at its visit with time_now then,
+    // so each value counts only with the steps made before it was replaced.
     function bit flush_allowed(SlotState s, longint cycle);
-      word_q_t limits;
-      longint  elapsed;
+      write_t list[$];
+      longint loaded_early;
+      longint loaded_late;
       if (!s.open || s.entries.size() == 0)
         return 0;
-      elapsed = time_base.steps_at(cycle) - time_base.steps_at(s.timer_cycle - TIME_LAG);
-      limits  = cfg.window(REG_TIMEOUT, s.timer_cycle, cycle);
-      foreach (limits[i])
-        if (limits[i] != 0 && elapsed >= longint'(limits[i]))
+      loaded_early = time_base.steps_at(s.timer_cycle - TIME_LAG);
+      loaded_late  = time_base.steps_at(s.timer_cycle + PROCESS_MAX);
+      list = cfg.history[REG_TIMEOUT];
+      foreach (list[i]) begin
+        longint ends;
+        longint most;
+        longint least;
+        ends = i + 1 < list.size() ? list[i + 1].cycle + 4 : cycle;
+        if (ends > cycle)
+          ends = cycle;
+        if (list[i].value == 0 || ends < s.timer_cycle || (i > 0 && list[i].cycle >= cycle))
+          continue;
+        most  = time_base.steps_at(ends) - loaded_early;
+        least = time_base.steps_at(ends - TIME_LAG) - loaded_late;
+        if (least < 0)
+          least = 0;
+        if (elapsed_reaches(least, most, longint'(list[i].value)))
           return 1;
+      end
       return 0;
+    endfunction
+
+    // some difference in least to most, taken mod 2^16, is limit or more
+    static function bit elapsed_reaches(longint least, longint most, longint limit);
+      if (most < least)
+        return 0;
+      if (most - least >= TIME_SPAN || most % TIME_SPAN < least % TIME_SPAN)
+        return 1;
+      return most % TIME_SPAN >= limit;
     endfunction
 
     // try every place for a flush that the lane may have made before the
@@ -1133,7 +1153,7 @@ package tre_tb_pkg;
         if (!s.open || s.entries.size() == 0 || cycle - t.last_op_cycle < PROCESS_MAX)
           continue;
         elapsed = time_base.steps_at(cycle - TIME_LAG) - time_base.steps_at(s.timer_cycle + PROCESS_MAX);
-        if (elapsed < longint'(limit)) begin
+        if (elapsed % TIME_SPAN < longint'(limit)) begin
           t.expired_since = 0;
           continue;
         end

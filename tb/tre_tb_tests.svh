@@ -502,6 +502,7 @@
     start_engine();
     note("directed cases");
     directed_cases();
+    half_space_cases();
     note("random streams, ready held high");
     random_traffic(4'hF, 10, 10, 1, 15, 0);
     wait_quiet(64);
@@ -1192,6 +1193,8 @@
     close_range(PROBE_K, 1, 4'hF);
     timeout_high_byte();
     check_registers(READ_EXACT);
+    timeout_against_time_now(3);
+    timeout_writes_without_step(5);
   endtask
 
   function automatic longint lane_duplicates();
