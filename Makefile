@@ -330,11 +330,11 @@ signoff: layout-all
 
 # Continuous integration: the testbench of every level with coverage and
 # mutants, the lane through placement, its checks, the placed netlist's
-# equivalence, the early sign-off of every level, and the cycle trace
-# against the frozen RTL's
+# equivalence, the early sign-off of every level, the cycle trace
+# against the frozen RTL's, and the time-base reset test
 CI_TARGETS += $(addprefix bench-,$(LEVELS)) \
   place-tre_lane check-floorplan-tre_lane test-check-floorplan eq-placed-tre_lane \
-  early-tre_lane early-synth-tre_cellmgr early-synth-tre trace-check
+  early-tre_lane early-synth-tre_cellmgr early-synth-tre trace-check timebase-check
 
 ci: $(CI_TARGETS)
 

@@ -28,7 +28,7 @@ endif
 .PHONY: scan-shift test-scan-shift test-scan-shift-top x-check x-check-netlists test-x-check test-x-check-netlists \
   $(addprefix scan-shift-,$(CHECK_LEVELS)) flat-timing flat-timing-session test-flat-timing slvt-share \
   test-slvt-share $(addprefix utilization-,$(CHECK_PARTITIONS)) channels test-utilization test-channels \
-  checks-routed checks-placed test-checks
+  checks-routed checks-placed test-checks timebase-check
 
 scan-shift: $(addprefix scan-shift-,$(CHECK_LEVELS))
 
@@ -71,6 +71,14 @@ test-x-check: $(XCHECK_SOURCES) scripts/x_check_test.sh
 
 test-x-check-netlists: $(XCHECK_SOURCES) scripts/x_check_test.sh
 	@bash scripts/x_check_test.sh build/checks/xcheck_netlists_test --netlists $(XCHECK_NETLISTS)
+
+# time_now must never step from a time-base reset, whichever core edge the
+# reset-state flag reaches its synchronizer on, relative to the Gray bits
+TIMEBASE_SOURCES := tests/timebase/run.sh tests/timebase/tre_timebase_tb.sv rtl/tre_timebase.sv rtl/tre_sync2.sv \
+  rtl/tre_reset_sync.sv tools/sim.mk
+
+timebase-check: $(TIMEBASE_SOURCES)
+	@bash tests/timebase/run.sh build/checks/timebase
 
 # Flat timing of the top with every partition copy as a module, one corner
 # a session. The top's parasitics are the ones the router writes beside
