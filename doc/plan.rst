@@ -345,9 +345,15 @@ clocks. The reset inputs are asynchronous at their pins and are taken only by
 their synchronizers.
 
 The ``tb_clk`` domain's reset state crosses to the core as a flag through a
-synchronizer of its own. While it is set, and for four core cycles after it
-clears, ``time_now`` holds and its bit-16 reference is reloaded. A core reset
-alone leaves the ``tb_clk`` domain running.
+synchronizer of its own. The maximum delay above lets the flag reach its
+first stage a core cycle after a Gray bit, and each synchronizer can resolve a
+cycle late, so the flag can reach the core two cycles after the Gray bits of
+the reset. The RTL, not the constraints, covers that lag: ``time_now`` holds
+from the synchronized flag, two cycles before the count of those Gray bits
+reaches the step logic, and for four core cycles after the flag clears, and
+its bit-16 reference is reloaded meanwhile. The constraints set no bound on
+the skew between the flag and the Gray bits. A core reset alone leaves the
+``tb_clk`` domain running.
 
 Each partition and the top has its own ``core_clk`` tree. The SRAM clock pins
 hang on the same tree as the flops around them, so that the walk loop sees no

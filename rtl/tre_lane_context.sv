@@ -90,6 +90,7 @@ module tre_lane_context (
   logic [31:0] seg_end_q;
   logic        at_expected_q;
   logic [9:0]  entry_q;
+  logic [9:0]  part_count_q;
   logic [10:0] count_q;
   logic [15:0] timer_q;
   logic        reopen_q;
@@ -154,6 +155,7 @@ module tre_lane_context (
   logic        duplicate;
   logic        starts_before;
   logic        after;
+  logic        cut;
   logic        beyond_tail;
   logic        needs_list;
   logic        limit_hit;
@@ -178,6 +180,11 @@ module tre_lane_context (
   assign beyond_tail = !sum_negative(tail_carries);
   assign needs_list = !list_empty || after;
 
+  // The duplicate test holds for a segment after expected only when it runs
+  // past expected + 2^31. Its bytes from there on count as before expected,
+  // so it is cut there, and only that part is held.
+  assign cut = after && duplicate;
+
   always_comb begin
     act_pass = 1'b0;
     act_first = 1'b0;
@@ -200,12 +207,12 @@ module tre_lane_context (
           pass_reason = 3'd4;
         end else if (list_empty) begin
           act_first = 1'b1;
-        end else if (beyond_tail) begin
+        end else if (after && beyond_tail) begin
           act_append = 1'b1;
-        end else if (duplicate && flushed) begin
+        end else if (!after && duplicate && flushed) begin
           act_pass = 1'b1;
           pass_reason = 3'd7;
-        end else if (duplicate) begin
+        end else if (!after && duplicate) begin
           act_drop = 1'b1;
         end else begin
           act_walk = 1'b1;
@@ -430,7 +437,8 @@ module tre_lane_context (
     trim_count <= 10'(seg_end - expected);
     trim_offset <= offset + 9'(expected - seq);
     start_q <= after ? seq[9:0] : expected[9:0];
-    seg_end_q <= seg_end;
+    seg_end_q <= cut ? {~expected[31], expected[30:0]} : seg_end;
+    part_count_q <= cut ? 10'(expected - seq) : count;
     at_expected_q <= !after;
     entry_q <= ready_entry;
     count_q <= act_first ? 11'd1 : entries + 11'd1;
@@ -459,7 +467,7 @@ module tre_lane_context (
   assign new_expected = do_in_order ? seg_end_q : (do_open ? seq : expected);
   assign new_tail_seq = grows ? seq : tail_seq;
   assign new_timer = timer_q;
-  assign new_tail_count = grows ? count : tail_count;
+  assign new_tail_count = grows ? part_count_q : tail_count;
   assign new_tail_keep = grows ? 1'b0 : tail_keep;
   assign new_entries = grows ? count_q : ((do_open || do_close) ? 11'd0 : entries);
   assign new_open = do_open || (slot_open && !do_close);
@@ -472,7 +480,7 @@ module tre_lane_context (
 
   assign link_req = (state == ST_COMMIT) ? need_link : 2'b00;
   assign link_entry[0] = entry_q;
-  assign link_data[0] = {10'd0, 1'b1, 1'b0, 10'd0, count, seq};
+  assign link_data[0] = {10'd0, 1'b1, 1'b0, 10'd0, part_count_q, seq};
   assign link_entry[1] = tail;
   assign link_data[1] = {10'd0, 1'b0, tail_keep, entry_q, tail_count, tail_seq};
 

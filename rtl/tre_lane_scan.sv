@@ -40,6 +40,8 @@ module tre_lane_scan (
   logic        held_entries;
   logic        at_or_below_limit;
   logic        above_now;
+  logic        limit_wraps;
+  logic        limit_set;
 
   // visit one slot every interval, skipping a held slot
   logic        due;
@@ -55,8 +57,8 @@ module tre_lane_scan (
   // A timer has expired when time_now less the timer, taken modulo 2^16, is
   // at least TIMEOUT. With the limit at time_now less TIMEOUT, that is a timer
   // at or below the limit or above time_now, or both where the limit wraps.
-  assign timer_expired = expiry_wraps ? (above_now && at_or_below_limit) : (above_now || at_or_below_limit);
-  assign expired = held_entries && timeout_set && timer_expired;
+  assign timer_expired = limit_wraps ? (above_now && at_or_below_limit) : (above_now || at_or_below_limit);
+  assign expired = held_entries && limit_set && timer_expired;
   assign next_slot = skip || (state == ST_CHECK && !expired) || (state == ST_FLUSH && flush_grant);
 
   always_ff @(posedge clk) begin
@@ -110,7 +112,10 @@ module tre_lane_scan (
     reload_skip <= (cfg_scan_interval > 16'd1) ? cfg_scan_interval - 16'd1 : 16'd0;
   end
 
-  // register the slot's context and compare its timer as it is read
+  // Register the slot's context and compare its timer as it is read. The
+  // limit's wrap and enable are taken in the same cycle as the compares, so
+  // that a TIMEOUT write or a time step between read and check cannot join
+  // two limits in one decision.
   logic ctx_clk;
 
   tre_clkgate u_ctx_gate (
@@ -125,6 +130,8 @@ module tre_lane_scan (
     held_entries <= ctx_rdata[122] && ctx_rdata[121:111] != 11'd0;
     at_or_below_limit <= ctx_rdata[99:84] <= expiry_limit;
     above_now <= ctx_rdata[99:84] > time_now;
+    limit_wraps <= expiry_wraps;
+    limit_set <= timeout_set;
   end
 
   assign hold_valid = state != ST_IDLE;

@@ -38,8 +38,7 @@ module tre_timebase (
     .rst_n_out (tb_rst_n_synced)
   );
 
-  // The reset state is a flop of its own, launched with the capture register,
-  // so that the core sees the flag no later than the Gray bits of the reset.
+  // The reset state is a flop of its own, launched with the capture register.
   always_ff @(posedge tb_clk) begin
     if (!tb_rst_n_synced) begin
       gray_capture   <= '0;
@@ -75,8 +74,7 @@ module tre_timebase (
     assign nibble_suffix[i] = ^gray_synced[i | 3 : i];
   end
 
-  // Delay the reset flag with the count, so that it still reaches the hold
-  // logic no later than the count of the reset.
+  // Delay the reset flag with the count
   always_ff @(posedge clk) begin
     nibble_suffix_q <= nibble_suffix;
     tb_reset_staged <= tb_reset_synced;
@@ -97,8 +95,11 @@ module tre_timebase (
     time_count <= binary;
   end
 
-  // hold time_now across a time-base reset
-  assign hold = tb_reset_staged | (hold_count != 3'd0);
+  // Hold time_now across a time-base reset. The flag may reach its first
+  // stage a core cycle after the Gray bits, and each synchronizer may add a
+  // cycle, so the hold starts from the synchronized flag, two cycles ahead
+  // of the count that the Gray bits of the reset give.
+  assign hold = tb_reset_synced | tb_reset_staged | (hold_count != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
