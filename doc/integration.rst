@@ -434,10 +434,9 @@ Time base
 ---------
 
 ``tb_gray`` is a 48-bit Gray count, captured on every rising edge of ``tb_clk``
-and synchronized bit by bit into the core. At most one bit may change between
-two ``tb_clk`` edges, because the synchronizer is correct only for a count that
-moves by one code at a time. The count should advance by one every ``tb_clk``
-cycle. The lanes' coarse time then steps every 2\ :sup:`16` cycles (419 us),
+and synchronized bit by bit into the core. A count that advances by one every
+``tb_clk`` cycle meets the Interface document's rule on how ``tb_gray`` may
+change (Time base). The lanes' coarse time then steps every 2\ :sup:`16` cycles (419 us),
 which is the unit of the ``TIMEOUT`` register.
 
 When the chip must load a new time into the counter, it should do so while

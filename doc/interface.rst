@@ -108,8 +108,8 @@ Top-level ports
      - Scan chain outputs
 
 A pointer pair is valid in any of its three non-zero patterns. ``grant_valid``
-is ``2'b01`` when only one pointer is left to grant, and a returner may send
-``2'b01``, ``2'b10`` or ``2'b11``.
+is ``2'b01`` when only one pointer was left to grant as the grant port took the
+pair, and a returner may send ``2'b01``, ``2'b10`` or ``2'b11``.
 
 Scan chains are numbered as follows. Chains 0 to 47 belong to the lanes (lane
 ``L`` owns chains ``12L`` to ``12L+11``), chains 48 to 55 to the cell manager,
@@ -218,7 +218,9 @@ from ``seq`` up to its end, ``end = (seq + count) mod 2^32``, the end excluded.
 Every other comparison below uses this order. A byte whose distance
 ``(byte - expected) mod 2^32`` is 2\ :sup:`31` or more counts as before
 ``expected``, so a byte exactly half the sequence space away is taken as
-already released.
+already released. A segment that starts after ``expected`` and runs past
+``expected + 2^31`` is therefore cut there, and its bytes from that point on
+are dropped as bytes before ``expected``.
 
 Slots
 -----
@@ -243,6 +245,7 @@ slot does nothing. Close descriptors are not released.
 **Disabled lane.** A lane whose ``LANE_ENABLE`` bit is clear releases every
 segment at once with reason ``CLOSED_SLOT`` and ignores open and close
 descriptors, so its slots keep their state until the lane is enabled again.
+The timeout scan keeps running in a disabled lane.
 
 **Segment for a closed slot.** The segment is released at once, unchanged but
 for ``reason`` ``CLOSED_SLOT`` and ``slot[1:0]``.
@@ -285,14 +288,16 @@ that part and every later part of the segment are released at once with
 reason ``NO_ENTRY``, and the rule above still sets ``keep_cell``: the highest
 held part is the one with ``keep_cell`` clear. ``ENTRY_LIMIT`` is checked before the segment
 starts, so the parts of one segment can take a slot above it. When both
-apply, the reason is ``SLOT_LIMIT``. The free count can only be known from the ports when the
-lane has been idle for 64 cycles.
+apply, the reason is ``SLOT_LIMIT``. A walk holds its two reserved entries
+until it ends, so a segment can pass as ``NO_ENTRY`` while a walk runs with
+two entries free. The free count is known from the ports only once the lane
+has settled (Settling after the ports fall idle, below).
 
 **Timeout.** An open slot with held entries has a timer. The timer is loaded
 with ``time_now`` when an entry is added to an empty list, and again whenever
 in-order releases leave entries held. The slot expires when
 ``(time_now - timer) mod 2^16`` is at least ``TIMEOUT`` and ``TIMEOUT`` is not
-zero. The lane's timeout scan visits its slots in turn, one every
+zero, with the ``TIMEOUT`` and ``time_now`` of the scan's visit. The lane's timeout scan visits its slots in turn, one every
 ``SCAN_INTERVAL`` cycles when ``SCAN_INTERVAL`` is four or more, and below
 that about one every three cycles. It skips a slot that another operation
 holds. On an expired slot the scan releases every held entry in list order
@@ -341,7 +346,9 @@ mark, which a close or an open clears. The bytes of the hole that the flush
 skipped can still arrive, and they must reach the consumer. In a slot with the
 mark, a segment's bytes before ``expected`` are therefore not dropped. They
 form one part, from ``seq`` up to the earlier of the segment's end and
-``expected``, which is released at once with reason ``LATE``. The rest of the
+``expected``, which is released at once with reason ``LATE``. Bytes dropped by
+the cut at ``expected + 2^31`` (Sequence arithmetic) never form a ``LATE``
+part. The rest of the
 segment is cut into parts as above, and the ``keep_cell`` rule counts the
 ``LATE`` part as a part released at once. The part needs no entry, so a
 segment that lies wholly before ``expected`` is released whole with reason
@@ -349,6 +356,24 @@ segment that lies wholly before ``expected`` is released whole with reason
 before ``expected`` it released before the flush, so a ``LATE`` part can
 repeat such bytes, and the consumer must allow for that. A slot without the
 mark drops bytes before ``expected`` as before.
+
+**Settling after the ports fall idle.** A lane goes on with the descriptors
+that it has taken after the ports fall idle (no transfer on ``desc_in``,
+``grant`` or ``ret``, and ``rel_out_ready`` high), and nothing at the ports
+shows when it is done. It can hold 15 descriptors then: two in the top's input
+register, two in its lane buffer, seven in its intake, one in the slot context
+update and three in the walkers. A descriptor that waits behind a walk on its
+own slot starts its own walk only when that one ends. Each descriptor can walk
+a list of up to 1,024 entries at two cycles a hop and then release up to 1,024
+entries, one at least every 13 cycles (Timeout), which with the steps around
+them takes at most 15 x 1,024 + 64 cycles. A walk holds its reserved entries
+until it ends, and a walk that ends on a duplicate returns its cell and counts
+only then. The free entry count and the lane counters are therefore final
+15 x (15 x 1,024 + 64) = 231,360 cycles after the ports fall idle, and
+``FREE_COUNT`` 512 cycles later (a run of uncorrectable words keeps it moving
+for up to 400 cycles while the grant pipeline drops them), unless a timeout
+flushes a slot meanwhile. Wait 232,000 cycles (0.25 ms) before you read them
+as final.
 
 Order
 -----
@@ -358,7 +383,9 @@ sequence order, and in the order in which the rules above create them.
 Pass-through releases (reasons 3, 4 and 5) leave when they are decided, so
 they can come before lower parts that the slot still holds. Within one
 segment, a ``LATE`` part leaves first, then a part released in order, and
-then its ``NO_ENTRY`` parts in sequence order. Across slots, and across lanes, the order of
+then its ``NO_ENTRY`` parts in sequence order. Within a slot, the releases of
+one descriptor leave before those of a later descriptor. Across slots, and
+across lanes, the order of
 releases is free. Cell returns from the lanes and the buffer
 neighbor join the free list in an order that the return arbiter sets, and
 grants leave in free-list order.
@@ -378,12 +405,13 @@ Time base
 
 ``tb_gray`` is captured on every rising edge of ``tb_clk`` and synchronized
 bit by bit into ``core_clk``. At most one bit may change between two
-``tb_clk`` edges. The core keeps the binary count, ``TIME_LO`` and ``TIME_HI``
+``tb_clk`` edges, and the engine takes any such change as the next count:
+``time_now`` advances once for each change of binary bit 16. The core keeps the binary count, ``TIME_LO`` and ``TIME_HI``
 below, and the lanes' coarse time ``time_now``, a 16-bit count that advances
 by one whenever bit 16 of the binary count changes (every 2\ :sup:`16`
 ``tb_clk`` cycles, 419 us). A change of ``tb_gray`` reaches ``TIME_LO`` within
 six ``core_clk`` cycles plus one ``tb_clk`` cycle, and the lanes' ``time_now``
-within 17 ``core_clk`` cycles.
+within 17 ``core_clk`` cycles. A core reset sets ``time_now`` to zero.
 
 Cell manager
 ------------
@@ -445,16 +473,15 @@ because each lane cycle that passes it over takes at least one of the at most
 every other cycle. The neighbor's bound of 2 cycles holds in both revisions.
 
 A returned pointer counts in ``FREE_COUNT`` when it leaves its queue, and a
-granted one a cycle after its transfer, so the register is exact only after
-the ports have been idle for 512 cycles (a run of uncorrectable words keeps it
-moving for up to 400 cycles while the grant pipeline drops them). The stale check is made as a pointer
+granted one a cycle after its transfer, so the register is exact only once the
+engine has settled (Slots, Settling after the ports fall idle). The stale check is made as a pointer
 leaves its queue. With 8,191 or more pointers held, one pointer moves a cycle,
 so each dropped pointer is counted once, and which requester's pointer is
 dropped follows the arbitration order.
 
 When the last complete word has been granted and grants switch to the
-assembly buffer, one cycle passes with no grant. Grants from the assembly
-buffer start only once the free list and the grant pipeline are empty, so the
+assembly buffer, grants can pause for a cycle. Grants from the assembly buffer
+start only once the free list and the grant pipeline are empty, so the
 free-list order holds.
 
 The free list is protected by a (112,104) SEC-DED code. A word with one bit in
@@ -486,9 +513,11 @@ Configuration registers
 
 A configuration write with an address in the table below writes the register.
 A write to a read-only register or an unknown address is ignored. A read of an
-unknown address returns zero. A write takes effect for descriptors accepted
-four cycles or more after it, and the order against those accepted sooner is
-free.
+unknown address returns zero. Bits that a register does not define read as
+zero, and writes to them are ignored. A write takes effect for descriptors
+accepted four cycles or more after it, and the order against those accepted
+sooner is free. A ``SCAN_INTERVAL`` write reaches the scan when the interval
+in progress has run out.
 
 .. list-table::
    :header-rows: 1
@@ -602,8 +631,12 @@ Resets
      - The ``tb_clk`` capture register
      - Everything on ``core_clk``; ``time_now`` holds
 
-The core reset is taken through a two-stage synchronizer, so the core leaves
-reset two or three cycles after ``rst_n`` rises. In the first cycle after that,
+The core reset is taken through a two-stage synchronizer. ``desc_in_ready``,
+``rel_out_valid``, ``grant_valid`` and ``ret_ready`` are low from the fifth
+rising edge of ``clk`` after ``rst_n`` falls, or the sixth when the
+synchronizer's first stage goes metastable, and a transfer after ``rst_n``
+falls and before then is voided by the reset. The core leaves reset two or
+three cycles after ``rst_n`` rises. In the first cycle after that,
 ``desc_in_ready``, ``rel_out_valid``, ``grant_valid`` and ``ret_ready`` are low.
 The lanes then link their entries and the manager writes its free list, which
 takes about 260 cycles. ``desc_in_ready`` and ``ret_ready`` rise once that is
@@ -626,10 +659,11 @@ Latency and throughput
 ----------------------
 
 An in-order segment for a slot with an empty list, with no other traffic,
-is offered on ``rel_out`` 8 cycles after it was accepted on ``desc_in``:
-``rel_out_valid`` is set by the eighth rising edge after the edge that took
-the segment, and the transfer completes at the ninth with ``rel_out_ready``
-high. Each lane
+is offered on ``rel_out`` 8 cycles after it was accepted on ``desc_in``, or up
+to 10 when the timeout scan is visiting its slot: ``rel_out_valid`` is set by
+the eighth rising edge after the edge that took the segment, and the transfer
+completes at the ninth with ``rel_out_ready`` high. The scan holds the slot
+for the read and check of its visit, and the segment waits for it. Each lane
 accepts an in-order segment every four cycles, and the four lanes together one
 descriptor a cycle. With ``rel_out_ready`` high, ``rel_out`` can send one
 descriptor a cycle, and with ``grant_ready`` high, ``grant`` sends two pointers

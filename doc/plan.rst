@@ -108,6 +108,12 @@ link bank ``e[9:8]`` and of handle bank ``e[9:8]``. Free entries are linked
 through the next fields of the link banks, and the lane keeps two popped
 entries ready so that an append never waits for a pop.
 
+The lane's ``in_*`` and ``rel_*`` ports carry descriptors in the Interface
+document's layout on valid/ready, with ``slot[1:0]`` zero on ``rel_data``.
+``ret_*`` moves one cell pointer a transfer. Each ``evt_*`` output pulses for
+one cycle for each event of its lane counter, and ``init_done`` rises once the
+entries are linked.
+
 The link word (fakeram_256x64), handle word (fakeram7_256x32) and context word
 (fakeram_256x128, one for each of the lane's 256 slots) are laid out as follows.
 
@@ -272,7 +278,8 @@ data. The grant port captures ``grant_ready`` in a flop and applies a transfer
 in the next cycle, when it already shows the pair behind the one taken, so it
 still moves a pair every cycle. When the FIFO runs out of complete words, the
 port waits until the pipeline and the grant buffer are empty and then takes
-pairs from the assembly buffer, which costs one cycle without a grant.
+pairs from the assembly buffer, so grants can pause for a cycle at the
+switch.
 
 A return is captured in its queue at the port and waits for the arbiter, which
 moves up to two pointers of one requester a cycle into the assembly buffer.
@@ -387,7 +394,9 @@ The top takes the descriptor from edge 0 to edge 2 and the release from edge 6
 to edge 8, and the lane needs four edges from its input register to its
 release register. With ``rel_out_ready`` high the transfer completes at edge 9.
 The latency is 8 cycles, counted as the specification counts it, against its
-limit of 11. The testbench measures 8. The three spare cycles allow a pipeline
+limit of 11. The testbench measures 8, or up to 10 when the timeout scan is
+visiting the slot, since the scan holds the slot's lock for the read and check
+of its visit. The spare cycles allow a pipeline
 stage on the long routes between the outer lanes and the merger, should the top
 need one.
 
@@ -1155,8 +1164,11 @@ Sizing
 
 ``WALK_CONTEXTS`` is a parameter of ``tre_lane`` with a range of 1 to 3. It is
 set to 3, the value that brings the lane nearest its estimate of
-22,000 cells. At 1 a lane walks at half the rate of 2, and at 3 the hop rate
-stays at one a cycle but a third walk can start while two are in progress.
+22,000 cells. At 1 a lane walks at half the rate of 2. Each link bank goes
+to the lowest-numbered walk context that claims it, so at 3 a third walk on
+the bank of the first two hops only in the cycles that they leave free (three
+walks of 110 hops took 485 cycles), while walks on different banks proceed
+together.
 Each context adds its registers and a sequence compare. The floorplan, scan
 and timing figures in this plan are taken at 3.
 

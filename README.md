@@ -51,7 +51,7 @@ on main so far.
 | Core clock at SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | 1.0667 ns | setup slack: lane +66.8 ps, manager +134.4 ps, top +97.6 ps (top timed by the partitions' views); flat across the levels +70.3 ps | manager +72.7 ps, top +97.6 ps; flat +42.3 ps | sign-off `slack`; `make flat-timing`, `make flat-timing-eco` |
 | Hold at SS and FF, 8 ps uncertainty | 0 ps | lane +13.8 ps, manager +16.0 ps, top +12.0 ps (FF); flat +10.7 ps | manager +15.3 ps, top +12.0 ps; flat +10.7 ps | sign-off `slack`; `make flat-timing`, `make flat-timing-eco` |
 | Port budgets (descriptor 530, release 480, grant 430, return 400 ps) | as stated | met in both modes at SS, TT and FF | met | sign-off `slack` at the top |
-| In-order release latency | 11 cycles | 8 cycles | 8 cycles | testbench run `full_rate` |
+| In-order release latency | 11 cycles | 8 cycles, or up to 10 when the timeout scan is visiting the slot | as base | testbench run `full_rate` |
 | In-order throughput per lane | 4 cycles per segment | 4.000 | 4.000 | testbench run `workload` |
 | Timeout flush at the rated load | Interface document, Slots | within the bound by 6,602 cycles | as base | testbench run `timeout_all_lanes` |
 | SLVT share of cells, each level | 32% | lane 1.8%, manager 1.2%, top 3.4% | manager as base plus 38 LVT cells | `make slvt-share CHECK_STAGE=final` |
