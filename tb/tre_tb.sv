@@ -553,9 +553,14 @@ module tre_tb;
       foreach (time_hi_allowed[i])
         allowed.push_back({16'h0, time_hi_allowed[i]});
     end else if (addr == REG_FREE_COUNT) begin
-      if (rd.mode == READ_EXACT)
-        allowed.push_back(32'(model.pointers_in(PTR_FREE)));
-      else begin
+      if (rd.mode == READ_EXACT) begin
+        int dropping;
+        dropping = 0;
+        for (int l = 0; l < LANES; l++)
+          dropping += model.walks_dropping(l, rd.accepted);
+        for (int n = 0; n <= dropping; n++)
+          allowed.push_back(32'(model.pointers_in(PTR_FREE) - n));
+      end else begin
         ok   = value <= POINTERS;
         what = "at most 8192";
       end
@@ -573,6 +578,8 @@ module tre_tb;
       longint low;
       longint high;
       model.lane_counter((addr - REG_LANE_BASE) / 8, addr % 8, low, high);
+      if (addr % 8 == LANE_DUPLICATES)
+        low -= model.walks_dropping((addr - REG_LANE_BASE) / 8, rd.accepted);
       if (rd.mode == READ_EXACT) begin
         ok   = longint'(value) >= low && longint'(value) <= high;
         what = low == high ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);

@@ -69,6 +69,12 @@ package tre_tb_pkg;
   localparam longint RETIRE_AGE     = 4000;
   localparam longint FLUSH_SEARCH   = 3000;
 
+  // A walk keeps its reserved pair until it ends and can run on after the
+  // ports fall idle, so the lane's free count, FREE_COUNT and the lane
+  // counters are final only this many cycles after a walk starts (Interface
+  // document, Slots, Settling after the ports fall idle).
+  localparam longint SETTLE_CYCLES  = 232000;
+
   // ---------------------------------------------------------------------
   // Miss reporting
 
@@ -240,7 +246,17 @@ package tre_tb_pkg;
     int         entry_limit;
     int         other_held;
     int         id;
+    int         in_flight;
+    bit         short_pool;
   endclass
+
+  // walk that returns reserved entries, or its cell, only at its end
+  typedef struct {
+    longint cycle;
+    int     slot;
+    int     unused;
+    bit     dropped;
+  } walk_t;
 
   typedef struct {
     int     position;
@@ -256,6 +272,7 @@ package tre_tb_pkg;
     SlotState   cur;
     bit [127:0] pred[$];
     bit         dup[$];
+    int         unused;
   endclass
 
   // ---------------------------------------------------------------------
@@ -311,10 +328,11 @@ package tre_tb_pkg;
     int         n_hold;
     longint     late_count;
 
-    s    = c.cur;
-    d    = op.data;
-    kind = d_kind(d);
-    slot = d_slot(d);
+    s        = c.cur;
+    d        = op.data;
+    kind     = d_kind(d);
+    slot     = d_slot(d);
+    c.unused = 0;
 
     // a disabled lane ignores opens and closes
     if ((kind == KIND_OPEN || kind == KIND_CLOSE) && !op.enabled)
@@ -398,6 +416,8 @@ package tre_tb_pkg;
     // reserve two entries before the list is touched
     reserved     = 0;
     free_entries = LANE_ENTRIES - op.other_held - s.entries.size();
+    if (op.short_pool)
+      free_entries -= op.in_flight;
     if (needs_list) begin
       bit short_of_entries;
       bit over_limit;
@@ -431,6 +451,7 @@ package tre_tb_pkg;
     end
 
     if (n == 0) begin
+      c.unused = reserved;
       if (late_count > 0)
         return 0;
       s.duplicates++;
@@ -503,6 +524,8 @@ package tre_tb_pkg;
         end
       end
     end
+
+    c.unused = reserved;
 
     // parts released at once leave before any part released from the list
     foreach (no_entry[i])
@@ -786,6 +809,9 @@ package tre_tb_pkg;
     int         op_count;
     longint     reason_tally[8];
     int         first_reason[SLOTS];
+    walk_t      walks[LANES][$];
+    int         walk_unused[LANES];
+    int         slot_unused[SLOTS];
 
     function new();
       cfg       = new();
@@ -806,6 +832,11 @@ package tre_tb_pkg;
         tracks[i].last_op_cycle = cycle;
         tracks[i].slot_misses   = 0;
         first_reason[i]         = -1;
+        slot_unused[i]          = 0;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        walks[l].delete();
+        walk_unused[l] = 0;
       end
       cfg.reset(cycle);
       for (int p = 0; p < POINTERS; p++) begin
@@ -891,6 +922,9 @@ package tre_tb_pkg;
       op.entry_limit = int'(cfg.settled(REG_ENTRY_LIMIT, cycle));
       op.other_held  = lane_held(lane) - t.held();
       op.id          = op_count++;
+      forget_walks(lane, cycle);
+      op.in_flight   = walk_unused[lane] - slot_unused[slot];
+      op.short_pool  = 0;
 
       // Near an empty entry pool the outcome rests on work still in flight,
       // so the bench must leave the lane idle before such a segment.
@@ -922,6 +956,35 @@ package tre_tb_pkg;
       foreach (t.cands[i])
         t.cands[i].dup.push_back(apply_op(t.cands[i], op));
       settle_cell(t, t.ops.size() - 1);
+      if (t.cands[0].unused > 0) begin
+        walk_t w;
+        w.cycle   = cycle;
+        w.slot    = slot;
+        w.unused  = t.cands[0].unused;
+        w.dropped = t.cands[0].dup[$];
+        walks[lane].push_back(w);
+        walk_unused[lane] += w.unused;
+        slot_unused[slot] += w.unused;
+      end
+    endfunction
+
+    // walks that started SETTLE_CYCLES ago have ended
+    function void forget_walks(int lane, longint cycle);
+      while (walks[lane].size() > 0 && cycle - walks[lane][0].cycle >= SETTLE_CYCLES) begin
+        walk_unused[lane]                 -= walks[lane][0].unused;
+        slot_unused[walks[lane][0].slot] -= walks[lane][0].unused;
+        void'(walks[lane].pop_front());
+      end
+    endfunction
+
+    // duplicates whose walks may not have ended by the cycle given
+    function int walks_dropping(int lane, longint cycle);
+      int n;
+      n = 0;
+      foreach (walks[lane][i])
+        if (walks[lane][i].dropped && cycle - walks[lane][i].cycle < SETTLE_CYCLES)
+          n++;
+      return n;
     endfunction
 
     // cells of dropped duplicates go back to the manager through the lane
@@ -969,6 +1032,10 @@ package tre_tb_pkg;
       replaced = 0;
       if (keep.size() == 0 && d_reason(r) == REASON_TIMEOUT) begin
         keep     = place_flush(t, r, cycle);
+        replaced = 1;
+      end
+      if (keep.size() == 0 && d_reason(r) == REASON_NO_ENTRY) begin
+        keep     = place_short(t, r);
         replaced = 1;
       end
 
@@ -1106,6 +1173,36 @@ package tre_tb_pkg;
                          t.slot, s.timer_cycle,
                          time_base.steps_at(cycle) - time_base.steps_at(s.timer_cycle - TIME_LAG),
                          cfg.settled(REG_TIMEOUT, cycle)));
+      end
+      return found;
+    endfunction
+
+    // Read a segment's entries as the pool less the pairs that walks on
+    // other slots of the lane may still hold, latest segment first.
+    function cand_q_t place_short(SlotTrack t, bit [127:0] r);
+      cand_q_t found;
+      for (int k = t.ops.size() - 1; k >= 0 && found.size() == 0; k--) begin
+        Op op;
+        op = t.ops[k];
+        if (op.in_flight <= 0 || op.short_pool)
+          continue;
+        op.short_pool = 1;
+        foreach (t.cands[i]) begin
+          Candidate c;
+          bit       legal;
+          bit       ok;
+          replay(t, t.cands[i].flushes, c, legal);
+          if (!legal)
+            continue;
+          ok = c.pred.size() > t.observed.size();
+          for (int j = 0; ok && j < t.observed.size(); j++)
+            if (c.pred[j] != t.observed[j])
+              ok = 0;
+          if (ok && c.pred[t.observed.size()] == r)
+            found.push_back(c);
+        end
+        if (found.size() == 0)
+          op.short_pool = 0;
       end
       return found;
     endfunction

@@ -1354,7 +1354,7 @@
     int        z3;
     int        h3;
     bit [31:0] eh;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     start_engine();
 
     // keep SLOT_LIMIT out of the way: the full slot must see only NO_ENTRY
@@ -1493,6 +1493,7 @@
     close_slot(x3);
     close_range(40, 8, 4'b1101);
     check_registers(READ_EXACT);
+    free_count_after_walk();
   endtask
 
   // ---------------------------------------------------------------------

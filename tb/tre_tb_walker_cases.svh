@@ -74,3 +74,76 @@
       cycles(300);
     end
   endtask
+
+  // ---------------------------------------------------------------------
+  // Free count behind a walk that ends on a duplicate
+
+  // Lane 0 holds 1,022 entries: a_slot's 1,020 single bytes at 2, 4, 6 and
+  // so on, and b_slot's two. A duplicate of one of a_slot's entries walks
+  // to it with the last two entries reserved and drops at its end, so the
+  // ports show nothing. An out-of-order segment for p_slot, whose list is
+  // empty, follows it after each gap. It may pass whole with NO_ENTRY until
+  // SETTLE_CYCLES after the walk started, and must be held after that, so
+  // every gap here accepts both.
+  task automatic free_count_after_walk();
+    int        a_slot;
+    int        b_slot;
+    int        p_slot;
+    bit [31:0] eb;
+    bit [31:0] ep;
+    int        depth[6]  = '{500, 500, 500, 500, 50, 50};
+    int        gap[6]    = '{64, 101, 1001, 1101, 101, 151};
+    string     outcome;
+    note("free count behind a walk to a duplicate on lane 0");
+    a_slot = slot_of(0, 20);
+    b_slot = slot_of(0, 21);
+    p_slot = slot_of(0, 22);
+    eb     = rng.next();
+    ep     = rng.next();
+    wait_quiet(80);
+    cfg_write(REG_ENTRY_LIMIT, 32'h7FF, 0, 4);
+    wait_quiet(16);
+
+    // fill lane 0 to two entries free, the last 24 entries on an idle lane
+    open_slot(a_slot, 0);
+    open_slot(b_slot, eb);
+    open_slot(p_slot, ep);
+    segment(b_slot, eb + 100, 10);
+    segment(b_slot, eb + 120, 10);
+    for (int i = 1; i <= 1020; i++)
+      segment(a_slot, 32'(2 * i), 1, i > 996 ? 64 : 0);
+    wait_quiet(80);
+    model.retire(cycle, 1);
+    $display("lane 0 holds %0d entries before the walks", model.lane_held(0));
+    if (model.lane_held(0) != 1022)
+      miss($sformatf("free count case: lane 0 holds %0d entries in the model, the case needs 1022",
+                     model.lane_held(0)));
+
+    foreach (gap[i]) begin
+      longint walk_cycle;
+      longint probe_cycle;
+
+      // send the duplicate, then the probe a gap after it
+      segment(a_slot, 32'(2 * depth[i]), 1, 80);
+      segment(p_slot, ep + 100, 10, gap[i] - 1);
+      wait_sent();
+      walk_cycle  = model.tracks[a_slot].ops[$].cycle;
+      probe_cycle = model.tracks[p_slot].ops[$].cycle;
+      wait_quiet(16);
+      outcome = model.tracks[p_slot].held() > 0 ? "held" : "NO_ENTRY";
+      $display("walk of %0d entries, probe %0d cycles after it: %s", depth[i], probe_cycle - walk_cycle, outcome);
+
+      // let the walk end, then free the probe's entry
+      if (2 * depth[i] + 100 > gap[i])
+        cycles(2 * depth[i] + 100 - gap[i]);
+      close_slot(p_slot, 64);
+      open_slot(p_slot, ep);
+      wait_quiet(16);
+    end
+
+    close_slot(a_slot, 80);
+    close_slot(b_slot, 80);
+    close_slot(p_slot, 80);
+    wait_quiet(80);
+    check_registers(READ_EXACT);
+  endtask
