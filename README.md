@@ -142,8 +142,10 @@ release run.
   rose from 226.8 to 242.1 ps, for a cause not yet measured.
 - Five mutants survive within the bars, and the testbench README (Mutants)
   gives the reason for each: the free list's `late_reserve` stuck in the lane
-  (a cycle that the bench does not reach, and a case tried for it was not
-  kept), two in the manager (no difference
+  (a cycle that the bench does not reach: the free-count case in
+  `entry_exhaustion` runs and passes, but its segments have one part each,
+  and the mutant needs a third held entry that races another slot's
+  reservation, which the model cannot follow), two in the manager (no difference
   that the Interface document defines at the ports, or one only in scan
   capture), and two in the walker at the top, argued equivalent from the RTL
   but not proved. A proof of each at the lane's ports, with the test controls
@@ -155,9 +157,11 @@ release run.
   and the last-bank case relies on the lane's last-in first-out free list
   and on walks going to the first idle walker, so after a change there both
   can pass without reaching their condition. The high-byte timeout case
-  covers only a limit that wraps. The bench's wait for a quiet engine does
-  not wait for a walk that ends on a dropped duplicate, since nothing shows
-  at the ports.
+  covers only a limit that wraps. The model allows a walk 232,000 cycles to
+  settle (Interface document, Slots, Settling after the ports fall idle)
+  and takes the free pool either as it counts it or less every entry that
+  walks may still hold, so a segment of several parts that would split
+  between the two readings is not covered.
 - Raising `test_mode` while a lane's return queue in the manager holds eight
   pointers overwrites the queue's head, since the open clock gate writes the
   idle port into it. Test mode is not a functional mode, and no run does it.
