@@ -697,6 +697,56 @@ The records of these runs are in this folder: ``place_first.rst``, ``place_manag
 ``place_lane_closure.rst``, ``route_manager_first.rst``, ``cts_lane_scan_enable.rst`` and
 ``route_lane_first.rst``. The routed partition rows were run on the working
 tree that commit 5cb6943 then recorded, with the frozen RTL.
+   * - Whole sign-off after the lane repairs
+     - 4361873
+     - tre_lane
+     - GDS, SIGNOFF PASS
+     - +77.6
+     - 0
+     - +13.1
+     - not read
+     - 0
+     - 3,209 (cells)
+   * - Whole sign-off after the lane repairs
+     - 4361873
+     - tre_cellmgr
+     - GDS, SIGNOFF PASS
+     - +139.8
+     - 0
+     - +17.0
+     - not read
+     - 0
+     - 1,051 (cells)
+   * - Whole sign-off after the lane repairs
+     - 4361873
+     - tre
+     - GDS, SIGNOFF PASS
+     - +130.0
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - 3,218 (own cells)
+   * - Whole sign-off after the lane repairs
+     - 4361873
+     - tre_cellmgr (ECO)
+     - GDS, SIGNOFF PASS
+     - +60.5
+     - 0
+     - +17.0
+     - not read
+     - 0
+     - 1,051 (cells)
+   * - Whole sign-off after the lane repairs
+     - 4361873
+     - tre (ECO)
+     - GDS, SIGNOFF PASS
+     - +130.0
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - 3,218 (own cells)
 
 The whole sign-off runs, the release bars among them, are recorded in
 ``signoff_partitions_first.rst`` and ``signoff.rst``, the clean-checkout

@@ -1,6 +1,12 @@
 Whole sign-off of every level
 =============================
 
+The latest whole sign-off is that of commit ``4361873``, after the repairs of
+the lane's classification and timeout scan and of the time-base hold, with
+every level laid out again: SIGNOFF PASS at all five levels, and every own
+check passed (run record Repairs of the lane's classification, timeout scan
+and time-base hold).
+
 The runs below are those of ``make signoff RECORD=1`` at commit ``1751bfd``
 (every group of ``signoff run`` in the modes ``func`` and ``shift`` at SS, TT
 and FF, with ``--record``, which wrote ``runs/signoff.csv``), each level alone

@@ -11,7 +11,7 @@ hardened reassembly lanes `tre_lane` and one hardened cell manager
 
 ![Routed top level](runs/tre_routed_small.png)
 
-The picture shows the routed top of commit `1751bfd`: the four lanes and the
+The picture shows the routed top of commit `4361873`: the four lanes and the
 manager as hardened blocks, the top's own cells in the north strip and north
 of the manager, and the channels. Two revisions are built: the base, and the
 ECO revision of the next stepping, whose cell manager grants returns to the
@@ -19,63 +19,58 @@ fullest lane queue (Interface document, section Cell manager).
 
 ## Status
 
-Both revisions are signed off at every level and pass the release bars from
-a clean checkout, so this is release 1.0.1. One `make signoff RECORD=1` at
-commit `1751bfd` gave SIGNOFF PASS at `tre_lane`, `tre_cellmgr` and `tre` of
-the base revision and at `tre_cellmgr` and `tre` of the ECO revision, and
-wrote `runs/signoff.csv`. Release 1.0 then ran `make signoff RELEASE=1` at
-commit `7101606`, but in a build folder that still held an earlier build.
-From a fresh clone with an empty build folder, that target failed at the ECO
-manager, whose configuration reads a synthesis netlist that only the own
-checks after the sign-off loop built (run record Sign-off from a clean
-checkout). Commit `1d14360` makes `make signoff` build every file that a
-level's configuration names before that level's run. Release 1.0.1 is the
-first release that builds and signs off from a clean checkout: one
-`make -j10 signoff RELEASE=1` at `1d14360`, in a fresh clone with a new,
-empty build folder beside the locked limits and testbench, laid out every
-level, gave SIGNOFF PASS under `signoff run --release` at all five levels
-with every figure equal to the recorded one, and passed the own checks on
-both revisions (`make checks-routed CHECK_STAGE=final` and
-`make checks-eco`). Its figures are those of release 1.0. The RTL changed
-once after its freeze, to bound the timeout flush under load (commit
-`dc8cc08`, Design review document, finding 22), and every level was rebuilt
-from it.
+Both revisions are signed off at every level on commit `4361873`. That commit
+mends three faults of the lane and the time base against the Interface
+document, each shown by a testbench case that failed on the frozen RTL (run
+record Repairs of the lane's classification, timeout scan and time-base
+hold), and its layouts carry the flow work that followed release 1.0.1: the
+lane's balanced clock gates, SRAM clocks a level ahead, clock gates that
+synthesis infers in the lane, the top's split and balanced clock tree, and
+port nets held to their buffers. One `make layout-all` laid out all five
+levels from the committed files, and one `make signoff RECORD=1` at
+`4361873` gave SIGNOFF PASS at `tre_lane`, `tre_cellmgr` and `tre` of the
+base revision and at `tre_cellmgr` and `tre` of the ECO revision, wrote
+`runs/signoff.csv`, and passed the own checks of both revisions
+(`make checks-routed CHECK_STAGE=final` and `make checks-eco`). The commits
+after `4361873` change documents only.
 
-The commits after `1d14360` carry work towards release 1.1 that changes the
-layouts, so main after `1d14360` is not signed off, and the table below gives
-release 1.0.1. The section Towards release 1.1 gives what has been measured
-on main so far.
+No release run (`make signoff RELEASE=1`) was made on these layouts, since
+the release bars fail on the open items of `signoff/pending`: the lane's
+clock skew of 51.2 ps against the 30 ps aimed at for release 1.1, and the
+undecided proofs of two walker mutants. Release 1.0.1 (commit `1d14360`,
+run record Sign-off from a clean checkout) remains the last release. The
+RTL changed twice after its freeze, to bound the timeout flush under load
+(commit `dc8cc08`, Design review document, finding 22) and for the three
+repairs (commit `fc84915`), and every level was rebuilt from each.
 
 | Target (specification) | Limit | Base | ECO revision | Source |
 | --- | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | 1.0667 ns | setup slack: lane +66.8 ps, manager +134.4 ps, top +97.6 ps (top timed by the partitions' views); flat across the levels +70.3 ps | manager +72.7 ps, top +97.6 ps; flat +42.3 ps | sign-off `slack`; `make flat-timing`, `make flat-timing-eco` |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | lane +13.8 ps, manager +16.0 ps, top +12.0 ps (FF); flat +10.7 ps | manager +15.3 ps, top +12.0 ps; flat +10.7 ps | sign-off `slack`; `make flat-timing`, `make flat-timing-eco` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | 1.0667 ns | setup slack: lane +77.6 ps, manager +139.8 ps, top +130.0 ps (top timed by the partitions' views); flat across the levels +68.7 ps | manager +60.5 ps, top +130.0 ps; flat +40.2 ps | sign-off `slack`; `make flat-timing`, `make flat-timing-eco` |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | lane +13.1 ps, manager +17.0 ps, top +6.7 ps (FF); flat +8.5 ps | manager +17.0 ps, top +6.7 ps; flat +6.8 ps | sign-off `slack`; `make flat-timing`, `make flat-timing-eco` |
 | Port budgets (descriptor 530, release 480, grant 430, return 400 ps) | as stated | met in both modes at SS, TT and FF | met | sign-off `slack` at the top |
 | In-order release latency | 11 cycles | 8 cycles, or up to 10 when the timeout scan is visiting the slot | as base | testbench run `full_rate` |
 | In-order throughput per lane | 4 cycles per segment | 4.000 | 4.000 | testbench run `workload` |
 | Timeout flush at the rated load | Interface document, Slots | within the bound by 6,602 cycles | as base | testbench run `timeout_all_lanes` |
-| SLVT share of cells, each level | 32% | lane 1.8%, manager 1.2%, top 3.4% | manager as base plus 38 LVT cells | `make slvt-share CHECK_STAGE=final` |
-| Starting utilization, lane / manager | 54% / 52% | 55.0% / 52.1% | as base | `make utilization-LEVEL` |
+| SLVT share of cells, each level | 32% | lane 2.0%, manager 0.6%, top 4.2% | manager as base plus 38 LVT cells | `make slvt-share CHECK_STAGE=final` |
+| Starting utilization, lane / manager | 54% / 52% | 55.1% / 52.1% | as base | `make utilization-LEVEL` |
 | Channels between partitions | 12 um | 11.02 um | as base | `make channels` |
-| Static IR drop, per rail | 0.4% a partition, 1.6% at the top | lane 0.185%, manager 0.185%, top 1.01% VDD (bump pads on M9) | manager 0.185%, top 1.01% VDD | sign-off `ir` |
-| Coverage, lines and branches | 90% | top 99.7% / 99.6%, lane 99.8% / 99.7%, manager 100% / 100% | manager 100% / 100% on the patched RTL, top 99.7% / 99.6% | sign-off `coverage` at `4d206a2` |
-| Mutants caught, all modules / control | 85% / 70% | top 100% / 90%, lane 100% / 95%, manager 96.7% / 95% | manager 96.7% / 95%, top 100% / 90%, drawn on the patched RTL | sign-off `mutants` at `4d206a2` |
-| ECO size, instances added or moved | 2% of the manager's | none | 38 of 6,605 (0.58%) | `make eco-size` |
-| Sign-off | SIGNOFF PASS at every level, and under the release bars | lane PASS, manager PASS, top PASS, each also under `--release` | manager PASS (frozen check included), top PASS, each also under `--release` | `make signoff RECORD=1` at `1751bfd`, `make signoff RELEASE=1` from a clean checkout at `1d14360` |
+| Static IR drop, per rail | 0.4% a partition, 1.6% at the top | lane 0.185%, manager 0.183%, top 1.00% VDD (bump pads on M9) | manager 0.183%, top 1.00% VDD | sign-off `ir` |
+| Coverage, lines and branches | 90% | top 99.7% / 99.6%, lane 99.8% / 99.7%, manager 100% / 100% | manager 100% / 100% on the patched RTL, top 99.7% / 99.6% | sign-off `coverage` |
+| Mutants caught, all modules / control | 85% / 70% | top 100% / 90%, lane 100% / 95%, manager 96.7% / 95% | manager 96.7% / 95%, top 100% / 90%, drawn on the patched RTL | sign-off `mutants` |
+| ECO size, instances added or moved | 2% of the manager's | none | 38 of 6,683 (0.57%) | `make eco-size` |
+| Sign-off | SIGNOFF PASS at every level, and under the release bars | lane PASS, manager PASS, top PASS; no release run | manager PASS (frozen check included), top PASS; no release run | `make signoff RECORD=1` at `4361873` |
 
-The layout figures come from the clean-checkout release run at `1d14360` and
-its own checks, and equal those of the recording run. Mutant and coverage
-figures come from the function checks at `4d206a2`, and the clean-checkout
-run drew the same figures. Sign-off's power figure is mostly SRAM: the power
+Every figure comes from the recording run at `4361873` and its own checks.
+Sign-off's power figure is mostly SRAM: the power
 check adds the specification's per-macro estimates to the SRAM Liberty's own
-power, so the lane's 44.4 mW holds 42.2 mW of macros, and its logic takes
-0.86 mW of clock, 0.83 mW of sequential and 0.52 mW of combinational power.
-Leakage, 1.17 mW, is counted within these groups. The top's 212.2 mW
+power, so the lane's 44.2 mW holds 42.2 mW of macros, and its logic takes
+0.77 mW of clock, 0.75 mW of sequential and 0.51 mW of combinational power.
+Leakage, 1.17 mW, is counted within these groups. The top's 211.6 mW
 includes its partitions.
 
-Cell counts at synthesis and placed: lane 16,671 and 21,702 (with 2,427 hold
-cells), manager 5,470 and 6,601 (176), top's own logic 12,985 and 23,871
-(2,402), so 117,280 placed over the engine against the specification's about
+Cell counts at synthesis and placed: lane 16,739 and 20,090 (with 1,060 hold
+cells), manager 5,470 and 6,679 (233), top's own logic 12,946 and 22,432
+(671), so 109,471 placed over the engine against the specification's about
 118,000. The Plan document, section Sizing, explains the counts by unit, and
 section Repair and hold cells the hold cells by class. SRAM timing rests on
 the kit's typical-only SRAM views, derated by 10%, and SRAM power for IR on
@@ -86,60 +81,32 @@ for each run that decided something, `runs/signoff.rst` the whole sign-off
 runs with short excerpts, and `runs/` a record of each run, the layout
 pictures of every level and `runs/signoff.csv`.
 
-### Towards release 1.1
+### Changes since release 1.0.1
 
-Main after release 1.0.1 balances the lane's gated clock branches and clocks
-its SRAMs a level ahead of its registers (run record Lane clock gates, SRAM
-clocks and hold cells), splits and balances the top's clock tree and pads
-only the top's ends that miss the hold margin (run record Clock gates and
-hold cells of the top), holds every port net to its buffer through the
-repairs, writes hand-off views that a plain timer reads alone (run record
-Hand-off views), derives the ECO's frozen exceptions from the ECO stage (run
-record Frozen exceptions of the manager ECO from the ECO stage), and lets
-synthesis infer clock gates in the lane (run record Logic power and
-clock-gating gaps). All five levels of commit `051784e`, the last before the
-inferred gates, were laid out with `make layout-all` and measured with
-`signoff run --only timing` and `--only power` on each level,
-`make hold-cells` and `make flat-timing`. No whole sign-off, DRC, LVS, IR
-or function check ran on that build, and the inferred gates were measured on
-a lane build of their own only.
-
-| Figure | Release 1.0.1 | Commit `051784e` | Target |
+| Figure | Release 1.0.1 | Commit `4361873` | Aimed at for release 1.1 |
 | --- | --- | --- | --- |
-| Lane clock skew / port skew / latency (SS) | 44.3 / 20.0 / 226.8 ps | 25.8 / 8.9 / 242.1 ps | skew 30 ps |
+| Lane clock skew / port skew / latency (SS) | 44.3 / 20.0 / 226.8 ps | 51.2 / 30.6 / 247.5 ps | skew 30 ps |
 | Manager clock skew / port skew / latency | 13.6 / 8.6 / 169.4 ps | 15.1 / 10.4 / 170.3 ps | |
-| Top clock skew / port skew / latency | 91.2 / 46.3 / 404.5 ps | 42.8 / 15.3 / 410.3 ps | 40 / 21 / 404 ps |
-| Setup, lane / manager / top | +66.8 / +134.4 / +97.6 ps | +71.8 / +139.8 / +105.0 ps | +30 ps |
-| Hold, lane / manager / top | +13.8 / +16.0 / +12.0 ps | +15.8 / +17.0 / +6.6 ps | 0 ps |
-| ECO manager / ECO top, setup and hold | +72.7 / +15.3, +97.6 / +12.0 ps | +60.5 / +17.0, +105.0 / +6.6 ps | |
-| Flat timing, base and ECO, setup / hold | +70.3 / +10.7, +42.3 / +10.7 ps | +65.7 / +10.2, +40.2 / +10.2 ps | +30 / 0 ps |
-| Hold cells, lane / manager / top / engine | 2,427 / 176 / 2,402 / 12,286 | 979 / 233 / 473 / 4,622 | below 9,623 |
-| Placed cells, lane / manager / top / engine | 21,702 / 6,601 / 23,871 / 117,280 | 20,222 / 6,679 / 22,069 / 109,636 | about 118,000 (estimate) |
-| Logic power (clock + sequential + combinational), lane / manager / top / engine | 2.215 / 1.479 / 7.094 / 17.43 mW | 2.178 / 1.489 / 7.309 / 17.51 mW | below release 1.0 |
+| Top clock skew / port skew / latency | 91.2 / 46.3 / 404.5 ps | 35.1 / 13.4 / 388.5 ps | 40 / 21 / 404 ps |
+| Hold cells, lane / manager / top / engine | 2,427 / 176 / 2,402 / 12,286 | 1,060 / 233 / 671 / 5,144 | below 9,623 |
+| Placed cells, lane / manager / top / engine | 21,702 / 6,601 / 23,871 / 117,280 | 20,090 / 6,679 / 22,432 / 109,471 | about 118,000 (estimate) |
+| Logic power (clock + sequential + combinational), lane / manager / top / engine | 2.215 / 1.479 / 7.094 / 17.43 mW | 2.038 / 1.489 / 7.224 / 16.87 mW | below release 1.0 |
 
-On commit `051784e` the top's clock skew misses its target of 40 ps, since
-the lane's latency rose by 15 ps and the top's tree was balanced on release
-1.0's partitions, where it reached 37.0 ps, and the top's latency is 410.3 ps
-against 404 ps. The top's clock power rose from 1.797 to 2.109 mW with the
-buffers of its new clock steps, so the engine's logic power is 0.08 mW above
-release 1.0's. The lane's inferred clock gates, measured on a lane build of
-commit `9310fe5`'s flow with and without them, take its logic power from
-2.178 to 2.038 mW (0.56 mW over four lanes) and its setup from +71.8 to
-+45.2 ps. Release 1.1 needs the top balanced again on the new lanes, a
-recording and a release run of both revisions, and the README's table
-renewed. Its open targets and the undecided mutant proofs stand in
-`signoff/pending` with their figures, and must be cleared before the
-release run.
+Hold cells come from `make hold-cells`, and logic power from the sign-off's
+power groups (run record Logic power and clock-gating gaps). The lane's
+clock skew is the tree builder's own spread among its leaves: every clock
+gate lies within -5.6 to +14.6 ps of the tree's registers, and the earliest
+and latest registers, walker 1's start-gated ones and the free list's, hang
+on ordinary leaves. Sign-off sets no bound on it, and it stands in
+`signoff/pending`.
 
 ## Open items
 
-- Release 1.0.1's lane clock skew is 44.3 ps, against 26.6 ps on the layout
-  before the timeout change. Its earliest and latest registers are behind
-  two walker clock gates whose branches the tree builder does not balance,
-  and both gates are SLVT cells (run record Clock arrivals of the lane and
-  the top). Sign-off sets no bound on it. Main's flow balances the gated
-  branches, to 25.8 ps (section Towards release 1.1), and its lane latency
-  rose from 226.8 to 242.1 ps, for a cause not yet measured.
+- The lane's clock skew at sign-off is 51.2 ps and its port-register skew
+  30.6 ps, against 25.8 ps and 8.9 ps on commit `051784e`, before the
+  inferred clock gates and the repairs. The spread comes from the tree's
+  own leaves, not from a gate branch (section Changes since release 1.0.1),
+  and was not worked on with the repairs.
 - Five mutants survive within the bars, and the testbench README (Mutants)
   gives the reason for each: the free list's `late_reserve` stuck in the lane
   (a cycle that the bench does not reach: the free-count case in
@@ -182,22 +149,15 @@ release run.
   pointers can wait without bound while other lanes return one pointer a
   cycle between them. Whether the lanes can sustain that at the ports was not
   shown; the most seen was a wait of 12 cycles.
-- Release 1.0.1's top clock skew at sign-off is 91.2 ps and its
-  port-register skew 46.3 ps (28.1 ps in `func` at SS), both within the
-  sign-off command's bounds. The 128 latest registers are lane 0's
-  descriptor buffer, whose clock gate hangs on a channel buffer whose wire
-  the router led round lane 0 (run record Clock gates and hold cells of the
-  top). Main's flow splits such nets and balances the routed leaves, to
-  37.0 ps on release 1.0's partitions and 42.8 ps on main's own lanes, whose
-  latency rose, against the target of 40 ps, and the top's latency is then
-  410.3 ps against 404 ps.
-- Release 1.0.1 has 12,286 hold cells over the engine, against 9,623 on
-  the layouts before the timeout change. In the lane they came from SRAM
-  clocks 15 to 30 ps behind their registers and from the 5% derate on scan
-  steps between branches of the tree, and at the top from lane 0's late
-  clock gate and from hold repair padding ends that met the margin. Main's
-  flow removes these causes (4,622 on commit `051784e`: lane 979, manager 233, top 473), and the top's hold slack at
-  sign-off is then +6.6 ps against the flow's own +10 ps margin.
+- The top's clock skew at sign-off is 35.1 ps, its port-register skew
+  13.4 ps and its latency 388.5 ps, after the flow splits channel clock
+  nets that the router led round a lane and balances the routed leaves (run
+  record Clock gates and hold cells of the top). Release 1.0.1 had 91.2 ps.
+- The engine has 5,144 hold cells (lane 1,060, manager 233, top 671),
+  against 12,286 in release 1.0.1, whose lane SRAM clocks came 15 to 30 ps
+  behind their registers and whose top padded ends that met the margin. The
+  top's hold slack at sign-off is +6.7 ps against the flow's own +10 ps
+  margin, and flat hold is +8.5 ps (ECO +6.8 ps).
 - The hand-off SDC of each level now gives its port budgets as numbers, and
   the plain timer matched sign-off's port slacks within 0.001 ps on release
   1.0.1's lane and manager (run record Hand-off views). The Liberty views
