@@ -765,9 +765,10 @@ working tree that commit e72cbbf recorded. Each was built on the
 partitions' views of that time, which changed between the first and the second
 run, and their LEFs once more before the third.
 
-The rows after release 1.0.1 were timed with sign-off's timing groups alone
-(``--only timing``, or ``slack``, ``clocks`` and ``electrical``), so
-overflow, DRC and area were not read. The lane's rows are recorded
-in ``clock_lane_gates.rst``, the top's in ``clock_top_gates.rst``, the
-integrated flow's in the README (section Towards release 1.1), and the
-inferred clock gates in ``power_logic.rst``.
+The rows after release 1.0.1, up to the whole sign-off after the lane
+repairs, were timed with sign-off's timing groups alone (``--only timing``,
+or ``slack``, ``clocks`` and ``electrical``), so overflow, DRC and area were
+not read. The lane's rows are recorded in ``clock_lane_gates.rst``, the
+top's in ``clock_top_gates.rst``, and the inferred clock gates in
+``power_logic.rst``. The whole sign-off after the lane repairs, with every
+level laid out again, is recorded in ``lane_repairs_signoff.rst``.
