@@ -692,11 +692,6 @@ capacity still has free tracks), and DRC counts the router's markers.
      - not read
      - not run
      - not read
-
-The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst``,
-``place_lane_closure.rst``, ``route_manager_first.rst``, ``cts_lane_scan_enable.rst`` and
-``route_lane_first.rst``. The routed partition rows were run on the working
-tree that commit 5cb6943 then recorded, with the frozen RTL.
    * - Whole sign-off after the lane repairs
      - 4361873
      - tre_lane
@@ -747,6 +742,11 @@ tree that commit 5cb6943 then recorded, with the frozen RTL.
      - not read
      - 0
      - 3,218 (own cells)
+
+The records of these runs are in this folder: ``place_first.rst``, ``place_manager_grant.rst``,
+``place_lane_closure.rst``, ``route_manager_first.rst``, ``cts_lane_scan_enable.rst`` and
+``route_lane_first.rst``. The routed partition rows were run on the working
+tree that commit 5cb6943 then recorded, with the frozen RTL.
 
 The whole sign-off runs, the release bars among them, are recorded in
 ``signoff_partitions_first.rst`` and ``signoff.rst``, the clean-checkout
