@@ -1135,6 +1135,16 @@ package tre_tb_pkg;
       return most % TIME_SPAN >= limit;
     endfunction
 
+    // the candidate's releases so far are the observed ones, and r is next
+    static function bit predicts_next(SlotTrack t, Candidate c, bit [127:0] r);
+      if (c.pred.size() <= t.observed.size())
+        return 0;
+      foreach (t.observed[j])
+        if (c.pred[j] != t.observed[j])
+          return 0;
+      return c.pred[t.observed.size()] == r;
+    endfunction
+
     // try every place for a flush that the lane may have made before the
     // descriptors that it had not processed yet
     function cand_q_t place_flush(SlotTrack t, bit [127:0] r, longint cycle);
@@ -1147,7 +1157,6 @@ package tre_tb_pkg;
           flush_t   f;
           Candidate c;
           bit       legal;
-          bit       ok;
           if (k < t.ops.size() && t.ops[k].cycle < cycle - FLUSH_SEARCH)
             break;
           list       = t.cands[i].flushes;
@@ -1157,11 +1166,7 @@ package tre_tb_pkg;
           replay(t, list, c, legal);
           if (!legal)
             continue;
-          ok = c.pred.size() > t.observed.size();
-          for (int j = 0; ok && j < t.observed.size(); j++)
-            if (c.pred[j] != t.observed[j])
-              ok = 0;
-          if (ok && c.pred[t.observed.size()] == r)
+          if (predicts_next(t, c, r))
             found.push_back(c);
         end
       end
@@ -1190,15 +1195,10 @@ package tre_tb_pkg;
         foreach (t.cands[i]) begin
           Candidate c;
           bit       legal;
-          bit       ok;
           replay(t, t.cands[i].flushes, c, legal);
           if (!legal)
             continue;
-          ok = c.pred.size() > t.observed.size();
-          for (int j = 0; ok && j < t.observed.size(); j++)
-            if (c.pred[j] != t.observed[j])
-              ok = 0;
-          if (ok && c.pred[t.observed.size()] == r)
+          if (predicts_next(t, c, r))
             found.push_back(c);
         end
         if (found.size() == 0)
